@@ -1,0 +1,186 @@
+Design plan
+===========
+
+Mandalay-PDE finds pedestrians in the image pyramid that the ISP's scaler streams as 8-bit luma, frame by frame and level by level. Eight identical stripe slices (``pde_slice``) extract gradient histograms and score every 24 x 64 window in two SVM stages, following the Sparse FIND method (G. Matsukawa et al., "A low power, VLSI object recognition processor using Sparse FIND feature for 60 fps HDTV resolution video", IEICE Electronics Express 14(15), 2017, sections 2 and 3). A shared top (``pde_top``) cuts each row into stripes, broadcasts weight loads, carries the configuration ring, gates the slice clocks and merges the detections into one stream. The engine is signed off in ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with hold also checked at FF.
+
+The ports, stream formats and registers are given in the interface document. This plan gives the arithmetic that every output depends on, the units and their pipelines, the memories, the floorplan and the clocking.
+
+Stripes
+-------
+
+A level of width W and height H is cut into eight stripes of S = 8 x ceil(W / 64) columns, so every stripe is a whole number of 8-pixel words. Slice k has the first column kS. It receives the columns kS to kS + S + 23 that lie inside the level, and scores only the windows whose left edge lies in kS to kS + S - 1. A window of 6 x 16 cells (24 x 64 pixels) therefore belongs to exactly one slice, and the 24-column overlap gives that slice all of its pixels.
+
+Windows start on every cell, so window (r, c) has its top-left pixel at (4c, 4r). With R = floor(H / 4) cell rows, window rows run from 0 to R - 16. Slice k owns the window columns c with kS <= 4c < kS + S and 4c + 24 <= W. If it owns Nw of them and R >= 16, it scores the blocks of R - 1 block rows and Nw + 4 block columns. Otherwise it owns no window.
+
+==============================  =========================
+Figure                          Value
+==============================  =========================
+Widest stripe                   264 pixels, 33 words, 66 cells (W = 1920, S = 240)
+Block columns used              64 (Nw = 60)
+Open window rows a block row    15, each of at most 60 windows
+Blocks of the busiest slice     88,244 a frame (25 levels)
+==============================  =========================
+
+The pyramid is the one that the scaler sends: level l has W = round(1920 x 2^(-l/6)) and H = round(1080 x 2^(-l/6)), for l = 0 to 24, so the smallest level is 120 x 68. At W = 339 and below, slice 7 owns no window. Such a slice receives the level header alone and ends the level at once.
+
+Features
+--------
+
+Gradient and orientation
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let p(x, y) be the pixel at local column x (x = 0 is the stripe's first column kS) and row y. A neighbour that lies outside the received columns or outside the level is replaced by the pixel itself: p(-1, y) is p(0, y), p(x + 1, y) is p(x, y) where kS + x + 1 >= W, p(x, -1) is p(x, 0), and p(x, H) is p(x, H - 1). The stripe's first column is treated like the frame's edge even where the neighbour exists in the frame. The reference model does the same, so a window that starts at a stripe's first column is scored from the replicated pixel.
+
+    gx = p(x + 1, y) - p(x - 1, y)
+    gy = p(x, y + 1) - p(x, y - 1)
+
+The orientation is unsigned. If gy < 0, or gy = 0 and gx < 0, both are negated. Then ay = gy, ax = |gx|, and the sector is the first that holds of
+
+===========  ==========================  =================
+Sector       Condition                   Angle from the x axis
+===========  ==========================  =================
+0            256 ay < 106 ax             below 22.5 degrees
+1            ay < ax                     below 45 degrees
+2            256 ay < 618 ax             below 67.5 degrees
+3            otherwise                   67.5 to 90 degrees
+===========  ==========================  =================
+
+The bin is the sector where gx >= 0 and 7 - sector where gx < 0, so bins 0 to 7 cover 0 to 180 degrees in 22.5-degree steps. The constants 106/256 and 618/256 are tan(22.5) and tan(67.5) rounded to 8 fraction bits. The magnitude is ax + ay (0 to 510).
+
+Cells and blocks
+^^^^^^^^^^^^^^^^
+
+Cell (i, j) covers local columns 4i to 4i + 3 and rows 4j to 4j + 3. Its histogram G[bin] is the sum of the magnitudes of its 16 pixels in that bin (at most 8,160, 13 bits, kept in 16-bit fields).
+
+Block (i, j) is the 2 x 2 cells (i, j), (i + 1, j), (i, j + 1) and (i + 1, j + 1), numbered c = 0 to 3 in that order. Its 32 values are
+
+    h[8c + bin] = min(255, G_c[bin] >> 4)
+
+From them the block computes
+
+* the sum T = h[0] + ... + h[31] (13 bits),
+* the selection mask m[v] = 1 where 32 h[v] > T, which is h[v] above the block mean (k = 1),
+* the sum of squares Q = h[0]^2 + ... + h[31]^2 (at most 2,080,800, 21 bits),
+* the reciprocal of Q as a mantissa X and an exponent e.
+
+Reciprocal
+^^^^^^^^^^
+
+For Q = 0, X = 0 and e = 0. Otherwise e = floor(log2 Q) (0 to 20) and the mantissa is m = floor(Q x 2^(15 - e)), which lies in 32,768 to 65,535 and stands for D = m / 2^16 in [0.5, 1). Two Newton steps from a linear first guess give X, which stands for 1 / D in Q2.15:
+
+    X0 = 92521 - ((m x 61681) >> 16)
+    X1 = (X0 x (65536 - ((m x X0) >> 16))) >> 15
+    X  = (X1 x (65536 - ((m x X1) >> 16))) >> 15
+
+92521 and 61681 are 48/17 and 32/17 in Q.15. The first guess is within 1/17 of 1 / D, and two steps bring the error to about 2^-16. All values are unsigned and all shifts truncate. Then 1 / Q = X x 2^-(e + 16).
+
+Scoring
+-------
+
+Windows and block positions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Window (r, c) holds the 75 blocks (r + a, c + d) for a = 0 to 14 and d = 0 to 4. Block (r + a, c + d) has the block position b = 5a + d in the window, and a is its window block row. Blocks are scored in raster order: block rows from the top, blocks from the left. For each block, every live window that contains it is scored in stage 1, the stage-1 drop is applied, and then every window that is still alive is scored in stage 2.
+
+Stage 1
+^^^^^^^
+
+The stage-1 weights w1[b][v] are signed 8-bit numbers. For block B at position b of window W:
+
+    s1[W] = s1[W] + sum over v of h[v] x w1[b][v]
+
+s1 starts at 0 at the window's first block (b = 0). After the block with d = 4, the last block of the window's block row a, the window is dropped for the rest of the frame if s1[W] < T1[a], both taken as signed numbers. |s1| stays below 2^27, and it is kept in 31 bits.
+
+Stage 2
+^^^^^^^
+
+The pairs are (i, j) with 0 <= i < j <= 31, numbered
+
+    p = i (63 - i) / 2 + j - i - 1        (0 to 495)
+
+The selected pairs are those with m[i] = m[j] = 1. A block with n selected values has n(n - 1)/2 of them. The stage-2 weights w2[b][p] are signed 4-bit numbers. For a window W that is alive after the stage-1 drop of block B:
+
+    S2 = sum over selected pairs of h[i] x h[j] x w2[b][p]
+    s2[W] = s2[W] + ((S2 x X) >>> (e + 4))
+
+where >>> is an arithmetic shift to the right, which rounds toward minus infinity. The term is S2 / Q in Q.12 (S2 x 2^12 / Q). s2 starts at 0 at the window's first block and is kept in 32 bits. |S2 / Q| is at most 8 x 31 / 2 = 124, so s2 stays within 2^26 over 75 blocks.
+
+Decision
+^^^^^^^^
+
+A window that is still alive after its last block (b = 74), including the stage-1 drop against T1[14], is a detection when s2[W] >= T2. Its record carries x = 4c, y = 4r and the score s2[W]. A slice's detections come out in the order in which windows finish, which is raster order.
+
+Thresholds T1[0] to T1[14] and T2 are signed 32-bit values from the configuration registers and change only at a frame boundary.
+
+Memories
+--------
+
+Every slice has 17 macros, 136 in all. The read data of every macro arrives one cycle after the address, and is undefined in a cycle after one in which the macro was not enabled, so every read is registered where it is used.
+
+===================  =====================  ======  ================================================
+Group                Macro                  Count   Contents
+===================  =====================  ======  ================================================
+Line buffer          ``fakeram7_128x64``    3       Pixel rows y with y mod 3 = macro number, two rows a macro, and a third of the previous cell row
+Stage-1 weights      ``fakeram_256x64``     2       w1[b][0..15] in macro 0 and w1[b][16..31] in macro 1
+Stage-2 weights      ``fakeram_256x64``     10      w2[b][p] for p mod 10 = bank
+Running scores       ``fakeram_256x128``    2       Stage 1 (31-bit score and alive flag) and stage 2, 4 entries of 32 bits a word
+===================  =====================  ======  ================================================
+
+Stage-1 weights. Word 2b + h of macro g holds w1[b][16g + 8h + k] in byte k (bits 8k + 7 to 8k), h = 0 or 1. Two reads, one from each macro, give 16 weights a cycle. 150 of 256 words are used.
+
+Stage-2 weights. Weight (b, p) lies in bank p mod 10 at index 50b + p div 10, in word index div 16, nibble index mod 16 (bits 4k + 3 to 4k for nibble k). Each bank holds 75 x 50 = 3,750 weights in 235 words.
+
+Running scores. The window slot of window (r, c) is 60 (r mod 15) + c_local, where c_local counts the slice's own window columns from 0, so the 15 open window rows of at most 60 windows use 900 of 1,024 entries. Entry e lies in word e div 4 at bits 32 (e mod 4) + 31 to 32 (e mod 4). A stage-1 entry holds the score in bits 30:0 and the alive flag in bit 31. A slot is reused when its window row is 15 rows older, after that window has finished.
+
+Line buffer. Pixel row y lies in macro y mod 3, in its half (y div 3) mod 2, at word address 33 x half + word. Words 66 to 109 hold a third of the previous cell row (66 cells x 8 bins x 16 bits, macro c mod 3 for cell c). The buffer holds six rows, so a slot of pixel row y is free once the cell row that last needs it is done (cell row j needs rows 4j - 1 to 4j + 4). Credits are returned in the order in which slots are filled.
+
+Slice units and pipeline
+------------------------
+
+The units, in the order of the data flow:
+
+=================  ====================================================================================
+Unit               Job
+=================  ====================================================================================
+``slice_ctrl``     Decodes input words and headers, writes weight loads, sequences blocks, windows and stages, counts the level, raises ``busy``
+``line_buf``       Writes input words into the six-row pixel buffer, reads 3 x 6 pixel neighbourhoods, returns credits in fill order, keeps the previous cell row
+``grad_bin``       Gradients, fold, sector compares, bin and magnitude, for four pixels a cycle
+``cell_hist``      Eight-bin sums over 4 x 4 pixels
+``block_stats``    Block values, mean mask, sum of squares, reciprocal by two Newton steps
+``pair_gen``       Compacts the selected values, forms ``LANES`` pairs a pass with their index p, bank, word and nibble
+``bank_arb``       Grants the ten stage-2 banks to the lanes within one cycle, merges requests for the same word
+``mac_array``      ``LANES`` lanes, three register stages each, and an adder tree; stage 1 h x w1, stage 2 h_i x (h_j x w2)
+``win_score``      Read-modify-write of the running scores, scaling by X in two register stages, drop and decision, detection records
+=================  ====================================================================================
+
+Each lane has its own h_i and h_j from shifted copies of the compacted list, so a pass spans several i-rows and a window takes ceil(P / ``LANES``) passes for P selected pairs. Every multiplier is registered at its inputs and outputs, the SRAM read data is registered before it fans out to the lanes, and the pair index, bank and address of each lane are computed incrementally and registered, so the arbiter cycle holds only the bank compare, the grant and the address multiplexer.
+
+Throughput
+^^^^^^^^^^
+
+The requirement is 30 frames a second. The busiest slice scores 88,244 blocks a frame, so a block must retire in at most 401 cycles. The workload is taken per block: a quarter of the block's window positions alive when it is scored (about 19 of 75) and 64 selected pairs. At 16 lanes stage 1 takes at most 75 x 2 = 150 cycles, stage 2 about 19 x 7.5 = 143 cycles, and score traffic, block changes and the stall at each block row about 50, which is about 350 cycles a block.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the middle of the west edge. A balanced trunk runs along the strip between the slice rows to the eight slice clock gates, one at each slice's clock pin, and to the top's own registers, which are balanced to the trunk plus the gate plus the slice's internal latency. Inside a slice, the SRAM clock pins hang on the register tree. The insertion budget from the port to any flip-flop or SRAM clock pin is 595 ps at SS: about 300 ps of trunk and gate, 220 ps in the slice and 75 ps of margin. Skew across both levels must stay within 100 ps.
+
+``ring_clk`` (10 ns) is asynchronous to ``core_clk``. The ring node and the ring half of the register handshake run on it. The register file runs on ``core_clk`` and talks to the ring node through a four-phase level handshake with two-flip-flop synchronisers. A request is acted on once in the core domain, which then raises its acknowledge. After a core reset, the core half answers a request that is still raised with status 1 without acting on it, and acts again only after it has seen the request fall, so a core reset of any length never replays a write. The raw ring reset is also synchronised into the core domain, and the core half ignores the request from then until the ring has left reset and the request has been seen low, so a ring reset never completes a half-received write.
+
+Resets are synchronised in their own domain. The registered ready and valid outputs at the ports are cleared in the first cycle of the synchronised reset, and the logic behind them is reset one cycle later. The slices get a registered synchronous reset from the top.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains and the top sixteen, no chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters or leaves a slice, and no chain ends on a synchroniser's first stage. ``scan_en`` drives the test enable of every clock gate.
+
+Sizes and margins
+-----------------
+
+=====================================  ===============================================
+Item                                   Derivation
+=====================================  ===============================================
+Slice outline                          182 x 168 um first guess, frozen with the RTL
+Slice macro area                       3 x 361 + 12 x 702 + 2 x 1,404 = 12,318 um2
+Slice starting utilisation             54%: (12,318 + cells) / outline
+Top outline                            about 780 x 390 um: four slices and three channels of at most 12 um a row, two rows and a strip of about 40 um
+Setup and hold uncertainty             28 ps and 8 ps at both levels
+Stream input path                      5 cycles from the port to the slice's line buffer: port register, distributor, mid-strip register, slice input register, SRAM write
+=====================================  ===============================================
