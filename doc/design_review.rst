@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Line-buffer credits ran ahead of the free slots. Four credits came back for word 0 of four rows, and the next rows' words overwrote pixels that the vertical gradient still needed.
+     - serious
+     - Credits in fill order: a credit means that the slot which the next input word overwrites is free.
+     - Unit bench ``line_buf`` and ``front_end`` with the input at full rate and an assertion against overwriting a live word; bench runs at full rate compared with the model.
+   * - DR2
+     - Sharing h_i across the lanes cost one pass an i-row, so 12 selected values took 11 passes and about 420 cycles a block.
+     - serious
+     - Each lane takes its own h_i and h_j, so a window takes ceil(P / LANES) passes.
+     - Unit benches ``pair_gen`` and ``bank_arb`` on random masks, asserting the pass count and printing cycles a window.
+   * - DR3
+     - The workload counted only windows that survive all rows, while stage 2 runs on every window still alive when a block is scored.
+     - serious
+     - The workload is taken per block (a quarter of the block's windows alive), measured as ``alive_pct``, with drops spread over the rows.
+     - Bench run ``workload`` (``FIGURE block_cycles``, ``pairs_per_block``, ``alive_pct``).
+   * - DR4
+     - Processing every received block column gave 90,548 blocks a frame, which is 29.3 frames a second at 400 cycles a block.
+     - serious
+     - Only the block columns and rows that owned windows use are scored: 88,244 blocks, so 401 cycles a block are enough.
+     - ``python3 model/pde_model.py --pyramid``; bench run ``workload`` (``block_cycles`` at most 400).
+   * - DR5
+     - Four 33-bit stage-1 entries did not fit a 128-bit score word.
+     - minor
+     - A 31-bit score and the alive flag in each 32-bit entry.
+     - Unit bench ``win_score`` with a dropped and a live window in one word; bench run ``workload``.
+   * - DR6
+     - The toggle handshake between the ring node and the registers replayed or invented a write when one domain was reset alone.
+     - serious
+     - Four-phase level handshake, with each domain's reset also seen by the other, whose half returns to idle.
+     - Unit bench ``ring_cfg``; bench run ``ring_reset`` (after one and after two writes) and ``core_reset``.
+   * - DR7
+     - A slice with an empty stripe got no beat, never ended the level, and the merger waited for ever.
+     - serious
+     - Every slice gets a level header, and a slice that owns no window ends the level at once.
+     - Bench run ``pyramid`` (all 25 widths, 25 end-of-level records a frame); unit bench ``stripe_dist``.
+   * - DR8
+     - A slice's clock gate closed while the slice still held a record, which the merger then took again every cycle.
+     - serious
+     - ``busy`` covers every valid input word and every undelivered record.
+     - Bench run ``backpressure`` (``det_tready`` low until 2,000 cycles after every ``busy`` fell).
+   * - DR9
+     - A core reset in the middle of a weight load made the rest of the load land from address 0.
+     - serious
+     - Each load opens with a load header, and after a core reset the stream is dropped up to a frame or load header.
+     - Bench run ``core_reset`` (reset at beat 1,000 of a stage-2 load, then a full load and a frame).
+   * - DR10
+     - Each reset acted two or three cycles late at its port, and a ring byte in the first cycle after the ring reset ended was lost.
+     - serious
+     - The ring input is delayed by as many stages as the ring reset synchroniser. The port handshakes are cleared by the synchronised reset (see R2, which replaced the gating by the raw reset).
+     - Bench runs ``core_reset`` and ``ring_reset`` (no handshake while in reset; a ring packet in each of the first four cycles after release).
+   * - DR11
+     - SRAM hold repair at five buffers for each of about 1,380 macro inputs would be 13% of the cell area.
+     - serious
+     - SRAM clock pins early on the register tree, one shared load register for the weight-bank write data, hold delay ahead of a fan-out.
+     - Hold-buffer area script after the slice's first clock tree and hold repair, at both corners (clock-tree stage, not yet run).
+   * - DR12
+     - An IR split of 0.5% slice and 1.5% top could not hold at about 2.2 W/mm2 with 50 um bumps.
+     - serious
+     - 0.4% slice and 1.6% top, with M8 and M9 wide and dense and each bump a 20 um pad fed at several points.
+     - ``signoff ir`` on the first routed slice and on the first top with a power grid and bump sources (routing stage, not yet run).
+   * - DR13
+     - A lane's h_i x h_j x w2 in one cycle is about 1.3 ns at SS, and the 28% SLVT cap forbids closing it by upsizing.
+     - serious
+     - Lanes of three register stages, scaling in two.
+     - Placed timing of ``pde_slice`` at SS with derates: WNS within 5% of the period at SLVT of at most 28%.
+   * - DR14
+     - The slice's units imply 30,000 to 39,000 cells, so a 175 x 160 um slice misses 54% utilisation.
+     - serious
+     - The first synthesis sets ``LANES`` and the outline, which is frozen with the RTL.
+     - First-synthesis cell count by unit and the floorplan check of utilisation.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the top's registers balanced to trunk, gate and slice latency (about 520 ps), a register launching ``det_tdata`` leaves less than the 470 ps output delay allows, if the delay counts from the clock port.
+     - serious
+     - The port delays count from the mean clock arrival at the port registers, as sign-off times them. The neighbours' clocks must have that latency, which the integration notes state as a constraint.
+     - Sign-off ``timing`` (port budgets against the mean arrival, port-register skew) at both levels.
+   * - R2
+     - Gating ``pix_tready``, ``det_tvalid`` and ``ring_out_valid`` with the raw asynchronous reset can change them inside the neighbours' setup window, so a neighbour that was not reset can go metastable.
+     - serious
+     - No raw-reset gating. The registered ready and valid outputs are cleared in the first cycle of the synchronised reset, and the logic behind them is reset one cycle later.
+     - Bench runs ``core_reset`` and ``ring_reset`` (no handshake while in reset); sign-off ``crossings`` (the raw reset reaches only synchronisers).
+   * - R3
+     - The next level's header could reach the slices while they still scored the last block row of the previous level, so its detections got the new stripe offset.
+     - serious
+     - A level header is sent only after every slice has ended the previous level and its records have left the merger.
+     - Bench run ``thresholds`` (detections in a level's last window row, the next header right behind).
+   * - R4
+     - A response from the engine could collide with a foreign packet that arrives while the response is sent, and the ring has no flow control.
+     - serious
+     - An eight-byte queue holds foreign bytes while a response is sent. A response starts only between foreign packets.
+     - Unit bench ``ring_node``; bench run ``ring`` (a foreign packet right after a read request).
+   * - R5
+     - A core reset shorter than a ring cycle is missed by the ring half, and the core half repeats a write whose request is still raised.
+     - serious
+     - After a core reset, the core half answers a raised request with status 1 without acting and acts again only after it has seen the request fall.
+     - Unit bench ``ring_cfg``; bench run ``core_reset`` (a 10-cycle reset pulse during a write).
+   * - R6
+     - Thresholds written during a frame took effect at once, so early and late rows of open windows were judged by different sets.
+     - serious
+     - Shadow registers, copied to the slices at the next frame header after a ``COMMIT`` write.
+     - Bench run ``thresholds``.
