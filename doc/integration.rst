@@ -1,0 +1,33 @@
+Integration notes
+=================
+
+These notes are for the team that places Mandalay-PDE in the SoC. The engine is one hard block, ``pde_top``, with eight copies of the hardened slice ``pde_slice`` inside it.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the west edge and ``ring_clk`` on the north edge. The two clocks are asynchronous to each other. Every crossing between them goes through a two-flip-flop synchroniser or is held stable under a synchronised qualifier.
+
+The stream port delays (380 ps on ``pix_*`` and 470 ps on ``det_*``) count from the mean clock arrival at the engine's port registers, not from the ``core_clk`` port. The scaler's and the DSP's clocks must therefore arrive with the same latency as the engine's port registers, which the hand-off states with the clock latency window. If your clock tree cannot give them that latency, you must budget the difference as extra input or output delay.
+
+The slices are clocked through one clock gate each, placed in the strip at each slice's clock pin. Each slice instance sees the same latency window at its clock pin, and the window is part of the hand-off.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronised in its own domain. Either can be asserted alone, and the behaviour of each is given in the interface document (Resets). Because every flip-flop is reset synchronously, the clock of a domain must run while its reset is asserted, for at least four cycles of that clock.
+
+Ring
+----
+
+The engine is one node of the configuration ring, with the node number of the parameter ``RING_NODE``. The controller must wait for each response of the engine before it sends the engine another request. Packets for other nodes may come at any time and are forwarded unchanged.
+
+Test
+----
+
+``scan_en`` selects shift. In shift mode both clocks run at 10 ns. The sixteen chains have at most 2,500 flip-flops each, and each one passes through slice chains with a lockup latch where it enters and leaves a slice.
+
+Power
+-----
+
+The power grid of the top runs on M8 and M9 over the whole die and expects a VDD and a VSS bump every 50 um on each rail, staggered. The static IR-drop budget of 2% a rail is split into 0.4% inside a slice and 1.6% in the top.
