@@ -179,7 +179,7 @@ class Case:
         self.pending_ring |= asynchronous
         self.line(OP_RING, kind, (flags << 56) | data)
 
-    def cut_level(self, image, level, accepted):
+    def cut_level(self, image, level, accepted, read_during=False):
         """A level that a core reset cuts after `accepted` beats of the header and pixels."""
         height, width = image.shape
         self.join()
@@ -189,9 +189,9 @@ class Case:
         for kind, last, data in beats:
             result = scratch.beat(kind, last, data)
         self.add_level(result, cuttable=True)
-        self.cut(beats, accepted)
+        self.cut(beats, accepted, read_during)
 
-    def cut_load(self, target, first_word, words, accepted):
+    def cut_load(self, target, first_word, words, accepted, read_during=False):
         """A load that a core reset cuts; it must hold what the memory already holds."""
         for offset, word in enumerate(words):
             address = first_word + offset
@@ -201,11 +201,12 @@ class Case:
                 assert self.engine.stage2_memory[address >> 8][address & 0xFF] == word
         beats = [(model.KIND_LOAD, 0, model.load_header_word(target, first_word, len(words)))]
         beats += [(model.KIND_DATA, int(i == len(words) - 1), w) for i, w in enumerate(words)]
-        self.cut(beats, accepted)
+        self.cut(beats, accepted, read_during)
 
-    def cut(self, beats, accepted):
+    def cut(self, beats, accepted, read_during):
+        """The bench reads ID during the reset (status 1) or right after it (status 0)."""
         self.join()
-        self.line(OP_CUT, 0, (len(beats) << 32) | accepted)
+        self.line(OP_CUT, int(read_during), (len(beats) << 32) | accepted)
         for kind, last, data in beats:
             self.line(OP_BEAT, kind | (last << 2), data)
         self.engine.reset()
@@ -378,7 +379,7 @@ def case_backpressure(folder):
     case = Case("backpressure", 303)
     w1, w2 = synthetic_weights(case.rng)
     first = synthetic_image(case.rng, 256, 80)
-    second = synthetic_image(case.rng, 192, 96)
+    second = synthetic_image(case.rng, 512, 72)
     s1, _ = window_scores([first, second], w1, w2)
     t1 = spread_thresholds(s1, 0.98)
 
@@ -434,7 +435,7 @@ def case_core_reset(folder):
 
     # Reset at beat 1,000 of a stage-2 reload, then stray load data
     banks = model.stage2_words(w2)
-    case.cut_load(1, 0, [word for bank in banks for word in bank], 1001)
+    case.cut_load(1, 0, [word for bank in banks for word in bank], 1001, read_during=True)
     garbage = [int(v) for v in case.rng.integers(0, 1 << 63, 300, dtype=np.int64)]
     case.stray([(model.KIND_DATA, int(i == 299), word) for i, word in enumerate(garbage)])
     case.thresholds(t1, t2)

@@ -38,10 +38,10 @@ sim: sim-build
 	for run in $$runs; do \
 	  echo "sim: running +test=$$run"; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_OUT)/obj/Vpde_top_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1; \
+	  $(BENCH_OUT)/obj/Vpde_top_tb +verilator+quiet +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  grep -E '^(FIGURE|BENCH|ERROR)' $(BENCH_OUT)/$$run.log | head -20; \
-	  if tail -1 $(BENCH_OUT)/$$run.log | grep -q '^BENCH PASS'; then \
+	  if grep -v '^- ' $(BENCH_OUT)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 	    echo "sim: $$run passed in $$(awk "BEGIN{printf \"%.1f\", $$end - $$start}") s"; \
 	  else \
 	    tail -5 $(BENCH_OUT)/$$run.log; echo "sim: $$run FAILED in $$(awk "BEGIN{printf \"%.1f\", $$end - $$start}") s"; failed="$$failed $$run"; \
