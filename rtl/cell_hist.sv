@@ -10,8 +10,8 @@ module cell_hist (
   input  logic [8:0]    block_rows,
 
   // Cell neighbourhoods
-  output logic          window_request,
-  input  logic          window_accept,
+  output logic          cell_request,
+  input  logic          cell_accept,
 
   // Previous cell row
   output logic          store_request,
@@ -118,7 +118,7 @@ module cell_hist (
       end
       case (state)
         CELL_START: begin
-          if (window_accept) begin
+          if (cell_accept) begin
             state <= CELL_BUSY;
           end
         end
@@ -198,7 +198,7 @@ module cell_hist (
     end
   end
 
-  assign window_request = (state == CELL_START);
+  assign cell_request = (state == CELL_START);
 
   // Issue each store access once
   assign store_request = !store_issued && (state == ROW_WRITE || state == BLOCK_READ

@@ -5,13 +5,13 @@ module grad_bin (
   input  logic         rst_n,
 
   // Neighbourhood of one pixel pair
-  input  logic         window_valid,
-  input  logic         window_pair,
-  input  logic         window_first,
-  input  logic         window_last,
-  input  logic [47:0]  window_up,
-  input  logic [47:0]  window_center,
-  input  logic [47:0]  window_down,
+  input  logic         neighbourhood_valid,
+  input  logic         neighbourhood_pair,
+  input  logic         neighbourhood_first,
+  input  logic         neighbourhood_last,
+  input  logic [47:0]  neighbourhood_up,
+  input  logic [47:0]  neighbourhood_center,
+  input  logic [47:0]  neighbourhood_down,
 
   // Bin and magnitude of each pixel of the pair
   output logic         bin_valid,
@@ -42,9 +42,9 @@ module grad_bin (
       stage_first <= '0;
       stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], window_valid};
-      stage_first <= {stage_first[2:0], window_valid && window_first};
-      stage_last <= {stage_last[2:0], window_valid && window_last};
+      stage_valid <= {stage_valid[2:0], neighbourhood_valid};
+      stage_first <= {stage_first[2:0], neighbourhood_valid && neighbourhood_first};
+      stage_last <= {stage_last[2:0], neighbourhood_valid && neighbourhood_last};
     end
   end
 
@@ -64,16 +64,16 @@ module grad_bin (
 
     // Pick the lane's pixel, column 2 x pair + lane + 1 of the neighbourhood
     always_ff @(posedge clk) begin
-      if (window_pair) begin
-        left <= window_center[8 * (lane + 2) +: 8];
-        right <= window_center[8 * (lane + 4) +: 8];
-        up <= window_up[8 * (lane + 3) +: 8];
-        down <= window_down[8 * (lane + 3) +: 8];
+      if (neighbourhood_pair) begin
+        left <= neighbourhood_center[8 * (lane + 2) +: 8];
+        right <= neighbourhood_center[8 * (lane + 4) +: 8];
+        up <= neighbourhood_up[8 * (lane + 3) +: 8];
+        down <= neighbourhood_down[8 * (lane + 3) +: 8];
       end else begin
-        left <= window_center[8 * lane +: 8];
-        right <= window_center[8 * (lane + 2) +: 8];
-        up <= window_up[8 * (lane + 1) +: 8];
-        down <= window_down[8 * (lane + 1) +: 8];
+        left <= neighbourhood_center[8 * lane +: 8];
+        right <= neighbourhood_center[8 * (lane + 2) +: 8];
+        up <= neighbourhood_up[8 * (lane + 1) +: 8];
+        down <= neighbourhood_down[8 * (lane + 1) +: 8];
       end
     end
 

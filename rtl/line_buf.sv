@@ -18,15 +18,15 @@ module line_buf (
   output logic         words_done,
 
   // Cell neighbourhoods, one pixel pair a cycle
-  input  logic         window_request,
-  output logic         window_accept,
-  output logic         window_valid,
-  output logic         window_pair,
-  output logic         window_first,
-  output logic         window_last,
-  output logic [47:0]  window_up,
-  output logic [47:0]  window_center,
-  output logic [47:0]  window_down,
+  input  logic         cell_request,
+  output logic         cell_accept,
+  output logic         neighbourhood_valid,
+  output logic         neighbourhood_pair,
+  output logic         neighbourhood_first,
+  output logic         neighbourhood_last,
+  output logic [47:0]  neighbourhood_up,
+  output logic [47:0]  neighbourhood_center,
+  output logic [47:0]  neighbourhood_down,
 
   // Previous cell row
   input  logic         store_request,
@@ -44,11 +44,11 @@ module line_buf (
   localparam logic [6:0] STORE_BASE = 7'd66;
 
   typedef enum logic [1:0] {
-    WINDOW_IDLE,
-    WINDOW_SETUP,
-    WINDOW_WAIT,
-    WINDOW_READ
-  } window_state_t;
+    READ_IDLE,
+    READ_SETUP,
+    READ_WAIT,
+    READ_ACTIVE
+  } read_state_t;
 
   typedef enum logic [1:0] {
     STORE_IDLE,
@@ -86,8 +86,8 @@ module line_buf (
   logic        credit_open;
   logic        credit_free;
 
-  // Window sequencer
-  window_state_t window_state;
+  // Neighbourhood read sequencer
+  read_state_t read_state;
   logic        cell_parity;
   logic        cell_left_edge;
   logic        cell_right_edge;
@@ -109,11 +109,11 @@ module line_buf (
   logic        cell_complete;
   logic        words_written;
   logic [5:0]  step_word;
-  logic [5:0]  window_word_low;
-  logic [5:0]  window_word_high;
+  logic [5:0]  cell_word_low;
+  logic [5:0]  cell_word_high;
 
-  // Returned window data and output stage
-  logic [2:0]  window_returned;
+  // Returned neighbourhood data and output stage
+  logic [2:0]  read_returned;
   logic        returned_step;
   logic [7:0]  neighbourhood [3][6];
   logic        row_ready;
@@ -275,8 +275,8 @@ module line_buf (
   end
 
   // Find the two words that hold columns 4i-1 to 4i+4
-  assign window_word_high = next_column[0] ? next_column[6:1] + 6'd1 : next_column[6:1];
-  assign window_word_low = (next_column == 7'd0) ? 6'd0 : window_word_high - 6'd1;
+  assign cell_word_high = next_column[0] ? next_column[6:1] + 6'd1 : next_column[6:1];
+  assign cell_word_low = (next_column == 7'd0) ? 6'd0 : cell_word_high - 6'd1;
 
   assign cell_bottom_row = {next_row, 2'b00} + 11'd4;
 
@@ -286,9 +286,9 @@ module line_buf (
                        || (write_row == last_row && write_word > last_word);
 
   // Grant reads where no input word is written
-  assign read_granted = (window_state == WINDOW_READ) ? (read_pending & ~write_select) : 3'b000;
+  assign read_granted = (read_state == READ_ACTIVE) ? (read_pending & ~write_select) : 3'b000;
   assign read_remaining = read_pending & ~read_granted;
-  assign step_complete = (window_state == WINDOW_READ) && (read_remaining == 3'b000);
+  assign step_complete = (read_state == READ_ACTIVE) && (read_remaining == 3'b000);
   assign row_complete = step_complete && read_step;
   assign cell_complete = row_complete && (pixel_line == 2'd3);
 
@@ -309,28 +309,28 @@ module line_buf (
   // Sequence the reads of one cell, two steps a pixel row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_state <= WINDOW_IDLE;
+      read_state <= READ_IDLE;
       read_pending <= '0;
       read_step <= 1'b0;
       pixel_line <= '0;
     end else if (level_start) begin
-      window_state <= WINDOW_IDLE;
+      read_state <= READ_IDLE;
       read_pending <= '0;
       read_step <= 1'b0;
       pixel_line <= '0;
     end else begin
-      case (window_state)
-        WINDOW_IDLE: begin
-          if (window_request && store_state == STORE_IDLE) begin
-            window_state <= WINDOW_SETUP;
+      case (read_state)
+        READ_IDLE: begin
+          if (cell_request && store_state == STORE_IDLE) begin
+            read_state <= READ_SETUP;
           end
         end
-        WINDOW_SETUP: begin
-          window_state <= WINDOW_WAIT;
+        READ_SETUP: begin
+          read_state <= READ_WAIT;
         end
-        WINDOW_WAIT: begin
+        READ_WAIT: begin
           if (words_written) begin
-            window_state <= WINDOW_READ;
+            read_state <= READ_ACTIVE;
             read_pending <= 3'b111;
             read_step <= 1'b0;
             pixel_line <= '0;
@@ -349,27 +349,27 @@ module line_buf (
           end else begin
             read_pending <= '0;
             read_step <= 1'b0;
-            window_state <= WINDOW_IDLE;
+            read_state <= READ_IDLE;
           end
         end
       endcase
     end
   end
 
-  assign window_accept = (window_state == WINDOW_IDLE) && window_request && (store_state == STORE_IDLE);
+  assign cell_accept = (read_state == READ_IDLE) && cell_request && (store_state == STORE_IDLE);
 
   // Latch the cell's words, edges and rows
   // The word that holds one column of the cell is read first, so the next row's first step
   // overwrites only columns that the second pixel pair of the output no longer needs.
   always_ff @(posedge clk) begin
-    if (window_state == WINDOW_SETUP) begin
+    if (read_state == READ_SETUP) begin
       cell_parity <= next_column[0];
       cell_left_edge <= (next_column == 7'd0);
       cell_right_edge <= ({next_column, 2'b00} + 9'd4 >= valid_columns);
-      word_small <= next_column[0] ? window_word_high : window_word_low;
-      word_large <= next_column[0] ? window_word_low : window_word_high;
+      word_small <= next_column[0] ? cell_word_high : cell_word_low;
+      word_large <= next_column[0] ? cell_word_low : cell_word_high;
       last_row <= (cell_bottom_row < level_height) ? cell_bottom_row : level_height - 11'd1;
-      last_word <= (window_word_high < row_words) ? window_word_high : row_words - 6'd1;
+      last_word <= (cell_word_high < row_words) ? cell_word_high : row_words - 6'd1;
       pixel_row <= {next_row, 2'b00};
       pixel_phase <= next_row_phase;
     end else if (row_complete) begin
@@ -381,17 +381,17 @@ module line_buf (
   // Load returned bytes into the neighbourhood, rows by macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_returned <= '0;
+      read_returned <= '0;
       returned_step <= 1'b0;
     end else begin
-      window_returned <= read_granted;
+      read_returned <= read_granted;
       returned_step <= read_step;
     end
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_neighbourhood
     always_ff @(posedge clk) begin
-      if (window_returned[m]) begin
+      if (read_returned[m]) begin
         if (!cell_parity && !returned_step) begin
           neighbourhood[m][0] <= macro_read_data[m][63:56];
         end
@@ -487,16 +487,16 @@ module line_buf (
     end
   end
 
-  for (genvar c = 0; c < 6; c++) begin : g_window
-    assign window_up[8 * c +: 8] = up_bytes[c];
-    assign window_center[8 * c +: 8] = center_bytes[c];
-    assign window_down[8 * c +: 8] = down_bytes[c];
+  for (genvar c = 0; c < 6; c++) begin : g_output
+    assign neighbourhood_up[8 * c +: 8] = up_bytes[c];
+    assign neighbourhood_center[8 * c +: 8] = center_bytes[c];
+    assign neighbourhood_down[8 * c +: 8] = down_bytes[c];
   end
 
-  assign window_valid = output_active;
-  assign window_pair = output_parity ^ output_second;
-  assign window_first = output_active && !output_second && (output_line == 2'd0);
-  assign window_last = output_active && output_second && (output_line == 2'd3);
+  assign neighbourhood_valid = output_active;
+  assign neighbourhood_pair = output_parity ^ output_second;
+  assign neighbourhood_first = output_active && !output_second && (output_line == 2'd0);
+  assign neighbourhood_last = output_active && output_second && (output_line == 2'd3);
 
   // Place cell c in macro c mod 2 at word 66 + c / 2
   assign setup_left_macro = store_cell[0] ? 3'b010 : 3'b001;
@@ -507,7 +507,7 @@ module line_buf (
                        : store_is_write ? (pixel_valid ? 3'b000 : store_pending)
                        : (store_pending & ~write_select);
   assign store_accept = (store_state == STORE_IDLE) && store_request
-                      && (window_state == WINDOW_IDLE) && !window_request;
+                      && (read_state == READ_IDLE) && !cell_request;
 
   // Sequence one read of two cells or one write of a cell
   always_ff @(posedge clk) begin
@@ -567,7 +567,7 @@ module line_buf (
   assign store_valid[1] = |(store_returned & store_right_macro);
 
   // Drive the macros, input writes first
-  assign access_request = (window_state == WINDOW_READ) ? read_pending
+  assign access_request = (read_state == READ_ACTIVE) ? read_pending
                         : (store_state == STORE_ACCESS) ? store_pending
                         : 3'b000;
 
@@ -575,7 +575,7 @@ module line_buf (
 
   for (genvar m = 0; m < 3; m++) begin : g_access
     always_comb begin
-      if (window_state == WINDOW_READ) begin
+      if (read_state == READ_ACTIVE) begin
         access_address[m] = read_half[m] ? HALF_WORDS + {1'b0, step_word} : {1'b0, step_word};
       end else if (store_right_macro[m] && !store_is_write) begin
         access_address[m] = store_right_address;

@@ -26,15 +26,15 @@ module cell_hist_tb;
   logic [63:0]  pixel_data;
   logic         credit;
   logic         words_done;
-  logic         window_request;
-  logic         window_accept;
-  logic         window_valid;
-  logic         window_pair;
-  logic         window_first;
-  logic         window_last;
-  logic [47:0]  window_up;
-  logic [47:0]  window_center;
-  logic [47:0]  window_down;
+  logic         cell_request;
+  logic         cell_accept;
+  logic         neighbourhood_valid;
+  logic         neighbourhood_pair;
+  logic         neighbourhood_first;
+  logic         neighbourhood_last;
+  logic [47:0]  neighbourhood_up;
+  logic [47:0]  neighbourhood_center;
+  logic [47:0]  neighbourhood_down;
   logic         store_request;
   logic         store_write;
   logic [6:0]   store_column;
@@ -76,15 +76,15 @@ module cell_hist_tb;
     .pixel_data     (pixel_data),
     .credit         (credit),
     .words_done     (words_done),
-    .window_request (window_request),
-    .window_accept  (window_accept),
-    .window_valid   (window_valid),
-    .window_pair    (window_pair),
-    .window_first   (window_first),
-    .window_last    (window_last),
-    .window_up      (window_up),
-    .window_center  (window_center),
-    .window_down    (window_down),
+    .cell_request (cell_request),
+    .cell_accept  (cell_accept),
+    .neighbourhood_valid   (neighbourhood_valid),
+    .neighbourhood_pair    (neighbourhood_pair),
+    .neighbourhood_first   (neighbourhood_first),
+    .neighbourhood_last    (neighbourhood_last),
+    .neighbourhood_up      (neighbourhood_up),
+    .neighbourhood_center  (neighbourhood_center),
+    .neighbourhood_down    (neighbourhood_down),
     .store_request  (store_request),
     .store_write    (store_write),
     .store_column   (store_column),
@@ -99,13 +99,13 @@ module cell_hist_tb;
   grad_bin u_grad_bin (
     .clk            (clk),
     .rst_n          (rst_n),
-    .window_valid   (window_valid),
-    .window_pair    (window_pair),
-    .window_first   (window_first),
-    .window_last    (window_last),
-    .window_up      (window_up),
-    .window_center  (window_center),
-    .window_down    (window_down),
+    .neighbourhood_valid   (neighbourhood_valid),
+    .neighbourhood_pair    (neighbourhood_pair),
+    .neighbourhood_first   (neighbourhood_first),
+    .neighbourhood_last    (neighbourhood_last),
+    .neighbourhood_up      (neighbourhood_up),
+    .neighbourhood_center  (neighbourhood_center),
+    .neighbourhood_down    (neighbourhood_down),
     .bin_valid      (bin_valid),
     .bin_first      (bin_first),
     .bin_last       (bin_last),
@@ -119,8 +119,8 @@ module cell_hist_tb;
     .level_start    (level_start),
     .block_columns  (block_columns),
     .block_rows     (block_rows),
-    .window_request (window_request),
-    .window_accept  (window_accept),
+    .cell_request (cell_request),
+    .cell_accept  (cell_accept),
     .store_request  (store_request),
     .store_write    (store_write),
     .store_column   (store_column),
@@ -246,7 +246,7 @@ module cell_hist_tb;
       end
       words_written += 1;
     end
-    if (rst_n && window_valid && window_last) begin
+    if (rst_n && neighbourhood_valid && neighbourhood_last) begin
       cells_read += 1;
     end
     if (rst_n && credits_returned > (height - 6) * words && height > 6) begin

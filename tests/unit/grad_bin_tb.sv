@@ -8,13 +8,13 @@ module grad_bin_tb;
   logic rst_n = 1'b0;
   always #0.5 clk = ~clk;
 
-  logic         window_valid = 1'b0;
-  logic         window_pair = 1'b0;
-  logic         window_first = 1'b0;
-  logic         window_last = 1'b0;
-  logic [47:0]  window_up = '0;
-  logic [47:0]  window_center = '0;
-  logic [47:0]  window_down = '0;
+  logic         neighbourhood_valid = 1'b0;
+  logic         neighbourhood_pair = 1'b0;
+  logic         neighbourhood_first = 1'b0;
+  logic         neighbourhood_last = 1'b0;
+  logic [47:0]  neighbourhood_up = '0;
+  logic [47:0]  neighbourhood_center = '0;
+  logic [47:0]  neighbourhood_down = '0;
   logic         bin_valid;
   logic         bin_first;
   logic         bin_last;
@@ -24,13 +24,13 @@ module grad_bin_tb;
   grad_bin u_grad_bin (
     .clk           (clk),
     .rst_n         (rst_n),
-    .window_valid  (window_valid),
-    .window_pair   (window_pair),
-    .window_first  (window_first),
-    .window_last   (window_last),
-    .window_up     (window_up),
-    .window_center (window_center),
-    .window_down   (window_down),
+    .neighbourhood_valid  (neighbourhood_valid),
+    .neighbourhood_pair   (neighbourhood_pair),
+    .neighbourhood_first  (neighbourhood_first),
+    .neighbourhood_last   (neighbourhood_last),
+    .neighbourhood_up     (neighbourhood_up),
+    .neighbourhood_center (neighbourhood_center),
+    .neighbourhood_down   (neighbourhood_down),
     .bin_valid     (bin_valid),
     .bin_first     (bin_first),
     .bin_last      (bin_last),
@@ -84,21 +84,21 @@ module grad_bin_tb;
     logic [11:0] ref0;
     logic [11:0] ref1;
     c = pair ? 3 : 1;
-    window_up = {6{8'($urandom)}};
-    window_center = {6{8'($urandom)}};
-    window_down = {6{8'($urandom)}};
-    window_center[8 * (c - 1) +: 8] = (gx0 < 0) ? 8'(-gx0) : 8'd0;
-    window_center[8 * (c + 1) +: 8] = (gx0 < 0) ? 8'd0 : 8'(gx0);
-    window_center[8 * c +: 8] = (gx1 < 0) ? 8'(-gx1) : 8'd0;
-    window_center[8 * (c + 2) +: 8] = (gx1 < 0) ? 8'd0 : 8'(gx1);
-    window_up[8 * c +: 8] = (gy0 < 0) ? 8'(-gy0) : 8'd0;
-    window_down[8 * c +: 8] = (gy0 < 0) ? 8'd0 : 8'(gy0);
-    window_up[8 * (c + 1) +: 8] = (gy1 < 0) ? 8'(-gy1) : 8'd0;
-    window_down[8 * (c + 1) +: 8] = (gy1 < 0) ? 8'd0 : 8'(gy1);
-    window_valid = 1'b1;
-    window_pair = pair;
-    window_first = first;
-    window_last = last;
+    neighbourhood_up = {6{8'($urandom)}};
+    neighbourhood_center = {6{8'($urandom)}};
+    neighbourhood_down = {6{8'($urandom)}};
+    neighbourhood_center[8 * (c - 1) +: 8] = (gx0 < 0) ? 8'(-gx0) : 8'd0;
+    neighbourhood_center[8 * (c + 1) +: 8] = (gx0 < 0) ? 8'd0 : 8'(gx0);
+    neighbourhood_center[8 * c +: 8] = (gx1 < 0) ? 8'(-gx1) : 8'd0;
+    neighbourhood_center[8 * (c + 2) +: 8] = (gx1 < 0) ? 8'd0 : 8'(gx1);
+    neighbourhood_up[8 * c +: 8] = (gy0 < 0) ? 8'(-gy0) : 8'd0;
+    neighbourhood_down[8 * c +: 8] = (gy0 < 0) ? 8'd0 : 8'(gy0);
+    neighbourhood_up[8 * (c + 1) +: 8] = (gy1 < 0) ? 8'(-gy1) : 8'd0;
+    neighbourhood_down[8 * (c + 1) +: 8] = (gy1 < 0) ? 8'd0 : 8'(gy1);
+    neighbourhood_valid = 1'b1;
+    neighbourhood_pair = pair;
+    neighbourhood_first = first;
+    neighbourhood_last = last;
     ref0 = reference(gx0, gy0);
     ref1 = reference(gx1, gy1);
     expected.push_back('{ref0[11:9], ref0[8:0], ref1[11:9], ref1[8:0], first, last});
@@ -149,12 +149,12 @@ module grad_bin_tb;
     end
 
     // Leave gaps in the input
-    window_valid = 1'b0;
+    neighbourhood_valid = 1'b0;
     repeat (5) @(posedge clk);
     #0.1;
     for (int n = 0; n < 2000; n++) begin
       if ($urandom_range(1) == 0) begin
-        window_valid = 1'b0;
+        neighbourhood_valid = 1'b0;
         @(posedge clk);
         #0.1;
       end else begin
@@ -162,7 +162,7 @@ module grad_bin_tb;
               $urandom_range(510) - 255, 1'($urandom), 1'($urandom), 1'($urandom));
       end
     end
-    window_valid = 1'b0;
+    neighbourhood_valid = 1'b0;
     repeat (10) @(posedge clk);
 
     $display("grad_bin: %0d pairs checked, bins 0 to 7 seen %0d %0d %0d %0d %0d %0d %0d %0d", checked,

@@ -23,15 +23,15 @@ module line_buf_tb;
   logic [63:0]  pixel_data;
   logic         credit;
   logic         words_done;
-  logic         window_request = 1'b0;
-  logic         window_accept;
-  logic         window_valid;
-  logic         window_pair;
-  logic         window_first;
-  logic         window_last;
-  logic [47:0]  window_up;
-  logic [47:0]  window_center;
-  logic [47:0]  window_down;
+  logic         cell_request = 1'b0;
+  logic         cell_accept;
+  logic         neighbourhood_valid;
+  logic         neighbourhood_pair;
+  logic         neighbourhood_first;
+  logic         neighbourhood_last;
+  logic [47:0]  neighbourhood_up;
+  logic [47:0]  neighbourhood_center;
+  logic [47:0]  neighbourhood_down;
   logic         store_request = 1'b0;
   logic         store_write = 1'b0;
   logic [6:0]   store_column = '0;
@@ -54,15 +54,15 @@ module line_buf_tb;
     .pixel_data     (pixel_data),
     .credit         (credit),
     .words_done     (words_done),
-    .window_request (window_request),
-    .window_accept  (window_accept),
-    .window_valid   (window_valid),
-    .window_pair    (window_pair),
-    .window_first   (window_first),
-    .window_last    (window_last),
-    .window_up      (window_up),
-    .window_center  (window_center),
-    .window_down    (window_down),
+    .cell_request (cell_request),
+    .cell_accept  (cell_accept),
+    .neighbourhood_valid   (neighbourhood_valid),
+    .neighbourhood_pair    (neighbourhood_pair),
+    .neighbourhood_first   (neighbourhood_first),
+    .neighbourhood_last    (neighbourhood_last),
+    .neighbourhood_up      (neighbourhood_up),
+    .neighbourhood_center  (neighbourhood_center),
+    .neighbourhood_down    (neighbourhood_down),
     .store_request  (store_request),
     .store_write    (store_write),
     .store_column   (store_column),
@@ -95,7 +95,7 @@ module line_buf_tb;
   int           words_sent;
   int           words_written;
   int           cells_read;
-  int           windows_checked;
+  int           neighbourhoods_checked;
   int           stores_checked;
   logic         pipe_valid [PIPE];
   logic [63:0]  pipe_data [PIPE];
@@ -175,7 +175,7 @@ module line_buf_tb;
       end
       words_written += 1;
     end
-    if (rst_n && window_valid && window_last) begin
+    if (rst_n && neighbourhood_valid && neighbourhood_last) begin
       cells_read += 1;
     end
   end
@@ -193,13 +193,13 @@ module line_buf_tb;
   always @(posedge clk) begin
     int y;
     int x;
-    if (rst_n && window_valid) begin
+    if (rst_n && neighbourhood_valid) begin
       y = 4 * current_row + current_line;
       for (int c = 0; c < 6; c++) begin
         x = 4 * current_column - 1 + c;
-        if (window_center[8 * c +: 8] !== pixel(x, y)
-            || (c >= 1 && c <= 4 && (window_up[8 * c +: 8] !== pixel(x, y - 1)
-                                     || window_down[8 * c +: 8] !== pixel(x, y + 1)))) begin
+        if (neighbourhood_center[8 * c +: 8] !== pixel(x, y)
+            || (c >= 1 && c <= 4 && (neighbourhood_up[8 * c +: 8] !== pixel(x, y - 1)
+                                     || neighbourhood_down[8 * c +: 8] !== pixel(x, y + 1)))) begin
           if (errors < 20) begin
             $display("ERROR: cell %0d of row %0d, pixel row %0d, column %0d differs", current_column,
                      current_row, y, c);
@@ -207,14 +207,14 @@ module line_buf_tb;
           errors += 1;
         end
       end
-      if (window_first !== (current_line == 0 && window_pair == current_column[0])) begin
+      if (neighbourhood_first !== (current_line == 0 && neighbourhood_pair == current_column[0])) begin
         $display("ERROR: first flag wrong at cell %0d of row %0d", current_column, current_row);
         errors += 1;
       end
-      if (window_pair != current_column[0]) begin
+      if (neighbourhood_pair != current_column[0]) begin
         current_line += 1;
       end
-      windows_checked += 1;
+      neighbourhoods_checked += 1;
     end
   end
 
@@ -316,14 +316,14 @@ module line_buf_tb;
           current_column = i;
           current_row = j;
           current_line = 0;
-          window_request = 1'b1;
+          cell_request = 1'b1;
           do begin
             #0.4;
-            accepted = window_accept;
+            accepted = cell_accept;
             @(posedge clk);
             #0.1;
           end while (!accepted);
-          window_request = 1'b0;
+          cell_request = 1'b0;
           while (current_line < 4) begin
             @(posedge clk);
             #0.1;
@@ -362,7 +362,7 @@ module line_buf_tb;
       errors += 1;
     end
     $display("line_buf: case %s done, %0d neighbourhoods and %0d cell-row reads checked, %0d credits",
-             name, windows_checked, stores_checked, credits_returned);
+             name, neighbourhoods_checked, stores_checked, credits_returned);
   endtask
 
   initial begin
@@ -386,7 +386,7 @@ module line_buf_tb;
     for (int k = 0; k < 128; k++) begin
       stored_known[k] = 1'b0;
     end
-    windows_checked = 0;
+    neighbourhoods_checked = 0;
     stores_checked = 0;
     $display("line_buf: input gaps %0d%%, pauses %0d%%, credit overrun %0d", gap_percent, pause_percent, overrun);
     repeat (5) @(posedge clk);
