@@ -416,15 +416,14 @@ module front_end_tb;
     $display("front_end: case %s, W %0d H %0d first column %0d, %0d words, %0d blocks",
              name, config_words[0], config_words[1], config_words[2], total_words, total_blocks);
 
-    // Present the geometry, then start the level
+    // Present the geometry and start the level with its first word in the same cycle,
+    // as the slice controller does when a pixel word follows the header at once
     @(posedge clk);
     level_height <= config_words[1];
     valid_columns <= config_words[4];
     row_words <= config_words[5];
     block_columns <= config_words[7];
     block_rows <= config_words[8];
-    @(posedge clk);
-    level_start <= 1'b1;
     height = config_words[1];
     columns = config_words[4];
     words = (config_words[5] == 0) ? 1 : config_words[5];
@@ -436,19 +435,25 @@ module front_end_tb;
     words_written = 0;
     cells_read = 0;
     blocks_seen = 0;
+    sending <= 1'b1;
+    repeat (PIPE) @(posedge clk);
+    level_start <= 1'b1;
     last_transfer = cycle;
     valid_since = -1;
-    sending = 1'b1;
     start = cycle;
     @(posedge clk);
     level_start <= 1'b0;
+    if (total_words > 0 && gap_percent == 0 && words_written != 1) begin
+      $display("ERROR: the first word did not arrive with level_start");
+      errors += 1;
+    end
 
     // Wait for every block and word
     while ((blocks_seen < total_blocks || !words_done || words_sent < total_words) && cycle - start < 2000000) begin
       @(posedge clk);
     end
     repeat (50) @(posedge clk);
-    sending = 1'b0;
+    sending <= 1'b0;
     if (blocks_seen != total_blocks || !words_done || words_written != total_words) begin
       $display("ERROR: case %s ended with %0d of %0d blocks, %0d of %0d words, words_done %0d",
                name, blocks_seen, total_blocks, words_written, total_words, words_done);
