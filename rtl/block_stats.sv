@@ -125,7 +125,11 @@ module block_stats (
           state <= SCALE;
         end
         SCALE: begin
-          state <= (square_sum == 21'd0) ? FULL : NEWTON;
+          if (square_sum == 21'd0) begin
+            state <= FULL;
+          end else begin
+            state <= NEWTON;
+          end
           step <= '0;
           cycle <= '0;
         end

@@ -104,7 +104,11 @@ module cell_hist (
       block_row <= '0;
       store_issued <= 1'b0;
     end else if (level_start) begin
-      state <= (block_columns != 7'd0) ? CELL_START : IDLE;
+      if (block_columns != 7'd0) begin
+        state <= CELL_START;
+      end else begin
+        state <= IDLE;
+      end
       phase <= FIRST_ROW;
       cell_column <= '0;
       block_row <= '0;
