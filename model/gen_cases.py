@@ -643,6 +643,10 @@ def case_thresholds(folder):
     case.drain()
     case.check_registers()
 
+    # Levels too small for any window end at once
+    case.frame([synthetic_image(case.rng, 40, 20), synthetic_image(case.rng, 8, 1), synthetic_image(case.rng, 128, 60)])
+    case.drain()
+
     def records(results):
         return [sorted(r for s in result.slices for r in s.records) for result in results]
 
