@@ -23,9 +23,8 @@ module cell_hist (
 
   // Bins of each pixel pair
   input  logic          bin_valid,
-  input  logic          bin_first,
   input  logic          bin_last,
-  input  logic [5:0]    bin_index,
+  input  logic [15:0]   bin_select,
   input  logic [17:0]   bin_magnitude,
 
   // Lower cells of the next block
@@ -66,13 +65,18 @@ module cell_hist (
   logic [63:0] cell_values;
   logic [63:0] kept_cell;
 
-  // Accumulate the magnitudes of each pixel pair by bin
+  // Clear the sums as a cell starts and accumulate each pixel pair by bin
+  // The previous cell's values are used up before the next cell is requested.
   always_ff @(posedge clk) begin
-    if (bin_valid) begin
+    if (cell_accept) begin
       for (int b = 0; b < 8; b++) begin
-        histogram[b] <= (bin_first ? 13'd0 : histogram[b])
-                      + ((bin_index[2:0] == 3'(b)) ? {4'd0, bin_magnitude[8:0]} : 13'd0)
-                      + ((bin_index[5:3] == 3'(b)) ? {4'd0, bin_magnitude[17:9]} : 13'd0);
+        histogram[b] <= '0;
+      end
+    end else if (bin_valid) begin
+      for (int b = 0; b < 8; b++) begin
+        histogram[b] <= histogram[b]
+                      + (bin_select[b] ? {4'd0, bin_magnitude[8:0]} : 13'd0)
+                      + (bin_select[8 + b] ? {4'd0, bin_magnitude[17:9]} : 13'd0);
       end
     end
   end

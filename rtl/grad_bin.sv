@@ -7,7 +7,6 @@ module grad_bin (
   // Neighbourhood of one pixel pair
   input  logic         neighbourhood_valid,
   input  logic         neighbourhood_pair,
-  input  logic         neighbourhood_first,
   input  logic         neighbourhood_last,
   input  logic [47:0]  neighbourhood_up,
   input  logic [47:0]  neighbourhood_center,
@@ -15,15 +14,13 @@ module grad_bin (
 
   // Bin and magnitude of each pixel of the pair
   output logic         bin_valid,
-  output logic         bin_first,
   output logic         bin_last,
-  output logic [5:0]   bin_index,
+  output logic [15:0]  bin_select,
   output logic [17:0]  bin_magnitude
 );
 
   // Pipeline flags
   logic [3:0]  stage_valid;
-  logic [3:0]  stage_first;
   logic [3:0]  stage_last;
 
   // Gradients
@@ -39,17 +36,14 @@ module grad_bin (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      stage_first <= '0;
       stage_last <= '0;
     end else begin
       stage_valid <= {stage_valid[2:0], neighbourhood_valid};
-      stage_first <= {stage_first[2:0], neighbourhood_valid && neighbourhood_first};
       stage_last <= {stage_last[2:0], neighbourhood_valid && neighbourhood_last};
     end
   end
 
   assign bin_valid = stage_valid[3];
-  assign bin_first = stage_first[3];
   assign bin_last = stage_last[3];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -60,7 +54,7 @@ module grad_bin (
     logic [15:0] scaled_y;
     logic [17:0] low_bound;
     logic [17:0] high_bound;
-    logic [1:0]  sector;
+    logic [3:0]  sector;
 
     // Pick the lane's pixel, column 2 x pair + lane + 1 of the neighbourhood
     always_ff @(posedge clk) begin
@@ -99,19 +93,21 @@ module grad_bin (
 
     always_comb begin
       if ({2'b00, scaled_y} < low_bound) begin
-        sector = 2'd0;
+        sector = 4'b0001;
       end else if (absolute_y[lane] < absolute_x[lane]) begin
-        sector = 2'd1;
+        sector = 4'b0010;
       end else if ({2'b00, scaled_y} < high_bound) begin
-        sector = 2'd2;
+        sector = 4'b0100;
       end else begin
-        sector = 2'd3;
+        sector = 4'b1000;
       end
     end
 
-    // Register the bin and the magnitude
+    // Register the bin, one-hot, and the magnitude
+    // Bins 0 to 3 are the sectors where gx >= 0, bins 7 to 4 the same sectors where gx < 0.
     always_ff @(posedge clk) begin
-      bin_index[3 * lane +: 3] <= negative[lane] ? 3'd7 - {1'b0, sector} : {1'b0, sector};
+      bin_select[8 * lane +: 8] <= negative[lane] ? {sector[0], sector[1], sector[2], sector[3], 4'b0000}
+                                                  : {4'b0000, sector};
       bin_magnitude[9 * lane +: 9] <= {1'b0, absolute_x[lane]} + {1'b0, absolute_y[lane]};
     end
   end

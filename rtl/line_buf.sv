@@ -22,7 +22,6 @@ module line_buf (
   output logic         cell_accept,
   output logic         neighbourhood_valid,
   output logic         neighbourhood_pair,
-  output logic         neighbourhood_first,
   output logic         neighbourhood_last,
   output logic [47:0]  neighbourhood_up,
   output logic [47:0]  neighbourhood_center,
@@ -495,7 +494,6 @@ module line_buf (
 
   assign neighbourhood_valid = output_active;
   assign neighbourhood_pair = output_parity ^ output_second;
-  assign neighbourhood_first = output_active && !output_second && (output_line == 2'd0);
   assign neighbourhood_last = output_active && output_second && (output_line == 2'd3);
 
   // Place cell c in macro c mod 2 at word 66 + c / 2

@@ -30,7 +30,6 @@ module front_end_tb;
   logic         cell_accept;
   logic         neighbourhood_valid;
   logic         neighbourhood_pair;
-  logic         neighbourhood_first;
   logic         neighbourhood_last;
   logic [47:0]  neighbourhood_up;
   logic [47:0]  neighbourhood_center;
@@ -45,9 +44,8 @@ module front_end_tb;
   logic [63:0]  store_left;
   logic [63:0]  store_right;
   logic         bin_valid;
-  logic         bin_first;
   logic         bin_last;
-  logic [5:0]   bin_index;
+  logic [15:0]  bin_select;
   logic [17:0]  bin_magnitude;
   logic         cells_ready;
   logic         cells_load;
@@ -81,7 +79,6 @@ module front_end_tb;
     .cell_accept  (cell_accept),
     .neighbourhood_valid   (neighbourhood_valid),
     .neighbourhood_pair    (neighbourhood_pair),
-    .neighbourhood_first   (neighbourhood_first),
     .neighbourhood_last    (neighbourhood_last),
     .neighbourhood_up      (neighbourhood_up),
     .neighbourhood_center  (neighbourhood_center),
@@ -102,15 +99,13 @@ module front_end_tb;
     .rst_n          (rst_n),
     .neighbourhood_valid   (neighbourhood_valid),
     .neighbourhood_pair    (neighbourhood_pair),
-    .neighbourhood_first   (neighbourhood_first),
     .neighbourhood_last    (neighbourhood_last),
     .neighbourhood_up      (neighbourhood_up),
     .neighbourhood_center  (neighbourhood_center),
     .neighbourhood_down    (neighbourhood_down),
     .bin_valid      (bin_valid),
-    .bin_first      (bin_first),
     .bin_last       (bin_last),
-    .bin_index      (bin_index),
+    .bin_select     (bin_select),
     .bin_magnitude  (bin_magnitude)
   );
 
@@ -129,9 +124,8 @@ module front_end_tb;
     .store_accept   (store_accept),
     .store_done     (store_done),
     .bin_valid      (bin_valid),
-    .bin_first      (bin_first),
     .bin_last       (bin_last),
-    .bin_index      (bin_index),
+    .bin_select     (bin_select),
     .bin_magnitude  (bin_magnitude),
     .cells_ready    (cells_ready),
     .cells_load     (cells_load),

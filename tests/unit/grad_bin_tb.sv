@@ -10,15 +10,13 @@ module grad_bin_tb;
 
   logic         neighbourhood_valid = 1'b0;
   logic         neighbourhood_pair = 1'b0;
-  logic         neighbourhood_first = 1'b0;
   logic         neighbourhood_last = 1'b0;
   logic [47:0]  neighbourhood_up = '0;
   logic [47:0]  neighbourhood_center = '0;
   logic [47:0]  neighbourhood_down = '0;
   logic         bin_valid;
-  logic         bin_first;
   logic         bin_last;
-  logic [5:0]   bin_index;
+  logic [15:0]  bin_select;
   logic [17:0]  bin_magnitude;
 
   grad_bin u_grad_bin (
@@ -26,15 +24,13 @@ module grad_bin_tb;
     .rst_n         (rst_n),
     .neighbourhood_valid  (neighbourhood_valid),
     .neighbourhood_pair   (neighbourhood_pair),
-    .neighbourhood_first  (neighbourhood_first),
     .neighbourhood_last   (neighbourhood_last),
     .neighbourhood_up     (neighbourhood_up),
     .neighbourhood_center (neighbourhood_center),
     .neighbourhood_down   (neighbourhood_down),
     .bin_valid     (bin_valid),
-    .bin_first     (bin_first),
     .bin_last      (bin_last),
-    .bin_index     (bin_index),
+    .bin_select    (bin_select),
     .bin_magnitude (bin_magnitude)
   );
 
@@ -44,7 +40,6 @@ module grad_bin_tb;
     logic [8:0] magnitude0;
     logic [2:0] bin1;
     logic [8:0] magnitude1;
-    logic       first;
     logic       last;
   } result_t;
 
@@ -79,7 +74,7 @@ module grad_bin_tb;
   endfunction
 
   // Place two gradients in the lanes of one pixel pair
-  task automatic drive(int gx0, int gy0, int gx1, int gy1, logic pair, logic first, logic last);
+  task automatic drive(int gx0, int gy0, int gx1, int gy1, logic pair, logic last);
     int c;
     logic [11:0] ref0;
     logic [11:0] ref1;
@@ -97,11 +92,10 @@ module grad_bin_tb;
     neighbourhood_down[8 * (c + 1) +: 8] = (gy1 < 0) ? 8'd0 : 8'(gy1);
     neighbourhood_valid = 1'b1;
     neighbourhood_pair = pair;
-    neighbourhood_first = first;
     neighbourhood_last = last;
     ref0 = reference(gx0, gy0);
     ref1 = reference(gx1, gy1);
-    expected.push_back('{ref0[11:9], ref0[8:0], ref1[11:9], ref1[8:0], first, last});
+    expected.push_back('{ref0[11:9], ref0[8:0], ref1[11:9], ref1[8:0], last});
     @(posedge clk);
     #0.1;
   endtask
@@ -111,16 +105,19 @@ module grad_bin_tb;
     result_t want;
     if (rst_n && bin_valid) begin
       want = expected.pop_front();
-      if (bin_index !== {want.bin1, want.bin0} || bin_magnitude !== {want.magnitude1, want.magnitude0}
-          || bin_first !== want.first || bin_last !== want.last) begin
+      if (bin_select !== {8'd1 << want.bin1, 8'd1 << want.bin0}
+          || bin_magnitude !== {want.magnitude1, want.magnitude0}
+          || bin_last !== want.last) begin
         if (errors < 10) begin
-          $display("ERROR: result %0d got bins %0d %0d magnitudes %0d %0d, expected %0d %0d and %0d %0d",
-                   checked, bin_index[2:0], bin_index[5:3], bin_magnitude[8:0], bin_magnitude[17:9],
+          $display("ERROR: result %0d got bins %b %b magnitudes %0d %0d, expected %0d %0d and %0d %0d",
+                   checked, bin_select[7:0], bin_select[15:8], bin_magnitude[8:0], bin_magnitude[17:9],
                    want.bin0, want.bin1, want.magnitude0, want.magnitude1);
         end
         errors += 1;
       end
-      bin_count[bin_index[2:0]] += 1;
+      for (int b = 0; b < 8; b++) begin
+        bin_count[b] += bin_select[b];
+      end
       checked += 1;
     end
   end
@@ -138,10 +135,10 @@ module grad_bin_tb;
     total = 0;
     for (int gy = -255; gy <= 255; gy++) begin
       for (gx = -255; gx <= 254; gx += 2) begin
-        drive(gx, gy, gx + 1, gy, total[0], total % 7 == 0, total % 5 == 0);
+        drive(gx, gy, gx + 1, gy, total[0], total % 5 == 0);
         total += 1;
       end
-      drive(255, gy, 255, -gy, total[0], 1'b0, 1'b0);
+      drive(255, gy, 255, -gy, total[0], 1'b0);
       total += 1;
       if ((gy + 256) % 128 == 0) begin
         $display("grad_bin: gy up to %0d, %0d pairs checked", gy, checked);
@@ -159,7 +156,7 @@ module grad_bin_tb;
         #0.1;
       end else begin
         drive($urandom_range(510) - 255, $urandom_range(510) - 255, $urandom_range(510) - 255,
-              $urandom_range(510) - 255, 1'($urandom), 1'($urandom), 1'($urandom));
+              $urandom_range(510) - 255, 1'($urandom), 1'($urandom));
       end
     end
     neighbourhood_valid = 1'b0;

@@ -27,7 +27,6 @@ module line_buf_tb;
   logic         cell_accept;
   logic         neighbourhood_valid;
   logic         neighbourhood_pair;
-  logic         neighbourhood_first;
   logic         neighbourhood_last;
   logic [47:0]  neighbourhood_up;
   logic [47:0]  neighbourhood_center;
@@ -58,7 +57,6 @@ module line_buf_tb;
     .cell_accept  (cell_accept),
     .neighbourhood_valid   (neighbourhood_valid),
     .neighbourhood_pair    (neighbourhood_pair),
-    .neighbourhood_first   (neighbourhood_first),
     .neighbourhood_last    (neighbourhood_last),
     .neighbourhood_up      (neighbourhood_up),
     .neighbourhood_center  (neighbourhood_center),
@@ -207,8 +205,8 @@ module line_buf_tb;
           errors += 1;
         end
       end
-      if (neighbourhood_first !== (current_line == 0 && neighbourhood_pair == current_column[0])) begin
-        $display("ERROR: first flag wrong at cell %0d of row %0d", current_column, current_row);
+      if (neighbourhood_last !== (current_line == 3 && neighbourhood_pair != current_column[0])) begin
+        $display("ERROR: last flag wrong at cell %0d of row %0d", current_column, current_row);
         errors += 1;
       end
       if (neighbourhood_pair != current_column[0]) begin
