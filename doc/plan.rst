@@ -120,7 +120,7 @@ Every slice has 17 macros, 136 in all. The read data of every macro arrives one 
 ===================  =====================  ======  ================================================
 Group                Macro                  Count   Contents
 ===================  =====================  ======  ================================================
-Line buffer          ``fakeram7_128x64``    3       Pixel rows y with y mod 3 = macro number, two rows a macro, and a third of the previous cell row
+Line buffer          ``fakeram7_128x64``    3       Pixel rows y with y mod 3 = macro number, two rows a macro, and the previous cell row
 Stage-1 weights      ``fakeram_256x64``     2       w1[b][0..15] in macro 0 and w1[b][16..31] in macro 1
 Stage-2 weights      ``fakeram_256x64``     10      w2[b][p] for p mod 10 = bank
 Running scores       ``fakeram_256x128``    2       Stage 1 (31-bit score and alive flag) and stage 2, 4 entries of 32 bits a word
@@ -132,7 +132,7 @@ Stage-2 weights. Weight (b, p) lies in bank p mod 10 at index 50b + p div 10, in
 
 Running scores. The window slot of window (r, c) is 60 (r mod 15) + c_local, where c_local counts the slice's own window columns from 0, so the 15 open window rows of at most 60 windows use 900 of 1,024 entries. Entry e lies in word e div 4 at bits 32 (e mod 4) + 31 to 32 (e mod 4). A stage-1 entry holds the score in bits 30:0 and the alive flag in bit 31. A slot is reused when its window row is 15 rows older, after that window has finished.
 
-Line buffer. Pixel row y lies in macro y mod 3, in its half (y div 3) mod 2, at word address 33 x half + word. Words 66 to 109 hold a third of the previous cell row (66 cells x 8 bins x 16 bits, macro c mod 3 for cell c). The buffer holds six rows, so a slot of pixel row y is free once the cell row that last needs it is done (cell row j needs rows 4j - 1 to 4j + 4). Credits are returned in the order in which slots are filled.
+Line buffer. Pixel row y lies in macro y mod 3, in its half (y div 3) mod 2, at word address 33 x half + word. Words 66 to 98 of macros 0 and 1 hold the previous cell row as the block values h of each cell, one word a cell with byte k for bin k, cell c in macro c mod 2 at word 66 + c div 2. Cells i and i + 1 lie in different macros, so both upper cells of a block are read in one cycle. Input words always win at a macro, and a cell-row write waits for a cycle without one. The buffer holds six rows, so a slot of pixel row y is free once the cell row that last needs it is done (cell row j needs rows 4j - 1 to 4j + 4). Credits are returned in the order in which slots are filled.
 
 Slice units and pipeline
 ------------------------
@@ -144,9 +144,9 @@ Unit               Job
 =================  ====================================================================================
 ``slice_ctrl``     Decodes input words and headers, writes weight loads, sequences blocks, windows and stages, counts the level, raises ``busy``
 ``line_buf``       Writes input words into the six-row pixel buffer, reads 3 x 6 pixel neighbourhoods, returns credits in fill order, keeps the previous cell row
-``grad_bin``       Gradients, fold, sector compares, bin and magnitude, for four pixels a cycle
-``cell_hist``      Eight-bin sums over 4 x 4 pixels
-``block_stats``    Block values, mean mask, sum of squares, reciprocal by two Newton steps
+``grad_bin``       Gradients, fold, sector compares, bin and magnitude, for two pixels a cycle
+``cell_hist``      Eight-bin sums over 4 x 4 pixels and the clipped values h of each cell
+``block_stats``    Mean mask, sum of squares, reciprocal by two Newton steps
 ``pair_gen``       Compacts the selected values, forms ``LANES`` pairs a pass with their index p, bank, word and nibble
 ``bank_arb``       Grants the ten stage-2 banks to the lanes within one cycle, merges requests for the same word
 ``mac_array``      ``LANES`` lanes, three register stages each, and an adder tree; stage 1 h x w1, stage 2 h_i x (h_j x w2)
