@@ -23,6 +23,7 @@ OP_BLOCK = 2     # column, row, last, recip, exponent, mask, values: one block o
 OP_RECORD = 3    # record: the next record expected on det_*
 OP_LEVEL_END = 4  # wait for the end-of-level record
 OP_WORKLOAD = 5  # 1 starts and 0 stops the cycle count
+OP_CREDITS = 6   # count: the credits that the distributor holds after a level header
 
 
 class SliceCase:
@@ -158,6 +159,50 @@ class SliceCase:
         if workload:
             self.lines.append(f"{OP_WORKLOAD:x} 0")
 
+    def image_level(self, image, level, first, last, slice_index, drop_share=None, detect_share=0.5):
+        """One slice level from an image: header, pixel words and the expected records."""
+        height, width = image.shape
+        stripe = model.stripe_width(width)
+        first_column = slice_index * stripe
+        header = model.level_header_word(width, height, level, first, last)
+        header |= (stripe & 0x1FF) << 42
+        header |= (first_column & 0x7FF) << 51
+        first_window, owned = model.owned_windows(width, slice_index)
+        cell_rows = height // 4
+        owns = owned > 0 and cell_rows >= 16
+
+        # Place the thresholds on this slice's own scores, then score it with the model itself
+        if owns and drop_share is not None:
+            values = slice_values(image, slice_index)
+            self.score(values, cell_rows - 15, owned, level, drop_share, detect_share)
+            self.thresholds(self.t1, self.t2)
+        result = model.score_slice(image, slice_index, level, self.w1, self.w2, self.t1, self.t2)
+
+        self.word(model.KIND_LEVEL, header)
+        if owns:
+            words = min((stripe + 24) // 8, -(-width // 8) - first_column // 8)
+            self.lines.append(f"{OP_CREDITS:x} {6 * words:x}")
+            for y in range(height):
+                for n in range(words):
+                    packed = 0
+                    for i in range(8):
+                        x = first_column + 8 * n + i
+                        pixel = int(image[y, x]) if x < width else int(self.rng.integers(0, 256))
+                        packed |= pixel << (8 * i)
+                    self.word(model.KIND_PIXELS, packed)
+        for record in result.records:
+            fields = model.unpack_record(record)
+            local = model.pack_record(model.RECORD_DETECTION, level, fields["x"] - 4 * first_window, fields["y"],
+                                      fields["score"])
+            self.lines.append(f"{OP_RECORD:x} {local:016x}")
+        self.lines.append(f"{OP_RECORD:x} {model.pack_record(model.RECORD_END, level, 0, 0, 0):016x}")
+        self.lines.append(f"{OP_LEVEL_END:x} 0")
+        if owns:
+            self.notes.append(f"level {level}: {width} x {height}, slice {slice_index}, {result.blocks} blocks, "
+                              f"{len(result.records)} detections")
+        else:
+            self.notes.append(f"level {level}: {width} x {height}, slice {slice_index}, no window")
+
     def score(self, values, window_rows, owned, level, drop_share, detect_share):
         """Records of a slice from its block values, as the model scores them."""
         mask = model.block_mask(values)
@@ -215,6 +260,49 @@ class SliceCase:
                 handle.write(line + "\n")
 
 
+def slice_values(image, slice_index):
+    """Block values of a slice, as the model's slice scoring forms them."""
+    height, width = image.shape
+    _, owned = model.owned_windows(width, slice_index)
+    first_column, columns = model.received_columns(width, slice_index)
+    pixels = image[:, first_column:first_column + columns]
+    bins, magnitudes = model.gradients(pixels)
+    histograms = model.cell_histograms(bins, magnitudes, height // 4, owned + 5)
+    return model.block_values(histograms)
+
+
+def make_image(width, height, rng):
+    """Patches of texture, edges and noise, so that blocks vary."""
+    image = np.zeros((height, width), dtype=np.int64)
+    for top in range(0, height, 8):
+        for left in range(0, width, 8):
+            kind = rng.integers(0, 5)
+            patch = image[top:top + 8, left:left + 8]
+            rows, columns = np.indices(patch.shape)
+            if kind == 0:
+                patch[:] = rng.integers(0, 256)
+            elif kind == 1:
+                patch[:] = rng.integers(0, 256, size=patch.shape)
+            elif kind == 2:
+                patch[:] = np.where((rows + columns) % int(rng.integers(2, 6)) == 0, 230, 20)
+            elif kind == 3:
+                patch[:] = np.clip(rng.integers(0, 128) + int(rng.integers(-30, 31)) * columns
+                                   + int(rng.integers(-30, 31)) * rows, 0, 255)
+            else:
+                patch[:] = np.where(columns > int(rng.integers(0, 8)), 200, 40) + rng.integers(0, 20, size=patch.shape)
+    return np.clip(image, 0, 255)
+
+
+def slice_case():
+    case = SliceCase(seed=23)
+    case.load_weights()
+    case.image_level(make_image(128, 80, case.rng), 1, True, False, 0, drop_share=0.0, detect_share=0.5)
+    case.image_level(make_image(100, 72, case.rng), 2, False, False, 5)
+    case.image_level(make_image(290, 70, case.rng), 3, False, False, 6, drop_share=0.15, detect_share=0.5)
+    case.image_level(make_image(400, 72, case.rng), 4, False, True, 1, drop_share=0.1, detect_share=0.5)
+    return case
+
+
 def back_end_case():
     case = SliceCase(seed=7)
     case.load_weights()
@@ -242,6 +330,7 @@ def main():
     cases = {
         os.path.join("slice_ctrl", "back_end.hex"): back_end_case(),
         os.path.join("slice_ctrl", "workload.hex"): workload_case(),
+        os.path.join("pde_slice", "levels.hex"): slice_case(),
     }
     for name, case in cases.items():
         path = os.path.join(args.out, name)
