@@ -1,0 +1,99 @@
+# pde_slice sign-off configuration
+
+include = "signoff/pde_slice.limits.toml"
+design = "designs/pde_slice.json"
+
+[files]
+synth = "build/flow/pde_slice/results/asap7/pde_slice/base/1_2_yosys.v"
+odb = "build/flow/pde_slice/results/asap7/pde_slice/base/6_final.odb"
+gds = "build/flow/pde_slice/results/asap7/pde_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pde_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pde_slice_shift.sdc"]
+
+# Port budgets. Inputs come from registers in the top's strip and outputs go to registers there;
+# the derivation stands in the functional SDC.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.03, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.03, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.03, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "det_*"
+modes = ["func"]
+input_ns = [0.03, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan chains join lockup latches in the strip, which open on the falling edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [4.9, 5.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
