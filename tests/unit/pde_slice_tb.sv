@@ -2,101 +2,115 @@
 
 module pde_slice_tb;
 
-  localparam int LANES = 16;
+  // Slices of the planned width and of both ends of the accepted range, on one input stream
+  localparam int SLICES = 3;
+  localparam int LANE_COUNTS [SLICES] = '{16, 12, 24};
 
   logic clk = 1'b0;
   logic rst_n;
 
   always #1 clk = !clk;
 
-  logic        in_valid;
-  logic [1:0]  in_kind;
-  logic [63:0] in_data;
-  logic        in_last;
-  logic        in_credit;
-  logic        cfg_valid;
-  logic [7:0]  cfg_addr;
-  logic [31:0] cfg_data;
-  logic        det_valid;
-  logic [63:0] det_data;
-  logic        det_ready;
-  logic        busy;
-  logic [3:0]  scan_out;
-  logic        gate_enable;
-  logic        slice_clk;
+  logic              in_valid;
+  logic [1:0]        in_kind;
+  logic [63:0]       in_data;
+  logic              in_last;
+  logic              cfg_valid;
+  logic [7:0]        cfg_addr;
+  logic [31:0]       cfg_data;
+  logic              det_ready;
+  logic [SLICES-1:0] in_credit;
+  logic [SLICES-1:0] det_valid;
+  logic [63:0]       det_data [SLICES];
+  logic [SLICES-1:0] busy;
+  logic [SLICES-1:0] slice_clk;
+  logic [3:0]        scan_out [SLICES];
 
-  // Gate the slice clock as the top does: open for a word or write, while busy and in reset
-  assign gate_enable = busy | in_valid | cfg_valid | !rst_n;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (1'b0),
-    .gated_clk   (slice_clk)
-  );
-
-  pde_slice #(.LANES(LANES)) dut (
-    .core_clk  (slice_clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_kind   (in_kind),
-    .in_data   (in_data),
-    .in_last   (in_last),
-    .in_credit (in_credit),
-    .cfg_valid (cfg_valid),
-    .cfg_addr  (cfg_addr),
-    .cfg_data  (cfg_data),
-    .det_valid (det_valid),
-    .det_data  (det_data),
-    .det_ready (det_ready),
-    .busy      (busy),
-    .scan_en   (1'b0),
-    .scan_in   (4'd0),
-    .scan_out  (scan_out)
-  );
-
-  int errors = 0;
-  int cycle = 0;
-  int random_state = 9;
-  int credits = 0;
-  int row_words = 0;
-  int gated_cycles = 0;
+  int          errors = 0;
+  int          cycle = 0;
+  int          random_state = 9;
+  int          credits [SLICES];
+  int          row_words = 0;
+  int          gated_cycles = 0;
   logic [63:0] expected [$];
-  int records_seen = 0;
+  logic [65:0] received [$];
+  int          ends_seen [SLICES];
+  int          records_seen [SLICES];
+
+  for (genvar index = 0; index < SLICES; index++) begin : g_slice
+    logic gate_enable;
+
+    // Gate the slice clock as the top does: open for a word or write, while busy and in reset
+    assign gate_enable = busy[index] | in_valid | cfg_valid | !rst_n;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (1'b0),
+      .gated_clk   (slice_clk[index])
+    );
+
+    pde_slice #(.LANES(LANE_COUNTS[index])) dut (
+      .core_clk  (slice_clk[index]),
+      .rst_n     (rst_n),
+      .in_valid  (in_valid),
+      .in_kind   (in_kind),
+      .in_data   (in_data),
+      .in_last   (in_last),
+      .in_credit (in_credit[index]),
+      .cfg_valid (cfg_valid),
+      .cfg_addr  (cfg_addr),
+      .cfg_data  (cfg_data),
+      .det_valid (det_valid[index]),
+      .det_data  (det_data[index]),
+      .det_ready (det_ready),
+      .busy      (busy[index]),
+      .scan_en   (1'b0),
+      .scan_in   (4'd0),
+      .scan_out  (scan_out[index])
+    );
+
+    // Count the credits that the slice returns
+    always @(posedge slice_clk[index]) begin
+      if (rst_n && in_credit[index])
+        credits[index]++;
+    end
+
+    // Collect records, compared with the model's at each level end
+    always @(posedge slice_clk[index]) begin
+      if (rst_n && det_valid[index] && det_ready) begin
+        received.push_back({2'(index), det_data[index]});
+        if (det_data[index][63:61] == 3'd2)
+          ends_seen[index]++;
+        records_seen[index]++;
+      end
+    end
+  end
 
   function automatic int next_random(input int range);
     random_state = random_state * 1103515245 + 12345;
     return ((random_state >>> 8) & 32'h7fffff) % range;
   endfunction
 
+  function automatic int fewest_credits();
+    int fewest;
+    fewest = credits[0];
+    for (int index = 1; index < SLICES; index++) begin
+      if (credits[index] < fewest)
+        fewest = credits[index];
+    end
+    return fewest;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
-    if (!gate_enable)
+    if (!g_slice[0].gate_enable)
       gated_cycles++;
   end
 
-  // Count the credits that the slice returns
-  always @(posedge slice_clk) begin
-    if (rst_n && in_credit)
-      credits++;
-  end
-
-  // Take records with back-pressure and compare them in order
+  // Take records with back-pressure
   always @(negedge clk) begin
     det_ready = next_random(4) != 0;
-  end
-
-  // Collect records, compared with the model's at each level end
-  logic [63:0] received [$];
-  int          ends_seen = 0;
-
-  always @(posedge slice_clk) begin
-    if (rst_n && det_valid && det_ready) begin
-      received.push_back(det_data);
-      if (det_data[63:61] == 3'd2)
-        ends_seen++;
-      records_seen++;
-    end
   end
 
   initial begin
@@ -125,7 +139,12 @@ module pde_slice_tb;
       $finish;
     end
     void'($fgets(header_line, file));
-    $display("pde_slice_tb: whole slice, LANES=%0d, case %s", LANES, path);
+    $display("pde_slice_tb: whole slices of 16, 12 and 24 lanes against the model, case %s", path);
+    for (int index = 0; index < SLICES; index++) begin
+      credits[index] = 0;
+      ends_seen[index] = 0;
+      records_seen[index] = 0;
+    end
 
     rst_n     = 1'b0;
     in_valid  = 1'b0;
@@ -146,19 +165,23 @@ module pde_slice_tb;
 
           // Send a pixel word only against a credit, with a random gap now and then
           if (kind == 0) begin
-            while (credits == 0 || next_random(16) == 0) begin
+            while (fewest_credits() == 0 || next_random(16) == 0) begin
               @(negedge clk);
             end
-            credits--;
+            for (int index = 0; index < SLICES; index++) begin
+              credits[index]--;
+            end
             in_last = row_words != 0 && (word_index % row_words) == row_words - 1;
             word_index++;
           end else begin
             in_last = 1'b0;
           end
           if (kind == 1) begin
-            wait (!busy);
+            wait (busy == '0);
             @(negedge clk);
-            credits = 0;
+            for (int index = 0; index < SLICES; index++) begin
+              credits[index] = 0;
+            end
             row_words = 0;
             word_index = 0;
             level_start_cycle = cycle;
@@ -174,7 +197,7 @@ module pde_slice_tb;
           int address;
           logic [31:0] data;
           void'($fscanf(file, "%h %h", address, data));
-          wait (!busy);
+          wait (busy == '0);
           @(negedge clk);
           cfg_valid = 1'b1;
           cfg_addr  = 8'(address);
@@ -190,30 +213,56 @@ module pde_slice_tb;
         4: begin
           int unused;
           void'($fscanf(file, "%h", unused));
-          wait (ends_seen != 0);
-          ends_seen--;
-          while (expected.size() != 0 || received.size() != 0) begin
-            logic [63:0] want;
-            logic [63:0] got;
-            want = (expected.size() != 0) ? expected.pop_front() : 64'hx;
-            got  = (received.size() != 0) ? received.pop_front() : 64'hx;
-            if (got !== want) begin
-              $display("ERROR: record %h, expected %h", got, want);
-              errors++;
+          for (int index = 0; index < SLICES; index++) begin
+            logic [63:0] model_records [$];
+            logic [63:0] slice_records [$];
+            logic [65:0] others [$];
+            slice_records.delete();
+            others.delete();
+            while (ends_seen[index] == 0) begin
+              @(negedge clk);
+            end
+            ends_seen[index]--;
+
+            // Take this slice's records up to its end-of-level record
+            while (received.size() != 0) begin
+              logic [65:0] entry;
+              entry = received.pop_front();
+              if (entry[65:64] == 2'(index) && (slice_records.size() == 0 ||
+                                                slice_records[$][63:61] != 3'd2))
+                slice_records.push_back(entry[63:0]);
+              else
+                others.push_back(entry);
+            end
+            received = others;
+
+            model_records = expected;
+            while (model_records.size() != 0 || slice_records.size() != 0) begin
+              logic [63:0] want;
+              logic [63:0] got;
+              want = (model_records.size() != 0) ? model_records.pop_front() : '1;
+              got  = (slice_records.size() != 0) ? slice_records.pop_front() : '1;
+              if (got != want) begin
+                $display("ERROR: LANES=%0d record %h, expected %h", LANE_COUNTS[index], got, want);
+                errors++;
+              end
             end
           end
+          expected.delete();
           repeat (2) @(negedge clk);
-          if (busy) begin
+          if (busy != '0) begin
             $display("ERROR: busy after the end-of-level record");
             errors++;
           end
           $display("pde_slice_tb: level ended after %0d cycles, %0d records so far, %0d credits left over",
-                   cycle - level_start_cycle, records_seen, credits);
+                   cycle - level_start_cycle, records_seen[0], credits[0]);
         end
         6: begin
           int count;
           void'($fscanf(file, "%h", count));
-          credits   = count;
+          for (int index = 0; index < SLICES; index++) begin
+            credits[index] = count;
+          end
           row_words = count / 6;
         end
         default: begin
