@@ -303,6 +303,22 @@ def slice_case():
     return case
 
 
+def slice_workload_case():
+    """A level with about 64 selected pairs a block and a quarter of the windows alive when scored."""
+    import gen_cases
+    case = SliceCase(seed=31)
+    case.load_weights()
+    for noise in (10.0, 11.0, 12.0, 9.0, 13.0, 8.0):
+        image = gen_cases.synthetic_image(np.random.default_rng(2020), 512, 160, noise=noise)
+        values = slice_values(image, 2)
+        if 64.0 <= model.selected_pairs(model.block_mask(values)).mean() <= 76.0:
+            break
+    case.lines.append(f"{OP_WORKLOAD:x} 1")
+    case.image_level(image, 0, True, True, 2, drop_share=0.25, detect_share=0.5)
+    case.lines.append(f"{OP_WORKLOAD:x} 0")
+    return case
+
+
 def back_end_case():
     case = SliceCase(seed=7)
     case.load_weights()
@@ -331,6 +347,7 @@ def main():
         os.path.join("slice_ctrl", "back_end.hex"): back_end_case(),
         os.path.join("slice_ctrl", "workload.hex"): workload_case(),
         os.path.join("pde_slice", "levels.hex"): slice_case(),
+        os.path.join("pde_slice", "workload.hex"): slice_workload_case(),
     }
     for name, case in cases.items():
         path = os.path.join(args.out, name)

@@ -87,6 +87,30 @@ module pde_slice_tb;
     end
   end
 
+  // Time the blocks of the 16-lane slice, and apart those with all 75 window positions
+  bit measuring = 1'b0;
+  int measure_start;
+  int blocks_taken = 0;
+  int previous_take = 0;
+  bit previous_interior = 1'b0;
+  int interior_cycles = 0;
+  int interior_blocks = 0;
+
+  always @(posedge clk) begin
+    if (measuring && g_slice[0].dut.u_slice_ctrl.block_take) begin
+      if (previous_interior) begin
+        interior_cycles += cycle - previous_take;
+        interior_blocks++;
+      end
+      blocks_taken++;
+      previous_take     = cycle;
+      previous_interior = g_slice[0].dut.block_row >= 9'd14 &&
+                          g_slice[0].dut.block_row < g_slice[0].dut.window_rows &&
+                          g_slice[0].dut.block_column >= 7'd4 &&
+                          g_slice[0].dut.block_column < {1'b0, g_slice[0].dut.window_columns};
+    end
+  end
+
   function automatic int next_random(input int range);
     random_state = random_state * 1103515245 + 12345;
     return ((random_state >>> 8) & 32'h7fffff) % range;
@@ -256,6 +280,21 @@ module pde_slice_tb;
           end
           $display("pde_slice_tb: level ended after %0d cycles, %0d records so far, %0d credits left over",
                    cycle - level_start_cycle, records_seen[0], credits[0]);
+        end
+        5: begin
+          int start;
+          void'($fscanf(file, "%h", start));
+          if (start != 0) begin
+            measuring     = 1'b1;
+            measure_start = cycle;
+            blocks_taken  = 0;
+          end else begin
+            measuring = 1'b0;
+            $display("FIGURE block_cycles %0.1f over %0d blocks", real'(cycle - measure_start) / real'(blocks_taken),
+                     blocks_taken);
+            $display("FIGURE interior_block_cycles %0.1f over %0d blocks with 75 window positions",
+                     real'(interior_cycles) / real'(interior_blocks), interior_blocks);
+          end
         end
         6: begin
           int count;
