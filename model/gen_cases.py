@@ -242,6 +242,7 @@ class Case:
         text = f"{self.name}: {len(self.stimulus)} lines, {beats} beats, {detections} detections, {ends} levels"
         if figures:
             text += f", busiest slice {figures['busiest_blocks']} blocks"
+            text += f", {figures['pairs_per_block']:.1f} pairs a block, {figures['alive_pct']:.1f}% alive"
         return text + "".join(f"; {note}" for note in self.notes)
 
 
@@ -330,7 +331,7 @@ def quantile_threshold(values, fraction):
 def case_smoke(folder):
     case = Case("smoke", 101)
     w1, w2 = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 256, 96)
+    image = synthetic_image(case.rng, 128, 68)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.97)
     t2 = quantile_threshold(s2, 0.5)
@@ -371,16 +372,16 @@ def case_workload(folder):
     case.mark(MARK_FIGURES, (int(round(100 * figures["alive_pct"])) << 32) | int(round(100 * figures["pairs_per_block"])))
     case.mark(MARK_IDLE, 4000)
     case.check_registers()
-    case.notes.append(f"pairs a block {figures['pairs_per_block']:.2f}, alive {figures['alive_pct']:.2f}%")
     return case
 
 
 def case_backpressure(folder):
     case = Case("backpressure", 303)
     w1, w2 = synthetic_weights(case.rng)
-    first = synthetic_image(case.rng, 256, 80)
-    second = synthetic_image(case.rng, 512, 72)
-    s1, _ = window_scores([first, second], w1, w2)
+    first = synthetic_image(case.rng, 128, 68)
+    second = synthetic_image(case.rng, 256, 68)
+    third = synthetic_image(case.rng, 128, 68)
+    s1, _ = window_scores([first, second, third], w1, w2)
     t1 = spread_thresholds(s1, 0.98)
 
     # Every survivor is a detection, so the record FIFOs fill
@@ -391,24 +392,34 @@ def case_backpressure(folder):
     case.frame([first])
     case.drain()
 
-    # Hold det_tready from the last row until the slices have gone idle
+    # Hold det_tready from the last row, with records left in every slice
     case.mark(MARK_STALLS, 0)
     case.mark(MARK_GAPS, 0)
-    words = -(-second.shape[1] // 8)
-    last_row = (second.shape[0] - 1) * words
-    case.frame([second], inserts={0: {last_row: lambda: case.mark(MARK_HOLD_READY)}})
+    case.frame([second], inserts={0: {last_row_beat(second): lambda: case.mark(MARK_HOLD_READY)}})
+    case.mark(MARK_RELEASE_READY, 2000)
+    case.drain()
+
+    # Again with a few records only, so that the slices go idle before det_tready rises
+    survivors = model.score_level(third, 0, True, w1, w2, t1, -(1 << 31))
+    scores = sorted(model.unpack_record(r)["score"] for s in survivors.slices for r in s.records)
+    case.thresholds(t1, scores[-3] if len(scores) >= 3 else 0)
+    case.frame([third], inserts={0: {last_row_beat(third): lambda: case.mark(MARK_HOLD_READY)}})
     case.mark(MARK_RELEASE_READY, 2000)
     case.drain()
     case.check_registers()
     return case
 
 
+def last_row_beat(image):
+    return (image.shape[0] - 1) * (-(-image.shape[1] // 8))
+
+
 def case_core_reset(folder):
     case = Case("core_reset", 404)
     w1, w2 = synthetic_weights(case.rng)
     w1_new, w2_new = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 256, 80)
-    cut_image = synthetic_image(case.rng, 256, 96)
+    image = synthetic_image(case.rng, 128, 68)
+    cut_image = synthetic_image(case.rng, 128, 72)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.95)
     t2 = quantile_threshold(s2, 0.3)
@@ -458,7 +469,7 @@ def case_core_reset(folder):
 def case_ring_reset(folder):
     case = Case("ring_reset", 505)
     w1, w2 = synthetic_weights(case.rng)
-    images = [synthetic_image(case.rng, 320, 96), synthetic_image(case.rng, 256, 80)]
+    images = [synthetic_image(case.rng, 160, 68), synthetic_image(case.rng, 128, 68)]
     s1, s2 = window_scores(images, w1, w2)
     t1 = spread_thresholds(s1, 0.95)
     t2 = quantile_threshold(s2, 0.4)
@@ -489,8 +500,8 @@ def case_ring_reset(folder):
         case.ring(RING_NOISE, 0, asynchronous=True)
 
     words = -(-images[0].shape[1] // 8)
-    case.frame(images, inserts={0: {4 * words: after_one_write, 30 * words: after_two_writes,
-                                    60 * words: release_offsets}})
+    case.frame(images, inserts={0: {4 * words: after_one_write, 24 * words: after_two_writes,
+                                    44 * words: release_offsets}})
     case.drain()
 
     # Commit the writes that survived the ring resets
@@ -507,7 +518,7 @@ def case_ring_reset(folder):
 def case_ring(folder):
     case = Case("ring", 606)
     w1, w2 = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 256, 80)
+    image = synthetic_image(case.rng, 128, 68)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.95)
     t2 = quantile_threshold(s2, 0.4)
@@ -532,7 +543,7 @@ def case_ring(folder):
         case.ring(RING_PROTOCOL, 1, asynchronous=True)
 
     words = -(-image.shape[1] // 8)
-    case.frame([image], inserts={0: {8 * words: traffic}})
+    case.frame([image], inserts={0: {4 * words: traffic}})
     case.drain()
     case.write(model.REG_COMMIT, 1)
     case.read(model.REG_STATUS)
@@ -555,7 +566,7 @@ def case_reload(folder):
     case = Case("reload", 707)
     w1, w2 = synthetic_weights(case.rng)
     w1_new, w2_new = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 256, 80)
+    image = synthetic_image(case.rng, 128, 68)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.97)
     t2 = quantile_threshold(s2, 0.4)
@@ -610,7 +621,7 @@ def case_pyramid(folder):
 def case_thresholds(folder):
     case = Case("thresholds", 909)
     w1, w2 = synthetic_weights(case.rng)
-    images = [synthetic_image(case.rng, 256, 80), synthetic_image(case.rng, 200, 72)]
+    images = [synthetic_image(case.rng, 128, 68), synthetic_image(case.rng, 96, 72)]
     s1, s2 = window_scores(images, w1, w2)
     set_a = (spread_thresholds(s1, 0.97), quantile_threshold(s2, 0.2))
     set_b = (spread_thresholds(s1, 0.85), quantile_threshold(s2, 0.5))
@@ -626,7 +637,7 @@ def case_thresholds(folder):
         case.read(model.REG_T1 + 2, asynchronous=True)
         case.read(model.REG_T2, asynchronous=True)
 
-    frame_one = case.frame(images, inserts={0: {20 * words: without_commit}})
+    frame_one = case.frame(images, inserts={0: {8 * words: without_commit}})
     case.drain()
     case.check_registers()
 
@@ -636,7 +647,7 @@ def case_thresholds(folder):
         case.read(model.REG_STATUS, asynchronous=True, any_busy=True)
         case.read(model.REG_T1 + 5, asynchronous=True)
 
-    frame_two = case.frame(images, inserts={0: {10 * words: with_commit}})
+    frame_two = case.frame(images, inserts={0: {4 * words: with_commit}})
     case.drain()
     case.read(model.REG_STATUS)
     frame_three = case.frame(images)

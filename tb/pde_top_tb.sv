@@ -191,15 +191,18 @@ module pde_top_tb;
   logic [71:0] expect_mem [EXPECT_DEPTH];
   int expect_count = 0;
 
+  string case_folder = "tests/cases";
+
   task automatic load_vectors();
     string path;
-    path = $sformatf("tests/cases/%s.stim.hex", test_name);
+    void'($value$plusargs("cases=%s", case_folder));
+    path = $sformatf("%s/%s.stim.hex", case_folder, test_name);
     for (int i = 0; i < STIM_DEPTH; i++)
       stim[i] = {8'hFF, 72'h0};
     $readmemh(path, stim);
     if (stim[0] === 80'hx || stim[0][79:72] == 8'hFF)
       fatal($sformatf("no stimulus in %s", path));
-    path = $sformatf("tests/cases/%s.exp.hex", test_name);
+    path = $sformatf("%s/%s.exp.hex", case_folder, test_name);
     for (int i = 0; i < EXPECT_DEPTH; i++)
       expect_mem[i] = {8'hFF, 64'h0};
     $readmemh(path, expect_mem);
@@ -367,7 +370,6 @@ module pde_top_tb;
   // Pixel stream
   int     gap_pct = 0;
   longint beats_taken = 0;
-  bit     measuring = 1'b0;
   longint measure_blocks = 0;
   longint measure_start_cycle = 0;
   realtime measure_start_time = 0;
@@ -472,7 +474,8 @@ module pde_top_tb;
   always @(negedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_edges >= 3 && ring_out_valid === 1'b1)
+      // The raw reset passes two synchroniser stages before it clears the registered output
+      if (ring_reset_edges >= 4 && ring_out_valid === 1'b1)
         fail("ring_out_valid high during the ring reset");
       if (out_open)
         out_damaged = 1'b1;
@@ -972,6 +975,8 @@ module pde_top_tb;
       register_access(1'b0, address, 0, read_status, value);
       if (read_status != 0)
         fail($sformatf("read after a core reset pulse: status %0d", read_status));
+      $display("bench: %0d ns core reset pulse %0.1f ns after the write: status %0d, register %08h", $time,
+               2.5 * step, status, value);
       if (status == 1) begin
         if (first_status_one < 0)
           first_status_one = step;
@@ -1019,7 +1024,7 @@ module pde_top_tb;
         previous = value;
         stable_since = cycle;
       end
-      if (cycle - stable_since > 30000) begin
+      if (cycle - stable_since > 4000) begin
         $display("bench: %0d ns busy stays %02h with det_tready low", $time, value[7:0]);
         break;
       end
