@@ -323,9 +323,11 @@ module mac_array #(
   end
 
   // Check that stage-1 chunks and stage-2 passes never meet
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && stage2_active && (|chunk_active))
       $error("mac_array: stage-2 pass during a stage-1 chunk");
   end
+`endif
 
 endmodule

@@ -137,13 +137,14 @@ module win_score #(
   logic         merge1_valid;
   logic [7:0]   merge1_word;
   logic [1:0]   merge1_entry;
-  logic         merge1_first;
   logic         merge1_drop;
   logic [6:0]   merge1_position;
   logic [30:0]  merge1_sum;
   logic [32:0]  merge1_margin;
-  logic         merge1_bypass;
-  logic [127:0] merge1_read;
+  logic [127:0] merge1_base;
+  logic [31:0]  merge1_old;
+  logic         bypass1;
+  logic [127:0] base1;
 
   logic         write1_valid;
   logic [7:0]   write1_word;
@@ -173,8 +174,11 @@ module win_score #(
     end
   end
 
-  // Form the margin to the threshold a cycle ahead of the merge
-  // The previous window's word is still in the write register, so compare against it here.
+  // Form the margin to the threshold and pick the old entry a cycle ahead of the merge
+  // The previous window's word is still in the write register and newer than the macro's.
+  assign bypass1 = write1_held & (write1_word == read1_word);
+  assign base1   = bypass1 ? write1_data : score1_read;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       merge1_valid <= 1'b0;
@@ -185,34 +189,25 @@ module win_score #(
   always_ff @(posedge clk) begin
     merge1_word     <= read1_word;
     merge1_entry    <= read1_entry;
-    merge1_first    <= read1_first;
     merge1_drop     <= read1_drop;
     merge1_position <= read1_position;
     merge1_sum      <= read1_sum;
     merge1_margin   <= 33'($signed(read1_sum)) - 33'($signed(read1_threshold));
-    merge1_bypass   <= write1_held & (write1_word == read1_word);
-    merge1_read     <= score1_read;
+    merge1_base     <= base1;
+    merge1_old      <= read1_first ? 32'h8000_0000 : base1[32*read1_entry +: 32];
   end
 
   // Merge the sum into its entry and apply the drop
-  logic [127:0] base1;
-  logic [31:0]  old1;
-  logic [30:0]  old1_score;
-  logic         old1_alive;
   logic [30:0]  new1_score;
   logic [32:0]  below1;
   logic         new1_alive;
   logic [127:0] merged1;
 
   always_comb begin
-    base1      = merge1_bypass ? write1_data : merge1_read;
-    old1       = base1[32*merge1_entry +: 32];
-    old1_score = merge1_first ? 31'd0 : old1[30:0];
-    old1_alive = merge1_first | old1[31];
-    new1_score = old1_score + merge1_sum;
-    below1     = 33'($signed(old1_score)) + merge1_margin;
-    new1_alive = old1_alive & !(merge1_drop & below1[32]);
-    merged1    = base1;
+    new1_score = merge1_old[30:0] + merge1_sum;
+    below1     = 33'($signed(merge1_old[30:0])) + merge1_margin;
+    new1_alive = merge1_old[31] & !(merge1_drop & below1[32]);
+    merged1    = merge1_base;
     merged1[32*merge1_entry +: 32] = {new1_alive, new1_score};
   end
 
@@ -409,14 +404,15 @@ module win_score #(
 
   logic         merge2_valid;
   logic [1:0]   merge2_entry;
-  logic         merge2_first;
   logic         merge2_last;
   logic [8:0]   merge2_row;
   logic [5:0]   merge2_column;
   logic [TERM_WIDTH-1:0] merge2_term;
   logic [7:0]   merge2_word;
-  logic         merge2_bypass;
-  logic [127:0] merge2_read;
+  logic [127:0] merge2_base;
+  logic [31:0]  merge2_old;
+  logic         bypass2;
+  logic [127:0] base2;
 
   logic         write2_valid;
   logic         write2_held;
@@ -459,6 +455,10 @@ module win_score #(
     end
   end
 
+  // Pick the old entry a cycle ahead of the merge, from the previous write where it is newer
+  assign bypass2 = write2_held & (write2_word == read2_word);
+  assign base2   = bypass2 ? write2_data : score2_read;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       merge2_valid <= 1'b0;
@@ -469,26 +469,21 @@ module win_score #(
   always_ff @(posedge clk) begin
     merge2_word   <= read2_word;
     merge2_entry  <= read2_entry;
-    merge2_first  <= read2_first;
     merge2_last   <= read2_last;
     merge2_row    <= read2_row;
     merge2_column <= read2_column;
     merge2_term   <= read2_term;
-    merge2_bypass <= write2_held & (write2_word == read2_word);
-    merge2_read   <= score2_read;
+    merge2_base   <= base2;
+    merge2_old    <= read2_first ? 32'd0 : base2[32*read2_entry +: 32];
   end
 
   // Add the term into its entry
-  logic [127:0] base2;
-  logic [31:0]  old2;
   logic [31:0]  new2;
   logic [127:0] merged2;
 
   always_comb begin
-    base2   = merge2_bypass ? write2_data : merge2_read;
-    old2    = merge2_first ? 32'd0 : base2[32*merge2_entry +: 32];
-    new2    = old2 + 32'($signed(merge2_term));
-    merged2 = base2;
+    new2    = merge2_old + 32'($signed(merge2_term));
+    merged2 = merge2_base;
     merged2[32*merge2_entry +: 32] = new2;
   end
 
@@ -552,6 +547,7 @@ module win_score #(
                 !record_valid;
 
   // Check the port rules of the score macros
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (stage1_pop && store1_valid)
@@ -568,5 +564,6 @@ module win_score #(
         $error("win_score: end of level while a record is held");
     end
   end
+`endif
 
 endmodule
