@@ -43,6 +43,7 @@ MARK_RELEASE_READY = 4
 MARK_MEASURE = 5
 MARK_FIGURES = 6
 MARK_IDLE = 7
+MARK_WINDOWS = 8
 
 # Bench-driven ring operations
 RING_RESET = 1
@@ -308,6 +309,18 @@ def window_scores(images, w1, w2):
     return np.concatenate(s1_rows), np.array(s2_all)
 
 
+def frame_windows_per_block():
+    """Windows that contain a block, averaged over the busiest slice's blocks of a full pyramid."""
+    windows = blocks = 0
+    for width, height in model.pyramid_sizes():
+        _, owned = model.owned_windows(width, 0)
+        cell_rows = height // 4
+        if owned and cell_rows >= 16:
+            windows += (cell_rows - 15) * owned * model.BLOCK_POSITIONS
+            blocks += (cell_rows - 1) * (owned + 4)
+    return windows / blocks
+
+
 def spread_thresholds(s1, survival):
     """T1[a] that keep about `survival` of the windows alive at each row."""
     alive = np.ones(s1.shape[0], dtype=bool)
@@ -370,6 +383,8 @@ def case_workload(folder):
     case.drain(16)
     figures = model.workload(case.levels)
     case.mark(MARK_FIGURES, (int(round(100 * figures["alive_pct"])) << 32) | int(round(100 * figures["pairs_per_block"])))
+    case.mark(MARK_WINDOWS, (int(round(100 * frame_windows_per_block())) << 32)
+              | int(round(100 * figures["window_positions"] / figures["blocks"])))
     case.mark(MARK_IDLE, 4000)
     case.check_registers()
     return case
@@ -419,7 +434,7 @@ def case_core_reset(folder):
     w1, w2 = synthetic_weights(case.rng)
     w1_new, w2_new = synthetic_weights(case.rng)
     image = synthetic_image(case.rng, 128, 68)
-    cut_image = synthetic_image(case.rng, 128, 72)
+    cut_image = synthetic_image(case.rng, 128, 100)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.95)
     t2 = quantile_threshold(s2, 0.3)
@@ -430,10 +445,12 @@ def case_core_reset(folder):
     case.frame([image])
     case.drain()
 
-    # Reset in mid-traffic, then stray beats and a frame with reset thresholds
+    # Reset in mid-traffic, while records stall on det_tready, then stray beats and a frame with reset thresholds
     beats = 1 + cut_image.shape[0] * (cut_image.shape[1] // 8)
-    accepted = int(case.rng.integers(int(0.6 * beats), int(0.8 * beats)))
+    accepted = int(case.rng.integers(int(0.8 * beats), int(0.95 * beats)))
+    case.mark(MARK_STALLS, 40)
     case.cut_level(cut_image, 1, accepted)
+    case.mark(MARK_STALLS, 0)
     case.notes.append(f"mid-frame reset after {accepted} of {beats} beats")
     case.stray([(model.KIND_PIXELS, 0, 0x0102030405060708), (model.KIND_PIXELS, 1, 0xFFFFFFFFFFFFFFFF),
                 (model.KIND_LEVEL, 0, model.level_header_word(64, 64, 3, False, True)),

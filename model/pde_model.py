@@ -595,6 +595,7 @@ def workload(levels):
     return {
         "busiest_blocks": max(per_slice),
         "blocks": blocks,
+        "window_positions": positions,
         "pairs_per_block": pairs / blocks if blocks else 0.0,
         "alive_pct": 100.0 * alive / positions if positions else 0.0,
     }

@@ -33,6 +33,7 @@ module pde_top_tb;
   localparam int MARK_MEASURE = 5;
   localparam int MARK_FIGURES = 6;
   localparam int MARK_IDLE = 7;
+  localparam int MARK_WINDOWS = 8;
 
   localparam int RING_RESET = 1;
   localparam int RING_RESET_IN_WRITE = 2;
@@ -298,7 +299,14 @@ module pde_top_tb;
 
   // Drop the expected records of a level that a core reset cut
   task automatic discard_cut_levels();
+    int left;
+    open_level();
     if (level_open && expect_mem[level_end_index][70]) begin
+      left = 0;
+      for (int s = 0; s < 8; s++)
+        left += slice_queue[s].size();
+      $display("bench: %0d ns the reset cut a level after %0d of its %0d detections", $time,
+               level_end_index - expect_next - left, level_end_index - expect_next);
       for (int s = 0; s < 8; s++)
         slice_queue[s].delete();
       expect_next = level_end_index + 1;
@@ -891,7 +899,8 @@ module pde_top_tb;
     pix_tuser = stim[index][65:64];
     pix_tlast = stim[index][66];
     core_reset_assert();
-    $display("bench: %0d ns core reset after %0d beats of a segment of %0d", $time, taken, lines);
+    $display("bench: %0d ns core reset after %0d beats of a segment of %0d, det_tvalid %0d", $time, taken, lines,
+             det_valid_s);
     hold_start = cycle;
 
     // A read during the reset is answered with status 1, during the reset or after it
@@ -950,24 +959,30 @@ module pde_top_tb;
       engine_busy = 1'b1;
       response_queue.delete();
       ring_lock();
-      ring_send('{ENGINE_NODE, 8'h01, address, data[7:0], data[15:8], data[23:16], data[31:24]});
-      ring_unlock();
+      ring_step();
 
-      // Pulse the core reset for ten core cycles, 2.5 ns later at each step
-      #(2.5 * step);
-      core_safe_time();
-      core_rst_n = 1'b0;
-      in_core_reset = 1'b1;
-      #(10 * period_ns);
-      core_rst_n = 1'b1;
-      in_core_reset = 1'b0;
+      // Pulse the core reset for ten core cycles, from 30 ns after the packet starts and 2.5 ns later at each step;
+      // the last byte is taken 80 ns after the start
+      fork
+        ring_send('{ENGINE_NODE, 8'h01, address, data[7:0], data[15:8], data[23:16], data[31:24]});
+        begin
+          #(30.0 + 2.5 * step);
+          core_safe_time();
+          core_rst_n = 1'b0;
+          in_core_reset = 1'b1;
+          #(10 * period_ns);
+          core_rst_n = 1'b1;
+          in_core_reset = 1'b0;
+        end
+      join
+      ring_unlock();
       repeat (400) begin
         if (response_queue.size() == 0)
           @(posedge ring_clk);
       end
       engine_busy = 1'b0;
       if (response_queue.size() == 0) begin
-        fail($sformatf("no response to a write with a core reset pulse %0.1f ns after it", 2.5 * step));
+        fail($sformatf("no response to a write with a core reset pulse %0.1f ns after its start", 30.0 + 2.5 * step));
         continue;
       end
       response = response_queue.pop_front();
@@ -975,16 +990,17 @@ module pde_top_tb;
       register_access(1'b0, address, 0, read_status, value);
       if (read_status != 0)
         fail($sformatf("read after a core reset pulse: status %0d", read_status));
-      $display("bench: %0d ns core reset pulse %0.1f ns after the write: status %0d, register %08h", $time,
-               2.5 * step, status, value);
+      $display("bench: %0d ns core reset pulse %0.1f ns into the write: status %0d, register %08h", $time,
+               30.0 + 2.5 * step, status, value);
       if (status == 1) begin
         if (first_status_one < 0)
           first_status_one = step;
         if (value != reset_value)
-          fail($sformatf("write answered with status 1 left %08h in register %02h (pulse at %0.1f ns)", value, address, 2.5 * step));
+          fail($sformatf("write answered with status 1 left %08h in register %02h (pulse at %0.1f ns)", value, address,
+                         30.0 + 2.5 * step));
       end else if (status == 0) begin
         if (value != reset_value && value != data)
-          fail($sformatf("write left %08h in register %02h (pulse at %0.1f ns)", value, address, 2.5 * step));
+          fail($sformatf("write left %08h in register %02h (pulse at %0.1f ns)", value, address, 30.0 + 2.5 * step));
         if (value == data && first_status_one >= 0 && written_after < 0)
           written_after = step;
       end else begin
@@ -1000,9 +1016,10 @@ module pde_top_tb;
     if (first_status_one < 0)
       fail("no core reset pulse gave a status 1 response to the write in flight");
     if (written_after >= 0)
-      fail($sformatf("a write was done after the core reset that answered status 1 (pulse at %0.1f ns)", 2.5 * written_after));
+      fail($sformatf("a write was done after the core reset that answered status 1 (pulse at %0.1f ns)",
+                     30.0 + 2.5 * written_after));
     $display("bench: %0d ns core reset pulses against a write in flight done, status 1 from %0.1f ns on", $time,
-             2.5 * first_status_one);
+             30.0 + 2.5 * first_status_one);
   endtask
 
   // Markers
@@ -1070,6 +1087,10 @@ module pde_top_tb;
         $display("FIGURE block_cycles %0d", longint'($ceil(block_cycles)));
         $display("FIGURE pairs_per_block %0d", longint'($floor(pairs)));
         $display("FIGURE alive_pct %0d", longint'($floor(alive)));
+      end
+      MARK_WINDOWS: begin
+        $display("bench: the level's blocks lie in %0.1f windows each on average, a full frame's in %0.1f",
+                 real'(data[31:0]) / 100.0, real'(data[63:32]) / 100.0);
       end
       MARK_IDLE: begin
         realtime idle_start;
