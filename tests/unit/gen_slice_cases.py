@@ -300,6 +300,7 @@ def slice_case():
     case.image_level(make_image(100, 72, case.rng), 2, False, False, 5)
     case.image_level(make_image(290, 70, case.rng), 3, False, False, 6, drop_share=0.15, detect_share=0.5)
     case.image_level(make_image(400, 72, case.rng), 4, False, True, 1, drop_share=0.1, detect_share=0.5)
+    case.image_level(make_image(264, 66, case.rng), 5, True, True, 6, drop_share=0.0, detect_share=0.7)
     return case
 
 
@@ -329,6 +330,10 @@ def back_end_case():
     case.level(240, 100, 5, False, False, 2, drop_share=0.12, detect_share=0.4)
     case.level(120, 68, 6, False, True, 7)
     case.level(290, 92, 7, True, True, 6, drop_share=0.2, detect_share=0.6)
+
+    # One window row, and one window column
+    case.level(256, 64, 8, True, False, 2, drop_share=0.1, detect_share=0.7)
+    case.level(264, 100, 9, False, True, 6, drop_share=0.1, detect_share=0.7)
     return case
 
 
