@@ -37,6 +37,15 @@ module pde_slice_tb;
   int          ends_seen [SLICES];
   int          records_seen [SLICES];
 
+  // Time the blocks of each slice, and apart those with all 75 window positions
+  bit measuring = 1'b0;
+  int measure_start;
+  int blocks_taken [SLICES];
+  int previous_take [SLICES];
+  bit previous_interior [SLICES];
+  int interior_cycles [SLICES];
+  int interior_blocks [SLICES];
+
   for (genvar index = 0; index < SLICES; index++) begin : g_slice
     logic gate_enable;
 
@@ -85,29 +94,18 @@ module pde_slice_tb;
         records_seen[index]++;
       end
     end
-  end
 
-  // Time the blocks of the 16-lane slice, and apart those with all 75 window positions
-  bit measuring = 1'b0;
-  int measure_start;
-  int blocks_taken = 0;
-  int previous_take = 0;
-  bit previous_interior = 1'b0;
-  int interior_cycles = 0;
-  int interior_blocks = 0;
-
-  always @(posedge clk) begin
-    if (measuring && g_slice[0].dut.u_slice_ctrl.block_take) begin
-      if (previous_interior) begin
-        interior_cycles += cycle - previous_take;
-        interior_blocks++;
+    always @(posedge clk) begin
+      if (measuring && dut.u_slice_ctrl.block_take) begin
+        if (previous_interior[index]) begin
+          interior_cycles[index] += cycle - previous_take[index];
+          interior_blocks[index]++;
+        end
+        blocks_taken[index]++;
+        previous_take[index]     = cycle;
+        previous_interior[index] = dut.block_row >= 9'd14 && dut.block_row < dut.window_rows &&
+                                   dut.block_column >= 7'd4 && dut.block_column < {1'b0, dut.window_columns};
       end
-      blocks_taken++;
-      previous_take     = cycle;
-      previous_interior = g_slice[0].dut.block_row >= 9'd14 &&
-                          g_slice[0].dut.block_row < g_slice[0].dut.window_rows &&
-                          g_slice[0].dut.block_column >= 7'd4 &&
-                          g_slice[0].dut.block_column < {1'b0, g_slice[0].dut.window_columns};
     end
   end
 
@@ -287,13 +285,21 @@ module pde_slice_tb;
           if (start != 0) begin
             measuring     = 1'b1;
             measure_start = cycle;
-            blocks_taken  = 0;
+            for (int index = 0; index < SLICES; index++) begin
+              blocks_taken[index]      = 0;
+              previous_interior[index] = 1'b0;
+              interior_cycles[index]   = 0;
+              interior_blocks[index]   = 0;
+            end
           end else begin
             measuring = 1'b0;
-            $display("FIGURE block_cycles %0.1f over %0d blocks", real'(cycle - measure_start) / real'(blocks_taken),
-                     blocks_taken);
-            $display("FIGURE interior_block_cycles %0.1f over %0d blocks with 75 window positions",
-                     real'(interior_cycles) / real'(interior_blocks), interior_blocks);
+            for (int index = 0; index < SLICES; index++) begin
+              $display("FIGURE LANES=%0d interior_block_cycles %0.1f over %0d blocks with 75 window positions",
+                       LANE_COUNTS[index], real'(interior_cycles[index]) / real'(interior_blocks[index]),
+                       interior_blocks[index]);
+            end
+            $display("FIGURE block_cycles %0.1f over %0d blocks of the level, all three slices together",
+                     real'(cycle - measure_start) / real'(blocks_taken[0]), blocks_taken[0]);
           end
         end
         6: begin
