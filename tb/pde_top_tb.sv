@@ -1016,7 +1016,7 @@ module pde_top_tb;
     if (first_status_one < 0)
       fail("no core reset pulse gave a status 1 response to the write in flight");
     if (written_after >= 0)
-      fail($sformatf("a write was done after the core reset that answered status 1 (pulse at %0.1f ns)",
+      fail($sformatf("pulse at %0.1f ns: the write was done after the reset, though an earlier pulse already answered it with status 1",
                      30.0 + 2.5 * written_after));
     $display("bench: %0d ns core reset pulses against a write in flight done, status 1 from %0.1f ns on", $time,
              30.0 + 2.5 * first_status_one);
