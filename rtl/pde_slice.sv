@@ -158,6 +158,11 @@ module pde_slice #(
   logic         alive_valid;
   logic [6:0]   alive_position;
   logic         alive_flag;
+  logic         probe_valid;
+  logic [7:0]   probe_word;
+  logic [1:0]   probe_entry;
+  logic         probe_alive_valid;
+  logic         probe_alive;
   logic         stage2_push;
   logic [7:0]   stage2_word;
   logic [1:0]   stage2_entry;
@@ -233,6 +238,11 @@ module pde_slice #(
     .alive_valid       (alive_valid),
     .alive_position    (alive_position),
     .alive_flag        (alive_flag),
+    .probe_valid       (probe_valid),
+    .probe_word        (probe_word),
+    .probe_entry       (probe_entry),
+    .probe_alive_valid (probe_alive_valid),
+    .probe_alive       (probe_alive),
     .stage2_push       (stage2_push),
     .stage2_word       (stage2_word),
     .stage2_entry      (stage2_entry),
@@ -432,6 +442,11 @@ module pde_slice #(
     .alive_valid       (alive_valid),
     .alive_position    (alive_position),
     .alive_flag        (alive_flag),
+    .probe_valid       (probe_valid),
+    .probe_word        (probe_word),
+    .probe_entry       (probe_entry),
+    .probe_alive_valid (probe_alive_valid),
+    .probe_alive       (probe_alive),
     .stage2_push       (stage2_push),
     .stage2_word       (stage2_word),
     .stage2_entry      (stage2_entry),

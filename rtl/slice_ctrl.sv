@@ -79,6 +79,11 @@ module slice_ctrl #(
   input  logic          alive_valid,
   input  logic [6:0]    alive_position,
   input  logic          alive_flag,
+  output logic          probe_valid,
+  output logic [7:0]    probe_word,
+  output logic [1:0]    probe_entry,
+  input  logic          probe_alive_valid,
+  input  logic          probe_alive,
   output logic          stage2_push,
   output logic [7:0]    stage2_word,
   output logic [1:0]    stage2_entry,
@@ -102,7 +107,16 @@ module slice_ctrl #(
   localparam int STAGE1_LANES = (LANES < 16) ? LANES : 16;
   localparam int SPACING = (32 + STAGE1_LANES - 1) / STAGE1_LANES;
 
-  // ---------------------------------------------------------------------------
+  // Keep the lowest set bit, with a prefix OR rather than a carry chain
+  function automatic logic [74:0] lowest_set(input logic [74:0] bits);
+    logic [74:0] seen;
+    seen = bits;
+    for (int shift = 1; shift < 75; shift = shift * 2) begin
+      seen = seen | (seen << shift);
+    end
+    return bits & ~(seen << 1);
+  endfunction
+
   // Input words
 
   logic is_pixels;
@@ -119,7 +133,6 @@ module slice_ctrl #(
   assign pixel_valid = is_pixels & level_active;
   assign pixel_data  = word_data;
 
-  // ---------------------------------------------------------------------------
   // Level geometry
 
   // Decode the slice level header in its own cycle
@@ -192,7 +205,6 @@ module slice_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Weight loads
 
   logic [1:0]  load_target;
@@ -238,7 +250,6 @@ module slice_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Thresholds
 
   always_ff @(posedge clk) begin
@@ -257,7 +268,6 @@ module slice_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Blocks
 
   typedef enum logic [2:0] {
@@ -275,7 +285,7 @@ module slice_ctrl #(
   logic [8:0]   current_row;
   logic         current_last;
 
-  assign block_ready = level_active & (block_state == BLOCK_WAIT);
+  assign block_ready = level_active & !level_start & (block_state == BLOCK_WAIT);
   assign block_take  = block_valid & block_ready;
   assign pairs_load  = block_take;
 
@@ -313,62 +323,109 @@ module slice_ctrl #(
     end
   end
 
-  // Walk the windows of the block, window row a outer, column step d inner
-  logic [3:0] issue_row;
-  logic [2:0] issue_step;
-  logic [6:0] issue_position;
-  logic [5:0] issue_column;
-  logic [5:0] start_column;
-  logic [3:0] issue_phase;
-  logic [7:0] issue_base;
-  logic [2:0] row_jump;
-  logic [1:0] issue_wait;
-  logic       issue_now;
-  logic       issue_end;
-  logic [6:0] windows_total;
-  logic [2:0] lane_wait;
-  logic       stage2_open;
-  logic [3:0] start_phase;
+  // Mark the live windows of the block
+  // A window is live when it starts here (b = 0) or is still alive from its previous block. For the
+  // columns d >= 1 that is the previous block's outcome at d - 1; for d = 0 it is the flag that the
+  // prefetch read from the score macro. Where the block is not the predicted one, every valid window
+  // is taken, which only costs time since a dead window stays dead.
+  logic [74:0] valid_windows;
+  logic [74:0] carried_windows;
+  logic [74:0] live_windows;
+  logic [74:0] alive_after;
+  logic [14:0] column_alive;
+  logic        predicted;
+  logic        predicted_same_row;
+  logic        next_same_row;
 
-  assign start_phase = (row_phase >= first_row) ? row_phase - first_row : row_phase + 4'd15 - first_row;
-  assign issue_now   = (block_state == BLOCK_ISSUE) & (issue_wait == 2'd0);
-  assign issue_end   = (issue_step == last_step) & (issue_row == last_row);
-
-  always_ff @(posedge clk) begin
-    if (block_state == BLOCK_START) begin
-      issue_row      <= first_row;
-      issue_step     <= first_step;
-      issue_position <= 7'(first_row * 5) + {4'd0, first_step};
-      issue_column   <= 6'(current_column - {4'd0, first_step});
-      start_column   <= 6'(current_column - {4'd0, first_step});
-      issue_phase    <= start_phase;
-      issue_base     <= 8'({start_phase, 4'd0} - start_phase);
-      row_jump       <= 3'd5 - (last_step - first_step);
-      windows_total  <= 7'((last_row - first_row + 4'd1) * (last_step - first_step + 3'd1));
-    end else if (issue_now) begin
-      if (issue_step == last_step) begin
-        issue_row      <= issue_row + 4'd1;
-        issue_step     <= first_step;
-        issue_position <= issue_position + {4'd0, row_jump};
-        issue_column   <= start_column;
-        issue_phase    <= (issue_phase == 4'd0) ? 4'd14 : issue_phase - 4'd1;
-        issue_base     <= (issue_phase == 4'd0) ? 8'd210 : issue_base - 8'd15;
-      end else begin
-        issue_step     <= issue_step + 3'd1;
-        issue_position <= issue_position + 7'd1;
-        issue_column   <= issue_column - 6'd1;
+  always_comb begin
+    for (int a = 0; a < 15; a++) begin
+      for (int d = 0; d < 5; d++) begin
+        valid_windows[5*a+d] = (4'(a) >= first_row) && (4'(a) <= last_row) &&
+                               (3'(d) >= first_step) && (3'(d) <= last_step);
+        if (d != 0)
+          carried_windows[5*a+d] = predicted_same_row & alive_after[5*a+d-1];
+        else
+          carried_windows[5*a+d] = (a == 0) | column_alive[a];
       end
     end
   end
 
+  // Pick the live windows in order of position b
+  logic [74:0] lowest_live;
+  logic [6:0]  live_position;
+  logic [3:0]  live_row;
+  logic [2:0]  live_step;
+  logic        pick_valid;
+  logic        pick_load;
+  logic [6:0]  pick_position;
+  logic [3:0]  pick_row;
+  logic [2:0]  pick_step;
+  logic [1:0]  issue_wait;
+  logic        issue_now;
+  logic        issue_last;
+  logic [6:0]  windows_issued;
+  logic [2:0]  lane_wait;
+  logic        stage2_open;
+  logic [3:0]  pick_phase;
+  logic [5:0]  pick_column;
+
+  assign lowest_live = lowest_set(live_windows);
+  assign issue_now   = (block_state == BLOCK_ISSUE) & pick_valid & (issue_wait == 2'd0);
+  assign issue_last  = issue_now & (live_windows == 75'd0);
+  assign pick_load   = (block_state == BLOCK_ISSUE) & (live_windows != 75'd0) & (!pick_valid | issue_now);
+
+  always_comb begin
+    live_position = '0;
+    live_row      = '0;
+    live_step     = '0;
+    for (int position = 0; position < 75; position++) begin
+      live_position = live_position | ({7{lowest_live[position]}} & 7'(position));
+      live_row      = live_row      | ({4{lowest_live[position]}} & 4'(position / 5));
+      live_step     = live_step     | ({3{lowest_live[position]}} & 3'(position % 5));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_windows   <= '0;
+      pick_valid     <= 1'b0;
+      windows_issued <= '0;
+    end else if (block_state == BLOCK_START) begin
+      live_windows   <= predicted ? valid_windows & carried_windows : valid_windows;
+      pick_valid     <= 1'b0;
+      windows_issued <= '0;
+    end else begin
+      if (pick_load)
+        live_windows <= live_windows & ~lowest_live;
+      if (pick_load)
+        pick_valid <= 1'b1;
+      else if (issue_now)
+        pick_valid <= 1'b0;
+      if (issue_now)
+        windows_issued <= windows_issued + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_position <= live_position;
+      pick_row      <= live_row;
+      pick_step     <= live_step;
+    end
+  end
+
+  // Send the picked window to the lanes and the scores
+  assign pick_phase  = (row_phase >= pick_row) ? row_phase - pick_row : row_phase + 4'd15 - pick_row;
+  assign pick_column = 6'(current_column - {4'd0, pick_step});
+
   assign stage1_valid    = issue_now;
-  assign stage1_position = issue_position;
+  assign stage1_position = pick_position;
   assign stage1_push     = issue_now;
-  assign stage1_word     = issue_base + {4'd0, issue_column[5:2]};
-  assign stage1_entry    = issue_column[1:0];
-  assign stage1_row      = issue_row;
-  assign stage1_first    = issue_position == 7'd0;
-  assign stage1_drop     = issue_step == 3'd4;
+  assign stage1_word     = 8'({pick_phase, 4'd0} - pick_phase) + {4'd0, pick_column[5:2]};
+  assign stage1_entry    = pick_column[1:0];
+  assign stage1_row      = pick_row;
+  assign stage1_first    = pick_position == 7'd0;
+  assign stage1_drop     = pick_step == 3'd4;
 
   // Space the windows by the chunks of the lanes
   always_ff @(posedge clk) begin
@@ -386,8 +443,9 @@ module slice_ctrl #(
       lane_wait   <= '0;
       stage2_open <= 1'b0;
     end else if (block_state == BLOCK_START) begin
+      lane_wait   <= '0;
       stage2_open <= 1'b0;
-    end else if (issue_now && issue_end) begin
+    end else if (issue_last) begin
       lane_wait <= 3'(SPACING - 1);
     end else if (block_state == BLOCK_DRAIN && !stage2_open) begin
       if (lane_wait == 3'd0)
@@ -397,7 +455,6 @@ module slice_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Stage-2 requests
 
   // Collect the windows alive after the stage-1 drop
@@ -414,7 +471,7 @@ module slice_ctrl #(
   logic [2:0]  lowest_step;
   logic        select_load;
 
-  assign lowest_alive = alive_windows & (~alive_windows + 75'd1);
+  assign lowest_alive = lowest_set(alive_windows);
   assign select_load  = (alive_windows != 75'd0) & (!select_valid | select_take);
 
   always_comb begin
@@ -512,7 +569,103 @@ module slice_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------------------
+  // Prefetch the next block's column of windows
+  // Once every stage-1 outcome of the block is in, the stage-1 score macro is idle, so the alive flags
+  // of the windows (R' - a, C') for a = 1 to 14 of the next block (R', C') are read there.
+  logic       prefetch_run;
+  logic       prefetch_done;
+  logic [3:0] prefetch_step;
+  logic [3:0] prefetch_phase;
+  logic       prefetch_start;
+  logic [8:0] next_row;
+  logic [6:0] next_column;
+  logic       next_columns_valid;
+  logic       probe_pending [3];
+  logic [3:0] probe_step [3];
+
+  assign prefetch_start = (block_state == BLOCK_DRAIN) & !prefetch_run & !probe_pending[0] & !probe_pending[1] &
+                          !probe_pending[2] & !prefetch_done & !current_last & (live_windows == 75'd0) &
+                          (alive_count == windows_issued);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_run     <= 1'b0;
+      prefetch_done    <= 1'b0;
+      probe_pending[0] <= 1'b0;
+      probe_pending[1] <= 1'b0;
+      probe_pending[2] <= 1'b0;
+      probe_valid      <= 1'b0;
+    end else if (level_start || block_state == BLOCK_START) begin
+      prefetch_run     <= 1'b0;
+      prefetch_done    <= 1'b0;
+      probe_pending[0] <= 1'b0;
+      probe_pending[1] <= 1'b0;
+      probe_pending[2] <= 1'b0;
+      probe_valid      <= 1'b0;
+    end else begin
+      if (prefetch_start)
+        prefetch_run <= 1'b1;
+      else if (prefetch_run && prefetch_step == 4'd14)
+        prefetch_run <= 1'b0;
+      probe_pending[0] <= prefetch_run;
+      probe_pending[1] <= probe_pending[0];
+      probe_pending[2] <= probe_pending[1];
+      if (probe_pending[2] && !probe_pending[1])
+        prefetch_done <= 1'b1;
+      probe_valid <= prefetch_run & next_columns_valid & ({5'd0, prefetch_step} <= next_row) &
+                     (next_row - {5'd0, prefetch_step} < window_rows);
+    end
+  end
+
+  // Step from a = 1 upward, one score word a cycle
+  always_ff @(posedge clk) begin
+    if (prefetch_start) begin
+      next_same_row      <= current_column + 7'd1 < block_columns;
+      next_row           <= (current_column + 7'd1 < block_columns) ? current_row : current_row + 9'd1;
+      next_column        <= (current_column + 7'd1 < block_columns) ? current_column + 7'd1 : 7'd0;
+      next_columns_valid <= (current_column + 7'd1 < block_columns) ?
+                            (current_column + 7'd1 < {1'b0, window_columns}) : (window_columns != 6'd0);
+      prefetch_step      <= 4'd1;
+      prefetch_phase     <= (current_column + 7'd1 < block_columns) ?
+                            ((row_phase == 4'd0) ? 4'd14 : row_phase - 4'd1) : row_phase;
+    end else if (prefetch_run) begin
+      prefetch_step  <= prefetch_step + 4'd1;
+      prefetch_phase <= (prefetch_phase == 4'd0) ? 4'd14 : prefetch_phase - 4'd1;
+    end
+    probe_word    <= 8'({prefetch_phase, 4'd0} - prefetch_phase) + {3'd0, next_column[5:2]};
+    probe_entry   <= next_column[1:0];
+    probe_step[0] <= (prefetch_run && next_columns_valid) ? prefetch_step : 4'd0;
+    probe_step[1] <= probe_step[0];
+    probe_step[2] <= probe_step[1];
+  end
+
+  // Collect the flags; a window outside the level stays clear
+  always_ff @(posedge clk) begin
+    if (prefetch_start)
+      column_alive <= '0;
+    else if (probe_alive_valid && probe_step[2] != 4'd0)
+      column_alive[probe_step[2]] <= probe_alive;
+  end
+
+  // Take the prediction where the block is the expected one
+  always_ff @(posedge clk) begin
+    if (!rst_n || level_start) begin
+      predicted          <= 1'b0;
+      predicted_same_row <= 1'b0;
+    end else if (block_take) begin
+      predicted          <= prefetch_done & (block_row == next_row) & (block_column == next_column);
+      predicted_same_row <= next_same_row;
+    end
+  end
+
+  // Keep the block's stage-1 outcome for the next block
+  always_ff @(posedge clk) begin
+    if (!rst_n || block_state == BLOCK_START)
+      alive_after <= '0;
+    else if (alive_valid && alive_flag)
+      alive_after <= alive_after | (75'd1 << alive_position);
+  end
+
   // Block and level progress
 
   logic block_finished;
@@ -520,7 +673,8 @@ module slice_ctrl #(
   logic level_empty;
   logic end_sent;
 
-  assign block_finished = (block_state == BLOCK_DRAIN) & stage2_open & (alive_count == windows_total) &
+  assign block_finished = (block_state == BLOCK_DRAIN) & stage2_open & (alive_count == windows_issued) &
+                          (prefetch_done | current_last) &
                           (alive_windows == 75'd0) & !select_valid & !request_valid &
                           (windows_done == requests_sent);
 
@@ -534,7 +688,7 @@ module slice_ctrl #(
         BLOCK_WAIT:     if (block_take) block_state <= BLOCK_RANGE;
         BLOCK_RANGE:    block_state <= BLOCK_START;
         BLOCK_START:    block_state <= BLOCK_ISSUE;
-        BLOCK_ISSUE:    if (issue_now && issue_end) block_state <= BLOCK_DRAIN;
+        BLOCK_ISSUE:    if (live_windows == 75'd0 && (!pick_valid || issue_now)) block_state <= BLOCK_DRAIN;
         BLOCK_DRAIN:    if (block_finished) block_state <= current_last ? BLOCK_FINISHED : BLOCK_WAIT;
         BLOCK_FINISHED: block_state <= BLOCK_FINISHED;
         default:        block_state <= BLOCK_WAIT;

@@ -30,6 +30,13 @@ module win_score #(
   output logic [6:0]         alive_position,
   output logic               alive_flag,
 
+  // Alive flags read ahead for the next block
+  input  logic               probe_valid,
+  input  logic [7:0]         probe_word,
+  input  logic [1:0]         probe_entry,
+  output logic               probe_alive_valid,
+  output logic               probe_alive,
+
   // Stage-2 windows, in request order
   input  logic               stage2_push,
   input  logic [7:0]         stage2_word,
@@ -82,7 +89,6 @@ module win_score #(
 
   localparam int SCALE_LEVELS = tree_depth(17);
 
-  // ---------------------------------------------------------------------------
   // Stage 1
 
   // Queue the issued windows until their sums arrive
@@ -253,14 +259,32 @@ module win_score #(
 
   sram_256x128 u_stage1_scores (
     .clk        (clk),
-    .enable     (stage1_pop | store1_valid),
+    .enable     (stage1_pop | store1_valid | probe_valid),
     .write      (store1_valid),
-    .address    (store1_valid ? store1_word : queue1_word[queue1_read]),
+    .address    (store1_valid ? store1_word : stage1_pop ? queue1_word[queue1_read] : probe_word),
     .write_data (store1_data),
     .read_data  (score1_read)
   );
 
-  // ---------------------------------------------------------------------------
+  // Return the alive flag of a prefetched entry
+  logic       probe_read;
+  logic [1:0] probe_read_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_read        <= 1'b0;
+      probe_alive_valid <= 1'b0;
+    end else begin
+      probe_read        <= probe_valid;
+      probe_alive_valid <= probe_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_read_entry <= probe_entry;
+    probe_alive      <= score1_read[32*probe_read_entry+31];
+  end
+
   // Stage 2
 
   // Queue the requested windows until their terms are read
@@ -518,7 +542,6 @@ module win_score #(
     .read_data  (score2_read)
   );
 
-  // ---------------------------------------------------------------------------
   // Records
 
   logic detected;
@@ -552,6 +575,8 @@ module win_score #(
     if (rst_n) begin
       if (stage1_pop && store1_valid)
         $error("win_score: stage-1 read on a write cycle");
+      if (probe_valid && (stage1_pop || store1_valid))
+        $error("win_score: prefetch read while stage 1 uses the macro");
       if (stage1_pop && queue1_count == 4'd0)
         $error("win_score: stage-1 sum without a window");
       if (stage1_push && queue1_count == 4'(STAGE1_DEPTH))

@@ -71,6 +71,11 @@ module slice_ctrl_tb;
   logic          alive_valid;
   logic [6:0]    alive_position;
   logic          alive_flag;
+  logic          probe_valid;
+  logic [7:0]    probe_word;
+  logic [1:0]    probe_entry;
+  logic          probe_alive_valid;
+  logic          probe_alive;
   logic          stage2_push;
   logic [7:0]    stage2_word;
   logic [1:0]    stage2_entry;
@@ -153,6 +158,11 @@ module slice_ctrl_tb;
     .alive_valid (alive_valid),
     .alive_position (alive_position),
     .alive_flag (alive_flag),
+    .probe_valid (probe_valid),
+    .probe_word (probe_word),
+    .probe_entry (probe_entry),
+    .probe_alive_valid (probe_alive_valid),
+    .probe_alive (probe_alive),
     .stage2_push (stage2_push),
     .stage2_word (stage2_word),
     .stage2_entry (stage2_entry),
@@ -211,6 +221,11 @@ module slice_ctrl_tb;
     .alive_valid (alive_valid),
     .alive_position (alive_position),
     .alive_flag (alive_flag),
+    .probe_valid (probe_valid),
+    .probe_word (probe_word),
+    .probe_entry (probe_entry),
+    .probe_alive_valid (probe_alive_valid),
+    .probe_alive (probe_alive),
     .stage2_push (stage2_push),
     .stage2_word (stage2_word),
     .stage2_entry (stage2_entry),
@@ -241,7 +256,6 @@ module slice_ctrl_tb;
     return ((random_state >>> 8) & 32'h7fffff) % range;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Stage-2 weight banks, captured from the load port
 
   logic [63:0] banks [10][256];
@@ -261,7 +275,6 @@ module slice_ctrl_tb;
     return int'($signed(word[4 * (index % 16) +: 4]));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Block stream stand-in
 
   logic [255:0] queue_values [$];
@@ -327,7 +340,6 @@ module slice_ctrl_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Pair path stand-in
 
   int   selected [32];
@@ -446,7 +458,6 @@ module slice_ctrl_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Records
 
   logic [63:0] expected [$];
@@ -481,7 +492,6 @@ module slice_ctrl_tb;
     $finish;
   end
 
-  // ---------------------------------------------------------------------------
   // Stimulus from the case file
 
   initial begin

@@ -31,6 +31,11 @@ module win_score_check #(
   logic               alive_valid;
   logic [6:0]         alive_position;
   logic               alive_flag;
+  logic               probe_valid;
+  logic [7:0]         probe_word;
+  logic [1:0]         probe_entry;
+  logic               probe_alive_valid;
+  logic               probe_alive;
   logic               stage2_push;
   logic [7:0]         stage2_word;
   logic [1:0]         stage2_entry;
@@ -122,6 +127,7 @@ module win_score_check #(
 
   task automatic idle_inputs();
     stage1_push    = 1'b0;
+    probe_valid    = 1'b0;
     stage2_push    = 1'b0;
     stage2_block   = 1'b0;
     end_request    = 1'b0;
