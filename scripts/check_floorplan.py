@@ -328,6 +328,23 @@ def clock_root(iterm):
     return None
 
 
+def chain_loads(net, depth=6):
+    """Scan inputs and output ports that a net reaches, through buffers and inverters that repair added"""
+    inputs = [term for term in net.getITerms() if term.getMTerm().getName() == "SI"]
+    ports = [port.getName() for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
+    if depth == 0:
+        return inputs, ports
+    for term in net.getITerms():
+        master = term.getInst().getMaster().getName()
+        if term.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
+            output = next((out for out in term.getInst().getITerms() if out.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                more_inputs, more_ports = chain_loads(output.getNet(), depth - 1)
+                inputs += more_inputs
+                ports += more_ports
+    return inputs, ports
+
+
 def check_chains(check, block, target, sync_path, need_chains):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
@@ -356,8 +373,7 @@ def check_chains(check, block, target, sync_path, need_chains):
         members = []
         end = None
         while net is not None and end is None:
-            following = [term for term in net.getITerms() if term.getMTerm().getName() == "SI"]
-            ports = [port.getName() for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
+            following, ports = chain_loads(net)
             if f"scan_out[{index}]" in ports:
                 end = f"scan_out[{index}]"
                 break

@@ -17,7 +17,7 @@ name = "shift"
 sdc = ["constraints/pde_slice_shift.sdc"]
 
 # Port budgets. Inputs come from registers in the top's strip and outputs go to registers there;
-# the derivation stands in the functional SDC.
+# the derivation stands in the functional SDC. Both modes use the same figures, scan ports in shift aside.
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx2_ASAP7_75t_R"
@@ -25,14 +25,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.03, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "in_*"
-modes = ["func"]
 input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
@@ -40,14 +38,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.03, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "det_*"
-modes = ["func"]
 input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
@@ -55,7 +51,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "busy"
-modes = ["func"]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -72,6 +67,18 @@ load_ff = 10
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.03, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

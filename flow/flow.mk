@@ -1,0 +1,141 @@
+# Physical flow of pde_slice and pde_top
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+STAGE = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage.py
+
+# Barred cells. DFFHQx4 has no scan twin; scan flops stay out of synthesis and come in by swap.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME)
+
+# pde_slice
+SLICE_WORK = $(FLOW_WORK)/pde_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/pde_slice/base
+SLICE_RTL ?= $(shell $(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/design_files.py $(FLOW_ROOT)/designs/pde_slice.json)
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/pde_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  PROJECT_ROOT=$(FLOW_ROOT) VERILOG_FILES='$(SLICE_RTL)'
+SLICE_CONFIG = $(FLOW_ROOT)/flow/pde_slice/config.mk
+SLICE_SDC = $(FLOW_ROOT)/constraints/pde_slice_func.sdc
+SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+.PHONY: slice-synth slice-floorplan slice-place
+slice-synth:
+	@test -n "$(SLICE_RTL)" || { echo "flow: no RTL file list for pde_slice"; exit 1; }
+	$(STAGE) --name slice-synth --stamp $(SLICE_WORK)/synth.stamp \
+	  --inputs $(SLICE_RTL) $(SLICE_SDC) $(SLICE_CONFIG)::Paths::Design::Libraries::Synthesis \
+	    $(SCRIPTS)/synth.tcl $(SCRIPTS)/netlist_units.py \
+	  --outputs $(SLICE_RESULTS)/1_synth.odb $(SLICE_WORK)/cells_by_unit.txt -- \
+	  $(SLICE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+slice-floorplan: slice-synth
+	$(STAGE) --name slice-floorplan --stamp $(SLICE_WORK)/floorplan.stamp \
+	  --inputs $(SLICE_WORK)/synth.stamp $(SLICE_CONFIG)::Floorplan::Routing\ layers $(SCRIPTS)/slice_macros.tcl \
+	    $(SCRIPTS)/slice_pins.tcl $(SCRIPTS)/slice_pdn.tcl $(SCRIPTS)/scan_swap.tcl \
+	  --outputs $(SLICE_RESULTS)/2_floorplan.odb -- \
+	  $(SLICE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
+
+slice-place: slice-floorplan
+	$(STAGE) --name slice-place --stamp $(SLICE_WORK)/place.stamp \
+	  --inputs $(SLICE_WORK)/floorplan.stamp $(SLICE_CONFIG)::Placement $(SCRIPTS)/scan_stitch.tcl \
+	    $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/place_checks.tcl \
+	  --outputs $(SLICE_RESULTS)/3_place.odb -- \
+	  $(SLICE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+
+# Slice abstract: LEF and one Liberty view a corner, each corner in a session of its own
+SLICE_ABSTRACT = $(SLICE_WORK)/abstract
+.PHONY: slice-abstract
+slice-abstract: slice-place
+	$(STAGE) --name slice-abstract --stamp $(SLICE_WORK)/abstract.stamp \
+	  --inputs $(SLICE_WORK)/place.stamp $(SLICE_SDC) $(SCRIPTS)/slice_abstract.tcl \
+	  --outputs $(SLICE_ABSTRACT)/pde_slice.lef $(SLICE_ABSTRACT)/pde_slice_ss.lib \
+	    $(SLICE_ABSTRACT)/pde_slice_tt.lib $(SLICE_ABSTRACT)/pde_slice_ff.lib -- \
+	  $(FLOW_PYTHON) $(SCRIPTS)/each.py --vary ABSTRACT_CORNER WC TC BC -- \
+	  $(SLICE_ORFS) ABSTRACT_DIR=$(SLICE_ABSTRACT) RUN_SCRIPT=$(SCRIPTS)/slice_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract run
+
+# pde_top
+TOP_WORK = $(FLOW_WORK)/pde_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/pde_top/base
+TOP_RTL ?= $(shell $(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/design_files.py $(FLOW_ROOT)/designs/pde_top.json)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/pde_top/config.mk WORK_HOME=$(TOP_WORK) \
+  PROJECT_ROOT=$(FLOW_ROOT) VERILOG_FILES='$(TOP_RTL)'
+TOP_CONFIG = $(FLOW_ROOT)/flow/pde_top/config.mk
+TOP_SDC = $(FLOW_ROOT)/constraints/pde_top_func.sdc
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: slice-abstract
+	@test -n "$(TOP_RTL)" || { echo "flow: no RTL file list for pde_top"; exit 1; }
+	$(STAGE) --name top-synth --stamp $(TOP_WORK)/synth.stamp \
+	  --inputs $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG)::Paths::Design::Libraries::Synthesis \
+	    $(SCRIPTS)/synth.tcl $(SCRIPTS)/netlist_units.py $(SLICE_WORK)/abstract.stamp \
+	  --outputs $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/cells_by_unit.txt -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(STAGE) --name top-floorplan --stamp $(TOP_WORK)/floorplan.stamp \
+	  --inputs $(TOP_WORK)/synth.stamp $(TOP_CONFIG)::Floorplan::Routing\ layers $(SCRIPTS)/top_macros.tcl \
+	    $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/scan_swap.tcl \
+	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
+
+top-place: top-floorplan
+	$(STAGE) --name top-place --stamp $(TOP_WORK)/place.stamp \
+	  --inputs $(TOP_WORK)/floorplan.stamp $(TOP_CONFIG)::Placement $(SCRIPTS)/top_scan_stitch.tcl \
+	    $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/place_checks.tcl \
+	  --outputs $(TOP_RESULTS)/3_place.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+
+# Pictures and path reports of the placed levels
+.PHONY: slice-image top-image slice-paths top-paths
+slice-image: slice-place
+	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_PNG=$(SLICE_WORK)/place.png IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
+
+top-image: top-floorplan
+	IMAGE_ODB=$(TOP_RESULTS)/2_floorplan.odb IMAGE_PNG=$(TOP_WORK)/floorplan.png IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
+
+slice-paths: slice-place
+	$(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths run
+
+top-paths: top-place
+	$(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths run
+
+# Continuous integration: the slice through placement, its logs, and the floorplan check
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/pde_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/pde_slice/base
+SLICE_OBJECTS = $(SLICE_WORK)/objects/asap7/pde_slice/base
+
+.PHONY: ci-flow slice-check slice-early check-floorplan-selftest
+ci-flow: slice-place
+	$(FLOW_PYTHON) $(SCRIPTS)/flow_log_check.py --logs $(SLICE_LOGS) --reports $(SLICE_REPORTS) --slvt-max 28
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-check
+
+slice-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --design pde_slice \
+	  --config $(FLOW_ROOT)/flow/pde_slice/config.mk --odb $(SLICE_RESULTS)/3_place.odb \
+	  --sync $(SLICE_OBJECTS)/sync_stages.txt
+
+slice-early: slice-place
+	signoff run $(FLOW_ROOT)/signoff/pde_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+# The floorplan check must fail on a settings file and a placed DEF that break the plan
+SELFTEST_CASE = $(FLOW_ROOT)/tests/cases/check_floorplan
+check-floorplan-selftest:
+	@echo "check-floorplan-selftest: running the check on a bad case, which must fail"
+	@if $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --design pde_slice \
+	    --config $(SELFTEST_CASE)/bad_config.mk --def $(SELFTEST_CASE)/bad_slice.def \
+	    --sync $(SELFTEST_CASE)/sync_stages.txt > $(FLOW_WORK)/check_floorplan_selftest.log 2>&1; then \
+	  cat $(FLOW_WORK)/check_floorplan_selftest.log; \
+	  echo "check-floorplan-selftest: FAIL, the bad case passed"; exit 1; fi
+	@grep "FAIL" $(FLOW_WORK)/check_floorplan_selftest.log
+	@for item in "routing layers" "macro count" "orientation" "pins face the core" "keep-outs" "pin sides" \
+	    "scan chain 0 end" "scan coverage"; do \
+	  grep -q "FAIL $$item\|FAIL .*$$item" $(FLOW_WORK)/check_floorplan_selftest.log || \
+	    { echo "check-floorplan-selftest: FAIL, the check missed $$item"; exit 1; }; done
+	@echo "check-floorplan-selftest: PASS, every planted fault was reported"

@@ -1,0 +1,59 @@
+# pde_slice flow settings
+
+# Paths
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = pde_slice
+export DESIGN_NICKNAME = pde_slice
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) $(FLOW_SCRIPTS)/design_files.py $(PROJECT_ROOT)/designs/pde_slice.json)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pde_slice_func.sdc
+export FLOW_SCAN_EN_FREE = 1
+export SLICE_MACROS = fakeram7_128x64 fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries
+# RVT comes first, so flops, clock buffers and synthesis take it; repair may use LVT and SLVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+export UNIT_REPORT = $(PROJECT_ROOT)/build/flow/pde_slice/cells_by_unit.txt
+export SYNC_STAGES = $(OBJECTS_DIR)/sync_stages.txt
+
+# Floorplan
+export DIE_AREA = 0 0 182.088 168.48
+export CORE_AREA = 1.08 1.08 181.008 167.4
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.75
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_MAX_LENGTH = 2500
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

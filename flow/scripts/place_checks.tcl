@@ -1,0 +1,53 @@
+# Constraint and supply checks of the placed block
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/place_checks.rpt w]
+
+# Count unconstrained endpoints and other constraint gaps
+with_output_to_variable setup_text { check_setup -verbose }
+puts $report $setup_text
+set unconstrained 0
+regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_text -> unconstrained
+puts $report "place_checks: unconstrained endpoints $unconstrained"
+
+# Join the supply pins of cells that placement added, then count those left open
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      puts $report "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts $report "place_checks: unconnected supply pins $open_supplies"
+
+# Trace each supply net from its pins
+foreach net {VDD VSS} {
+  set failed [catch { with_output_to_variable grid_text [list check_power_grid -net $net] } message]
+  puts $report $grid_text
+  set connected [expr {!$failed && [string match "*All shapes on net $net are connected*" $grid_text]}]
+  puts $report "place_checks: supply $net [expr {$connected ? {connected} : {unconnected}}]"
+}
+
+# Check the legality of the placed cells
+set placement_failed [catch { check_placement -verbose } placement_text]
+puts $report $placement_text
+puts $report "place_checks: placement [expr {$placement_failed ? {illegal} : {legal}}]"
+
+# Report the macros that are not fixed inside the core
+set illegal 0
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr illegal
+    puts $report "illegal macro [$inst getName]"
+  }
+}
+puts $report "place_checks: illegal macros $illegal"
+close $report
+puts "place_checks: $unconstrained unconstrained endpoints, $open_supplies open supply pins, $illegal illegal macros"

@@ -1,0 +1,29 @@
+# Worst setup paths of a placed level, with the units they cross
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# The unit of a pin is the first level of its hierarchical name.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  return [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
+}
+
+set report [open $::env(REPORTS_DIR)/worst_paths.txt w]
+puts $report [format "%-9s %-44s %-44s %s" slack_ps startpoint endpoint units]
+set count 0
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  set units {}
+  foreach point [get_property $path points] {
+    set unit [unit_of [get_property $point pin]]
+    if {[lindex $units end] ne $unit} { lappend units $unit }
+  }
+  set line [format "%-9.1f %-44s %-44s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [join $units " > "]]
+  puts $report $line
+  if {[incr count] <= 10} { puts "worst_paths: $line" }
+}
+close $report
+report_worst_slack -max
+report_tns
