@@ -63,20 +63,24 @@ module mac_array #(
   logic        first_arrived;
   logic        second_arrived;
   logic [7:0]  weight_address;
-  logic [63:0] weight_read [2];
+  logic [127:0] weight_read;
 
   assign weight_address = w1_write_valid ? w1_write_address :
                           stage1_valid   ? {stage1_position, 1'b0} :
                                            {second_position, 1'b1};
 
-  for (genvar macro = 0; macro < 2; macro++) begin : g_weights
+  for (genvar macro_number = 0; macro_number < 2; macro_number++) begin : g_weights
+    logic selected;
+
+    assign selected = w1_write_valid & (w1_write_macro == 1'(macro_number));
+
     sram_256x64 u_weights (
       .clk        (clk),
-      .enable     (stage1_valid | second_read | (w1_write_valid & (w1_write_macro == macro))),
-      .write      (w1_write_valid & (w1_write_macro == macro)),
+      .enable     (stage1_valid | second_read | selected),
+      .write      (selected),
       .address    (weight_address),
       .write_data (w1_write_data),
-      .read_data  (weight_read[macro])
+      .read_data  (weight_read[64*macro_number +: 64])
     );
   end
 
@@ -105,24 +109,23 @@ module mac_array #(
 
   always_ff @(posedge clk) begin
     if (first_arrived)
-      first_weights <= {weight_read[1], weight_read[0]};
+      first_weights <= weight_read;
     if (second_arrived)
-      second_weights <= {weight_read[1], weight_read[0]};
+      second_weights <= weight_read;
   end
 
   // Track the chunks of a window
   // Chunk j runs two cycles after the window's first read plus j.
   logic [CHUNKS-1:0] chunk_active;
+  logic [CHUNKS-1:0] chunk_later;
 
-  assign chunk_active[0] = second_arrived;
+  assign chunk_active = {chunk_later[CHUNKS-1:1], second_arrived};
 
-  for (genvar j = 1; j < CHUNKS; j++) begin : g_chunk
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        chunk_active[j] <= 1'b0;
-      else
-        chunk_active[j] <= chunk_active[j-1];
-    end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      chunk_later <= '0;
+    else
+      chunk_later <= {chunk_active[CHUNKS-2:0], 1'b0};
   end
 
   // Track stage-2 windows

@@ -689,7 +689,12 @@ module slice_ctrl #(
         BLOCK_RANGE:    block_state <= BLOCK_START;
         BLOCK_START:    block_state <= BLOCK_ISSUE;
         BLOCK_ISSUE:    if (live_windows == 75'd0 && (!pick_valid || issue_now)) block_state <= BLOCK_DRAIN;
-        BLOCK_DRAIN:    if (block_finished) block_state <= current_last ? BLOCK_FINISHED : BLOCK_WAIT;
+        BLOCK_DRAIN: begin
+          if (block_finished && current_last)
+            block_state <= BLOCK_FINISHED;
+          else if (block_finished)
+            block_state <= BLOCK_WAIT;
+        end
         BLOCK_FINISHED: block_state <= BLOCK_FINISHED;
         default:        block_state <= BLOCK_WAIT;
       endcase
