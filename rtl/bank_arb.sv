@@ -39,75 +39,74 @@ module bank_arb #(
   end
 
   // ---------------------------------------------------------------------------
-  // Word map: which word offsets each bank must read for the pass
+  // Grant: one word row a cycle, lowest first, and every lane in that row is served
 
-  logic [BANKS-1:0]   lane_bank_hot [LANES];
+  // Word offsets never fall with the lane number, so lane 0 always holds the pass's first row
   logic [OFFSETS-1:0] lane_offset_hot [LANES];
-  logic [OFFSETS-1:0] pass_map [BANKS];
+  logic [OFFSETS-1:0] rows_present;
+  logic               pass_fresh;
+  logic [OFFSETS-1:0] rows_remaining;
+  logic [2:0]         row_offset;
+  logic [7:0]         row_word;
+  logic [2:0]         current_offset;
+  logic [OFFSETS-1:0] current_hot;
+  logic [OFFSETS-1:0] rows_left;
+  logic [OFFSETS-1:0] next_hot;
+  logic [2:0]         next_offset;
+  logic [7:0]         read_address;
+  logic [LANES-1:0]   grant;
+  logic [BANKS-1:0]   next_read;
+  logic [BANKS-1:0]   row_read;
+  logic [BANKS-1:0]   bank_read;
 
   always_comb begin
+    rows_present = '0;
     for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < BANKS; k++) begin
-        lane_bank_hot[l][k] = pass_bank[l*4 +: 4] == 4'(k);
-      end
       for (int g = 0; g < OFFSETS; g++) begin
         lane_offset_hot[l][g] = pass_word_offset[l*3 +: 3] == 3'(g);
       end
+      rows_present = rows_present | (pass_lane_valid[l] ? lane_offset_hot[l] : '0);
     end
-    for (int k = 0; k < BANKS; k++) begin
-      for (int g = 0; g < OFFSETS; g++) begin
-        pass_map[k][g] = 1'b0;
-        for (int l = 0; l < LANES; l++) begin
-          pass_map[k][g] = pass_map[k][g] | (pass_lane_valid[l] & lane_bank_hot[l][k] & lane_offset_hot[l][g]);
-        end
-      end
+    current_offset = pass_fresh ? pass_word_offset[2:0] : row_offset;
+    for (int g = 0; g < OFFSETS; g++) begin
+      current_hot[g] = current_offset == 3'(g);
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Grant: each bank reads its lowest outstanding word, and every lane on that word is served
-
-  logic               pass_fresh;
-  logic [OFFSETS-1:0] remaining_map [BANKS];
-  logic [OFFSETS-1:0] current_map [BANKS];
-  logic [OFFSETS-1:0] serve [BANKS];
-  logic [BANKS-1:0]   bank_read;
-  logic [BANKS-1:0]   bank_single;
-  logic [7:0]         read_word [BANKS];
-  logic [LANES-1:0]   grant;
-
-  always_comb begin
-    for (int k = 0; k < BANKS; k++) begin
-      current_map[k] = pass_fresh ? pass_map[k] : remaining_map[k];
-      serve[k]       = current_map[k] & (~current_map[k] + 5'd1);
-      bank_read[k]   = pass_valid & (|current_map[k]);
-      bank_single[k] = (current_map[k] & (current_map[k] - 5'd1)) == 5'd0;
-      read_word[k]   = pass_word_base + {5'd0, serve[k][4], serve[k][3] | serve[k][2], serve[k][3] | serve[k][1]};
-    end
+    rows_left    = (pass_fresh ? rows_present : rows_remaining) & ~current_hot;
+    next_hot     = rows_left & (~rows_left + 5'd1);
+    next_offset  = {next_hot[4], next_hot[3] | next_hot[2], next_hot[3] | next_hot[1]};
+    read_address = pass_fresh ? pass_word_base + 8'(pass_word_offset[2:0]) : row_word;
     for (int l = 0; l < LANES; l++) begin
-      grant[l] = 1'b0;
-      for (int k = 0; k < BANKS; k++) begin
-        grant[l] = grant[l] | (lane_bank_hot[l][k] & |(serve[k] & lane_offset_hot[l]));
+      grant[l] = pass_valid & pass_lane_valid[l] & (pass_word_offset[l*3 +: 3] == current_offset);
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      next_read[k] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        next_read[k] = next_read[k] | (pass_lane_valid[l] & (pass_bank[l*4 +: 4] == 4'(k)) & lane_offset_hot[l][next_offset]);
       end
-      grant[l] = grant[l] & pass_valid & pass_lane_valid[l];
     end
   end
 
-  assign pass_taken = pass_valid & (&bank_single);
+  // Every bank reads the first row of a pass, because which banks it needs is known too late for the bank
+  // enables; later rows read only the banks that their lanes use, from a register.
+  assign bank_read = pass_valid ? (pass_fresh ? '1 : row_read) : '0;
 
-  // A new pass shows its own map in its first cycle, the remainder after that
+  assign pass_taken = pass_valid & (rows_left == '0);
+
+  // A new pass takes its rows from its lanes in its first cycle, from the registers after that
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_fresh <= 1'b1;
-      for (int k = 0; k < BANKS; k++) begin
-        remaining_map[k] <= '0;
-      end
+      pass_fresh     <= 1'b1;
+      rows_remaining <= '0;
     end else begin
-      pass_fresh <= !pass_valid || pass_taken;
-      for (int k = 0; k < BANKS; k++) begin
-        remaining_map[k] <= current_map[k] & ~serve[k];
-      end
+      pass_fresh     <= !pass_valid || pass_taken;
+      rows_remaining <= rows_left;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    row_offset <= next_offset;
+    row_word   <= pass_word_base + 8'(next_offset);
+    row_read   <= next_read;
   end
 
   // ---------------------------------------------------------------------------
@@ -124,7 +123,7 @@ module bank_arb #(
       .clk        (clk),
       .enable     (bank_load[k] | bank_read[k]),
       .write      (bank_load[k]),
-      .address    (bank_load[k] ? bank_load_index[7:0] : read_word[k]),
+      .address    (bank_load[k] ? bank_load_index[7:0] : read_address),
       .write_data (bank_load_data),
       .read_data  (bank_data[k])
     );
@@ -171,7 +170,7 @@ module bank_arb #(
   logic [LANES*8-1:0] data_first;
   logic [LANES*8-1:0] data_second;
   logic [LANES*4-1:0] data_lane_bank;
-  logic [LANES*4-1:0] data_nibble;
+  logic [15:0]        data_nibble_hot [LANES];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
@@ -195,20 +194,28 @@ module bank_arb #(
       data_first     <= read_first;
       data_second    <= read_second;
       data_lane_bank <= read_lane_bank;
-      data_nibble    <= read_nibble;
+      for (int l = 0; l < LANES; l++) begin
+        for (int x = 0; x < 16; x++) begin
+          data_nibble_hot[l][x] <= read_nibble[l*4 +: 4] == 4'(x);
+        end
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Lane outputs
 
+  // The nibble select is one-hot from its register, so the crossbar is a plain AND-OR of the bank words
   logic [3:0] weight [LANES];
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always_comb begin
       weight[l] = '0;
       for (int k = 0; k < BANKS; k++) begin
-        weight[l] = weight[l] | ((data_lane_bank[l*4 +: 4] == 4'(k)) ? word[k][data_nibble[l*4 +: 4]*4 +: 4] : 4'd0);
+        for (int x = 0; x < 16; x++) begin
+          if (data_lane_bank[l*4 +: 4] == 4'(k) && data_nibble_hot[l][x])
+            weight[l] = weight[l] | word[k][x*4 +: 4];
+        end
       end
     end
   end

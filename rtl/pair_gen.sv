@@ -141,6 +141,19 @@ module pair_gen #(
     end
   end
 
+  // Copies of the list rotated by each lane number, so that a lane reads entry l + x by selecting x
+  localparam int ROTATIONS = (LANES > SEGMENTS) ? LANES : SEGMENTS;
+
+  logic [4:0] rotated_list [ROTATIONS][32];
+
+  always_comb begin
+    for (int r = 0; r < ROTATIONS; r++) begin
+      for (int x = 0; x < 32; x++) begin
+        rotated_list[r][x] = list[(x + r) % 32];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Window queue
 
@@ -190,7 +203,7 @@ module pair_gen #(
   // Lanes 0 to LANES-1 and the next pass start at lane LANES, split into row segments
   logic [9:0]  row_end [SEGMENTS+1];
   logic        reach [SEGMENTS+1];
-  logic [4:0]  bound [SEGMENTS];
+  logic [LANES-1:0] above [SEGMENTS];
   logic [4:0]  shift [SEGMENTS];
   logic [4:0]  row_index [SEGMENTS];
   logic [4:0]  next_row;
@@ -209,11 +222,14 @@ module pair_gen #(
       row_end[s] = 10'(sequence_rest) + 10'((s - 1) * sequence_length) - 10'(s * (s - 1) / 2);
       reach[s]   = (s < SEGMENTS) && 6'(s) < sequence_length && row_end[s] <= 10'(LANES);
     end
-    bound[0] = '0;
+    // Lane l lies in segment s or later when row a + s exists and starts at or before it
+    above[0] = '1;
     shift[0] = 5'(selected - sequence_rest);
     for (int s = 1; s < SEGMENTS; s++) begin
-      bound[s] = reach[s] ? 5'(row_end[s]) : 5'(LANES + 1);
-      shift[s] = sequence_row + 5'(s + 1) - bound[s];
+      for (int l = 0; l < LANES; l++) begin
+        above[s][l] = 6'(s) < sequence_length && row_end[s] <= 10'(l);
+      end
+      shift[s] = sequence_row + 5'(s + 1 + s * (s - 1) / 2) - 5'(sequence_rest) - 5'((s - 1) * sequence_length);
     end
     next_row    = '0;
     next_length = '0;
@@ -226,7 +242,7 @@ module pair_gen #(
       end
     end
     for (int s = 0; s < SEGMENTS; s++) begin
-      row_index[s] = list[5'(sequence_row + 5'(s))];
+      row_index[s] = rotated_list[s][sequence_row];
     end
   end
 
@@ -263,7 +279,7 @@ module pair_gen #(
   logic        segment_last;
   logic [4:0]  segment_lanes;
   logic [11:0] segment_base;
-  logic [4:0]  segment_bound [SEGMENTS];
+  logic [LANES-1:0] segment_above [SEGMENTS];
   logic [4:0]  segment_shift [SEGMENTS];
   logic [4:0]  segment_row_index [SEGMENTS];
 
@@ -280,7 +296,7 @@ module pair_gen #(
       segment_lanes <= lane_count;
       segment_base  <= sequence_base;
       for (int s = 0; s < SEGMENTS; s++) begin
-        segment_bound[s]     <= bound[s];
+        segment_above[s]     <= above[s];
         segment_shift[s]     <= shift[s];
         segment_row_index[s] <= row_index[s];
       end
@@ -302,24 +318,21 @@ module pair_gen #(
 
   logic [SEGMENTS-1:0] lane_segment [LANES];
   logic [4:0]          lane_shift [LANES];
-  logic [4:0]          lane_column [LANES];
   logic [9:0]          row_code [SEGMENTS];
 
-  // Row bounds rise with the segment, so the compares form a thermometer and its edge is the lane's segment
+  // Row starts rise with the segment, so each lane's flags form a thermometer and its edge is the lane's segment
   always_comb begin
-    logic [SEGMENTS:0] above;
+    logic [SEGMENTS:0] lane_above;
     for (int l = 0; l < LANES; l++) begin
-      above[0]        = 1'b1;
-      above[SEGMENTS] = 1'b0;
-      for (int s = 1; s < SEGMENTS; s++) begin
-        above[s] = 5'(l) >= segment_bound[s];
+      lane_above[SEGMENTS] = 1'b0;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        lane_above[s] = segment_above[s][l];
       end
       lane_shift[l] = '0;
       for (int s = 0; s < SEGMENTS; s++) begin
-        lane_segment[l][s] = above[s] & !above[s+1];
+        lane_segment[l][s] = lane_above[s] & !lane_above[s+1];
         lane_shift[l]      = lane_shift[l] | (lane_segment[l][s] ? segment_shift[s] : 5'd0);
       end
-      lane_column[l] = 5'(l) + lane_shift[l];
     end
     for (int s = 0; s < SEGMENTS; s++) begin
       row_code[s] = ROW_CODES[segment_row_index[s]*10 +: 10];
@@ -339,7 +352,7 @@ module pair_gen #(
       lane_stage_word_base <= segment_base[11:4];
       for (int l = 0; l < LANES; l++) begin
         lane_stage_valid_lanes[l] <= 5'(l) < segment_lanes;
-        lane_stage_index[l]       <= list[lane_column[l]];
+        lane_stage_index[l]       <= rotated_list[l][lane_shift[l]];
         lane_stage_segment[l]     <= lane_segment[l];
       end
       for (int s = 0; s < SEGMENTS; s++) begin

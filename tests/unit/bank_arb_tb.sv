@@ -79,26 +79,30 @@ module bank_arb_check #(
   output_t expected [$];
   longint  cycle;
   bit      fresh;
-  bit      remaining [10][5];
+  bit      remaining [5];
+  int      row;
   bit      served [LANES];
   int      pass_cycles;
   int      idle_percent;
   int      cycles_this_pass;
 
-  // Cycles a pass needs: the most distinct word offsets any bank must read, at least one
+  // Cycles a pass needs: the row of lane 0 first, then every other word row that its lanes use
   function automatic int pass_cost(input pass_t pass);
-    bit used [10][5];
+    bit used [5];
     int count;
-    int worst;
-    for (int k = 0; k < 10; k++) for (int g = 0; g < 5; g++) used[k][g] = 0;
-    for (int l = 0; l < LANES; l++) if (pass.valid[l]) used[pass.bank[l]][pass.offset[l]] = 1;
-    worst = 1;
-    for (int k = 0; k < 10; k++) begin
-      count = 0;
-      for (int g = 0; g < 5; g++) count += used[k][g];
-      if (count > worst) worst = count;
+    for (int g = 0; g < 5; g++) begin
+      used[g] = 0;
     end
-    return worst;
+    for (int l = 0; l < LANES; l++) begin
+      if (pass.valid[l])
+        used[pass.offset[l]] = 1;
+    end
+    count = 1;
+    for (int g = 0; g < 5; g++) begin
+      if (used[g] && g != pass.offset[0])
+        count++;
+    end
+    return count;
   endfunction
 
   // Present passes, model the grants and check the outputs
@@ -106,7 +110,6 @@ module bank_arb_check #(
     output_t entry;
     pass_t   pass;
     bit      model_taken;
-    int      serve [10];
     bit      any_left;
     cycle++;
 
@@ -149,28 +152,36 @@ module bank_arb_check #(
         pass_nibble[l*4 +: 4]      = 4'(pass.nibble[l]);
       end
 
-      // Each bank reads its lowest outstanding offset and serves every lane on it
+      // Every bank reads the same word row and serves every lane in it: lane 0's row first, then upwards
       if (fresh) begin
-        for (int k = 0; k < 10; k++) for (int g = 0; g < 5; g++) remaining[k][g] = 0;
+        for (int g = 0; g < 5; g++) begin
+          remaining[g] = 0;
+        end
         for (int l = 0; l < LANES; l++) begin
           served[l] = 0;
-          if (pass.valid[l]) remaining[pass.bank[l]][pass.offset[l]] = 1;
+          if (pass.valid[l])
+            remaining[pass.offset[l]] = 1;
         end
         cycles_this_pass = 0;
+        row = pass.offset[0];
+      end else begin
+        row = -1;
+        for (int g = 4; g >= 0; g--) begin
+          if (remaining[g])
+            row = g;
+        end
       end
-      for (int k = 0; k < 10; k++) begin
-        serve[k] = -1;
-        for (int g = 4; g >= 0; g--) if (remaining[k][g]) serve[k] = g;
-        if (serve[k] >= 0) remaining[k][serve[k]] = 0;
-      end
+      remaining[row] = 0;
       any_left = 0;
-      for (int k = 0; k < 10; k++) for (int g = 0; g < 5; g++) any_left |= remaining[k][g];
+      for (int g = 0; g < 5; g++) begin
+        any_left |= remaining[g];
+      end
       model_taken = !any_left;
       cycles_this_pass++;
       entry.cycle = cycle + LATENCY;
       entry.done  = model_taken && pass.last;
       for (int l = 0; l < LANES; l++) begin
-        entry.valid[l]  = pass.valid[l] && serve[pass.bank[l]] == pass.offset[l];
+        entry.valid[l]  = pass.valid[l] && pass.offset[l] == row;
         entry.first[l]  = pass.first[l];
         entry.second[l] = pass.second[l];
         entry.weight[l] = int'((memory[pass.bank[l]][pass.base + pass.offset[l]] >> (4 * pass.nibble[l])) & 64'hf);
@@ -217,24 +228,36 @@ module bank_arb_check #(
   localparam int SHAPE_ROW      = 3;
   localparam int SHAPE_EMPTY    = 4;
   localparam int SHAPE_SINGLE   = 5;
+  localparam int SHAPE_ANY      = 6;
 
+  // Lanes as the pair generator fills them: a valid prefix with word offsets that never fall
   function automatic pass_t make_pass(input int shape, input bit last);
     pass_t pass;
     int bank;
     int offset;
+    int count;
+    int row;
     pass.last = last;
     pass.base = next_random(252);
     bank      = next_random(10);
     offset    = next_random(5);
+    count     = 1 + next_random(LANES);
+    row       = next_random(5);
     for (int l = 0; l < LANES; l++) begin
+      if (row < 4 && next_random(LANES / 2) == 0)
+        row = row + 1 + next_random(4 - row);
       pass.valid[l]  = 1;
       pass.first[l]  = next_random(256);
       pass.second[l] = next_random(256);
       pass.bank[l]   = next_random(10);
-      pass.offset[l] = next_random(5);
+      pass.offset[l] = row;
       pass.nibble[l] = next_random(16);
       case (shape)
-        SHAPE_RANDOM:   pass.valid[l] = next_random(8) != 0;
+        SHAPE_RANDOM:   pass.valid[l] = l < count;
+        SHAPE_ANY: begin
+          pass.valid[l]  = next_random(8) != 0;
+          pass.offset[l] = next_random(5);
+        end
         SHAPE_ONE_BANK: pass.bank[l] = bank;
         SHAPE_ONE_WORD: begin
           pass.bank[l]   = bank;
@@ -242,7 +265,7 @@ module bank_arb_check #(
         end
         SHAPE_ROW:      pass.offset[l] = offset;
         SHAPE_EMPTY:    pass.valid[l] = 0;
-        SHAPE_SINGLE:   pass.valid[l] = l == LANES / 2;
+        SHAPE_SINGLE:   pass.valid[l] = l == 0;
         default:        ;
       endcase
     end
@@ -307,6 +330,7 @@ module bank_arb_check #(
     run_shape("one word", SHAPE_ONE_WORD, 200, 0);
     run_shape("one offset", SHAPE_ROW, 200, 20);
     run_shape("random", SHAPE_RANDOM, 2000, 0);
+    run_shape("unordered", SHAPE_ANY, 500, 0);
     run_shape("random with gaps", SHAPE_RANDOM, 1000, 40);
 
     // Reload part of the banks between blocks and read again
