@@ -251,6 +251,23 @@ module slice_ctrl #(
   end
 
   // Thresholds
+  // The write is registered at the port first, and busy covers it, since the top opens the clock
+  // only for the cycle in which the write arrives.
+  logic        cfg_pending;
+  logic [7:0]  cfg_address;
+  logic [31:0] cfg_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cfg_pending <= 1'b0;
+    else
+      cfg_pending <= cfg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_address <= cfg_addr;
+    cfg_value   <= cfg_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,13 +275,13 @@ module slice_ctrl #(
         stage1_thresholds[32*row +: 32] <= 32'h8000_0000;
       end
       stage2_threshold <= 32'd0;
-    end else if (cfg_valid) begin
+    end else if (cfg_pending) begin
       for (int row = 0; row < 15; row++) begin
-        if (cfg_addr == 8'(row))
-          stage1_thresholds[32*row +: 32] <= cfg_data;
+        if (cfg_address == 8'(row))
+          stage1_thresholds[32*row +: 32] <= cfg_value;
       end
-      if (cfg_addr == 8'h0F)
-        stage2_threshold <= cfg_data;
+      if (cfg_address == 8'h0F)
+        stage2_threshold <= cfg_value;
     end
   end
 
@@ -722,6 +739,6 @@ module slice_ctrl #(
     end
   end
 
-  assign busy = level_active | word_valid | (load_tail != 3'd0) | det_valid;
+  assign busy = level_active | word_valid | cfg_pending | (load_tail != 3'd0) | det_valid;
 
 endmodule

@@ -358,6 +358,22 @@ module win_score #(
     end
   end
 
+  // Capture S2 next to the scaling, away from the lanes
+  logic                   scale_input_valid;
+  logic signed [29:0]     scale_input;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      scale_input_valid <= 1'b0;
+    else
+      scale_input_valid <= sum_valid & sum_stage;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && sum_stage)
+      scale_input <= window_sum;
+  end
+
   // Scale A: S2 x X in carry-save form
   logic                   scale_valid;
   logic [SCALE_WIDTH-1:0] scale_rows [SCALE_LEVELS+1][17];
@@ -365,7 +381,7 @@ module win_score #(
   logic [SCALE_WIDTH-1:0] scale_carry;
 
   for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_scale_partial
-    assign scale_rows[0][bit_index] = recip[bit_index] ? (SCALE_WIDTH'(window_sum) << bit_index) : '0;
+    assign scale_rows[0][bit_index] = recip[bit_index] ? (SCALE_WIDTH'(scale_input) << bit_index) : '0;
   end
 
   for (genvar level = 0; level < SCALE_LEVELS; level++) begin : g_scale_tree
@@ -397,7 +413,7 @@ module win_score #(
     if (!rst_n)
       scale_valid <= 1'b0;
     else
-      scale_valid <= sum_valid & sum_stage;
+      scale_valid <= scale_input_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -566,7 +582,7 @@ module win_score #(
   end
 
   assign idle = (queue1_count == 4'd0) & !read1_valid & !merge1_valid & !write1_valid & !store1_valid &
-                (queue2_count == 3'd0) & !scale_valid & !read2_valid & !merge2_valid & !write2_valid &
+                (queue2_count == 3'd0) & !scale_input_valid & !scale_valid & !read2_valid & !merge2_valid & !write2_valid &
                 !record_valid;
 
   // Check the port rules of the score macros
