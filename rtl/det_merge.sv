@@ -1,0 +1,261 @@
+// Detection merger
+
+module det_merge (
+  input  logic         clk,
+  input  logic         port_rst_n,
+  input  logic         rst_n,
+
+  input  logic [7:0]   slice_valid,
+  input  logic [511:0] slice_data,
+  output logic [7:0]   slice_ready,
+
+  input  logic [63:0]  stripe_words,
+  input  logic [4:0]   level_number,
+  input  logic         level_final,
+
+  output logic [63:0]  det_tdata,
+  output logic         det_tlast,
+  output logic         det_tvalid,
+  input  logic         det_tready,
+
+  output logic         level_done,
+  output logic         detection_sent
+);
+
+  localparam logic [2:0] RECORD_DETECTION = 3'd1;
+  localparam logic [2:0] RECORD_END       = 3'd2;
+  localparam logic [2:0] EAST_SLOTS       = 3'd4;
+
+  // Record registers at the slice ports
+  logic [7:0]  arrived;
+  logic [63:0] arrival [8];
+
+  // Slice queues, two records each
+  logic [63:0] queue_data [8][2];
+  logic [7:0]  queue_write;
+  logic [7:0]  queue_read;
+  logic [1:0]  queue_count [8];
+  logic [7:0]  queue_pop;
+  logic [7:0]  queue_take;
+  logic [63:0] record [8];
+  logic [1:0]  count_next [8];
+  logic [63:0] head_data [8];
+  logic [7:0]  head_valid;
+  logic [7:0]  head_end;
+
+  // Arbiter
+  logic [7:0]  priority_mask;
+  logic [7:0]  waiting_above;
+  logic [7:0]  candidates;
+  logic [7:0]  grant;
+  logic        grant_found;
+  logic        grant_end;
+  logic [63:0] grant_data;
+  logic [7:0]  ended;
+  logic        all_ended;
+  logic [2:0]  credits;
+  logic        credit_ok;
+  logic        merge_load;
+  logic        merge_end;
+  logic [63:0] merge_next;
+
+  // Merge register
+  logic        merge_valid;
+  logic [63:0] merge_data;
+  logic        merge_last;
+
+  // East queue and output register
+  logic [63:0] east_data [3];
+  logic [2:0]  east_last;
+  logic [1:0]  east_write;
+  logic [1:0]  east_read;
+  logic [1:0]  east_count;
+  logic        out_free;
+  logic        out_from_queue;
+  logic        out_from_merge;
+  logic        east_push;
+  logic        handshake;
+  logic        freed;
+
+  // Shift x to level columns and queue each record
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_data[k]  = queue_data[k][queue_read[k]];
+      head_valid[k] = queue_count[k] != 2'd0;
+      head_end[k]   = head_data[k][63:61] == RECORD_END;
+    end
+  end
+
+  // Register each record straight off the slice port, then shift x and queue it
+  // The data register loads every cycle, so the slice pins see no enable fanout.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= 8'd0;
+    end else begin
+      arrived <= slice_valid & slice_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      arrival[k] <= slice_data[64*k +: 64];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      queue_take[k]    = arrived[k];
+      record[k]        = arrival[k];
+      record[k][55:44] = arrival[k][55:44] + {1'b0, stripe_words[8*k +: 8], 3'd0};
+      count_next[k]    = queue_count[k] + 2'(queue_take[k]) - 2'(queue_pop[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (queue_take[k]) begin
+        queue_data[k][queue_write[k]] <= record[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 8'd0;
+      queue_read  <= 8'd0;
+      slice_ready <= 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        queue_count[k] <= 2'd0;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        queue_count[k] <= count_next[k];
+        slice_ready[k] <= 3'(count_next[k]) + 3'(slice_valid[k] && slice_ready[k]) < 3'd2;
+        if (queue_take[k]) begin
+          queue_write[k] <= !queue_write[k];
+        end
+        if (queue_pop[k]) begin
+          queue_read[k] <= !queue_read[k];
+        end
+      end
+    end
+  end
+
+  // Pick a slice round-robin: the lowest waiting slice above the last grant, else the lowest waiting one
+  assign credit_ok = credits != 3'd0;
+  assign all_ended = &ended;
+
+  always_comb begin
+    waiting_above = head_valid & priority_mask;
+    candidates    = waiting_above != 8'd0 ? waiting_above : head_valid;
+    grant         = candidates & (~candidates + 8'd1);
+    grant_found   = head_valid != 8'd0;
+    grant_end     = (grant & head_end) != 8'd0;
+    grant_data    = 64'd0;
+    for (int k = 0; k < 8; k++) begin
+      grant_data = grant_data | (head_data[k] & {64{grant[k]}});
+    end
+  end
+
+  // Absorb the slice end records and send one of its own after all eight
+  assign merge_end  = all_ended && credit_ok;
+  assign queue_pop  = credit_ok && !all_ended ? grant : 8'd0;
+  assign merge_load = merge_end || (grant_found && credit_ok && !all_ended && !grant_end);
+  assign merge_next = merge_end ? {RECORD_END, level_number, 56'd0} : grant_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= 8'hFF;
+      ended         <= 8'd0;
+    end else begin
+      if (queue_pop != 8'd0) begin
+        priority_mask <= ~(grant | (grant - 8'd1));
+      end
+      if (merge_end) begin
+        ended <= 8'd0;
+      end else begin
+        ended <= ended | (queue_pop & head_end);
+      end
+    end
+  end
+
+  // Merge register, with credits for the east slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      credits     <= EAST_SLOTS;
+    end else begin
+      merge_valid <= merge_load;
+      credits     <= credits - 3'(merge_load) + 3'(freed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_load) begin
+      merge_data <= merge_next;
+      merge_last <= merge_end && level_final;
+    end
+  end
+
+  // East queue in front of the output register
+  assign handshake      = det_tvalid && det_tready;
+  assign out_free       = !det_tvalid || det_tready;
+  assign out_from_queue = out_free && east_count != 2'd0;
+  assign out_from_merge = out_free && east_count == 2'd0 && merge_valid;
+  assign east_push      = merge_valid && !out_from_merge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_write <= 2'd0;
+      east_read  <= 2'd0;
+      east_count <= 2'd0;
+    end else begin
+      if (east_push) begin
+        east_write <= east_write == 2'd2 ? 2'd0 : east_write + 2'd1;
+      end
+      if (out_from_queue) begin
+        east_read <= east_read == 2'd2 ? 2'd0 : east_read + 2'd1;
+      end
+      east_count <= east_count + 2'(east_push) - 2'(out_from_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (east_push) begin
+      east_data[east_write] <= merge_data;
+      east_last[east_write] <= merge_last;
+    end
+  end
+
+  // Output register, cleared one cycle ahead of the logic behind it
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      det_tvalid <= 1'b0;
+      det_tlast  <= 1'b0;
+    end else if (out_free) begin
+      det_tvalid <= rst_n && (out_from_queue || out_from_merge);
+      det_tlast  <= out_from_queue ? east_last[east_read] : merge_last;
+    end
+  end
+
+  // Load the data register whenever the port is free, so det_tready drives only one gate ahead of it
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      det_tdata <= east_count != 2'd0 ? east_data[east_read] : merge_data;
+    end
+  end
+
+  // Report records that left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed          <= 1'b0;
+      level_done     <= 1'b0;
+      detection_sent <= 1'b0;
+    end else begin
+      freed          <= handshake;
+      level_done     <= handshake && det_tdata[63:61] == RECORD_END;
+      detection_sent <= handshake && det_tdata[63:61] == RECORD_DETECTION;
+    end
+  end
+
+endmodule

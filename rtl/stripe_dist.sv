@@ -1,0 +1,373 @@
+// Stripe distributor
+
+module stripe_dist (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        beat_valid,
+  input  logic [1:0]  beat_kind,
+  input  logic [63:0] beat_data,
+  input  logic        beat_last,
+  input  logic [7:0]  beat_targets,
+  input  logic [7:0]  beat_slice_last,
+  output logic        beat_take,
+
+  input  logic [8:0]  route_word,
+  output logic [7:0]  route_targets,
+  output logic [7:0]  route_last,
+
+  input  logic [7:0]  slice_idle,
+  input  logic [7:0]  in_credit,
+
+  input  logic        level_done,
+  output logic [4:0]  level_number,
+  output logic        level_final,
+  output logic [63:0] stripe_words,
+
+  input  logic        commit_pending,
+  output logic        commit_take,
+  output logic [3:0]  threshold_index,
+  input  logic [31:0] threshold_value,
+
+  output logic [7:0]  send_now,
+  output logic [7:0]  send_dist,
+  output logic [7:0]  send_mid,
+
+  output logic [7:0]  in_valid,
+  output logic [1:0]  in_kind,
+  output logic [63:0] in_data,
+  output logic [7:0]  in_last,
+  output logic        cfg_valid,
+  output logic [7:0]  cfg_addr,
+  output logic [31:0] cfg_data
+);
+
+  localparam logic [1:0] KIND_PIXEL = 2'd0;
+  localparam logic [1:0] KIND_LEVEL = 2'd1;
+  localparam logic [1:0] KIND_LOAD  = 2'd2;
+  localparam logic [1:0] KIND_DATA  = 2'd3;
+
+  localparam logic [2:0] STREAM = 3'd0;
+  localparam logic [2:0] COPY   = 3'd1;
+  localparam logic [2:0] THRESH = 3'd2;
+  localparam logic [2:0] GEOM   = 3'd3;
+  localparam logic [2:0] PREP   = 3'd4;
+  localparam logic [2:0] HEADER = 3'd5;
+
+  logic [2:0]  state;
+  logic [3:0]  index;
+  logic        level_open;
+  logic        thresholds_stale;
+
+  // Level geometry
+  logic [10:0] width;
+  logic [10:0] height;
+  logic        level_first;
+  logic [5:0]  quarter;
+  logic [8:0]  row_words;
+  logic [6:0]  span;
+  logic [10:0] reach;
+  logic        wide;
+  logic        tall;
+  logic [8:0]  start;
+  logic [8:0]  remaining;
+  logic [6:0]  count_next;
+  logic        owns_next;
+  logic [8:0]  header_start;
+  logic [6:0]  header_count;
+  logic        header_owns;
+  logic [7:0]  credit_preset;
+  logic [63:0] header_word;
+
+  logic [7:0]  first_word [8];
+  logic [8:0]  last_word [8];
+  logic [7:0]  owns;
+  logic [7:0]  credit [8];
+  logic [7:0]  credit_mid;
+  logic [7:0]  credit_back;
+
+  logic [7:0]  has_credit;
+  logic        all_idle;
+  logic [7:0]  spend;
+  logic [7:0]  word_now;
+
+  // Distributor and mid-strip registers
+  logic [7:0]  dist_valid;
+  logic [1:0]  dist_kind;
+  logic [63:0] dist_data;
+  logic [7:0]  dist_last;
+  logic        dist_cfg_valid;
+  logic [7:0]  dist_cfg_addr;
+  logic [31:0] dist_cfg_data;
+  logic [1:0]  send_kind;
+  logic [63:0] send_data;
+  logic [7:0]  send_last;
+  logic        cfg_now;
+
+  // Route a pixel word to every slice whose columns hold it, as the word enters the port register
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      route_targets[k] = owns[k] && route_word >= 9'(first_word[k]) && route_word <= last_word[k];
+      route_last[k]    = route_word == last_word[k];
+      has_credit[k]    = credit[k] != 8'd0;
+    end
+  end
+
+  assign all_idle = &slice_idle;
+
+  // Decide what enters the distributor register
+  always_comb begin
+    beat_take = 1'b0;
+    word_now  = 8'd0;
+    send_kind = beat_kind;
+    send_data = beat_data;
+    send_last = 8'd0;
+    cfg_now   = 1'b0;
+    case (state)
+      STREAM: begin
+        case (beat_kind)
+          KIND_PIXEL: begin
+            if (beat_valid && (beat_targets & ~has_credit) == 8'd0) begin
+              beat_take = 1'b1;
+              word_now  = beat_targets;
+              send_last = beat_slice_last;
+            end
+          end
+          KIND_DATA: begin
+            beat_take = beat_valid;
+            word_now  = {8{beat_valid}};
+            send_last = {8{beat_last}};
+          end
+          KIND_LOAD: begin
+            beat_take = beat_valid && all_idle;
+            word_now  = {8{beat_valid && all_idle}};
+          end
+          default: begin
+          end
+        endcase
+      end
+      THRESH: begin
+        cfg_now = 1'b1;
+      end
+      HEADER: begin
+        beat_take = index == 4'd7;
+        word_now  = 8'd1 << index[2:0];
+        send_kind = KIND_LEVEL;
+        send_data = header_word;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign spend = beat_kind == KIND_PIXEL && state == STREAM ? word_now : 8'd0;
+
+  // Sequence thresholds and slice headers ahead of a level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state            <= STREAM;
+      index            <= 4'd0;
+      level_open       <= 1'b0;
+      thresholds_stale <= 1'b1;
+    end else begin
+      case (state)
+        STREAM: begin
+          if (beat_valid && beat_kind == KIND_LEVEL && all_idle && !level_open) begin
+            if (beat_data[40] && (commit_pending || thresholds_stale)) begin
+              state <= COPY;
+            end else begin
+              state <= GEOM;
+            end
+          end
+        end
+        COPY: begin
+          state            <= THRESH;
+          index            <= 4'd0;
+          thresholds_stale <= 1'b0;
+        end
+        THRESH: begin
+          index <= index + 4'd1;
+          if (index == 4'd15) begin
+            state <= GEOM;
+          end
+        end
+        GEOM: begin
+          state <= PREP;
+        end
+        PREP: begin
+          state <= HEADER;
+          index <= 4'd0;
+        end
+        default: begin
+          index <= index + 4'd1;
+          if (index == 4'd7) begin
+            state      <= STREAM;
+            level_open <= 1'b1;
+          end
+        end
+      endcase
+      if (level_done) begin
+        level_open <= 1'b0;
+      end
+    end
+  end
+
+  assign commit_take     = state == COPY;
+  assign threshold_index = index;
+
+  // Latch the level from its header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      width        <= 11'd0;
+      height       <= 11'd0;
+      level_number <= 5'd0;
+      level_first  <= 1'b0;
+      level_final  <= 1'b0;
+      quarter      <= 6'd0;
+      row_words    <= 9'd0;
+      span         <= 7'd0;
+      reach        <= 11'd0;
+      wide         <= 1'b0;
+      tall         <= 1'b0;
+      start        <= 9'd0;
+    end else if (state == GEOM) begin
+      width        <= beat_data[10:0];
+      height       <= beat_data[26:16];
+      level_number <= beat_data[36:32];
+      level_first  <= beat_data[40];
+      level_final  <= beat_data[41];
+      quarter      <= 6'((12'(beat_data[10:0]) + 12'd63) >> 6);
+      row_words    <= 9'((12'(beat_data[10:0]) + 12'd7) >> 3);
+      span         <= 7'((12'(beat_data[10:0]) + 12'd63) >> 6) + 7'd3;
+      reach        <= beat_data[10:0] - 11'd24;
+      wide         <= beat_data[10:0] >= 11'd24;
+      tall         <= beat_data[26:16] >= 11'd64;
+      start        <= 9'd0;
+    end else if (state == PREP || state == HEADER) begin
+      start <= start + 9'(quarter);
+    end
+  end
+
+  // Work out each slice's stripe one cycle before its header goes out
+  always_comb begin
+    remaining = row_words - start;
+    if (start >= row_words) begin
+      count_next = 7'd0;
+    end else if (remaining < 9'(span)) begin
+      count_next = remaining[6:0];
+    end else begin
+      count_next = span;
+    end
+    owns_next = wide && tall && {start, 3'd0} <= 12'(reach);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_start <= 9'd0;
+      header_count <= 7'd0;
+      header_owns  <= 1'b0;
+    end else if (state == PREP || state == HEADER) begin
+      header_start <= start;
+      header_count <= count_next;
+      header_owns  <= owns_next;
+    end
+  end
+
+  assign credit_preset = header_owns ? 8'({header_count, 2'd0} + {header_count, 1'd0}) : 8'd0;
+  assign header_word   = {2'd0, 11'({header_start, 3'd0}), 9'({quarter, 3'd0}), level_final, level_first,
+                          3'd0, level_number, 5'd0, height, 5'd0, width};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owns <= 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        first_word[k] <= 8'd0;
+        last_word[k]  <= 9'd0;
+      end
+    end else if (state == HEADER) begin
+      owns[index[2:0]]       <= header_owns;
+      first_word[index[2:0]] <= header_start[7:0];
+      last_word[index[2:0]]  <= header_start + 9'(header_count) - 9'd1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      stripe_words[8*k +: 8] = first_word[k];
+    end
+  end
+
+  // Count line-buffer credits
+  // Returned credits pass two registers because the farthest slice is most of the strip away.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_mid  <= 8'd0;
+      credit_back <= 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        credit[k] <= 8'd0;
+      end
+    end else begin
+      credit_mid  <= in_credit;
+      credit_back <= credit_mid;
+      for (int k = 0; k < 8; k++) begin
+        if (state == HEADER && index[2:0] == 3'(k)) begin
+          credit[k] <= credit_preset;
+        end else begin
+          credit[k] <= credit[k] + 8'(credit_back[k]) - 8'(spend[k]);
+        end
+      end
+    end
+  end
+
+  // Distributor register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dist_valid     <= 8'd0;
+      dist_cfg_valid <= 1'b0;
+    end else begin
+      dist_valid     <= word_now;
+      dist_cfg_valid <= cfg_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_now != 8'd0) begin
+      dist_kind <= send_kind;
+      dist_data <= send_data;
+      dist_last <= send_last;
+    end
+    if (cfg_now) begin
+      dist_cfg_addr <= {4'd0, index};
+      dist_cfg_data <= threshold_value;
+    end
+  end
+
+  // Mid-strip register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid  <= 8'd0;
+      cfg_valid <= 1'b0;
+    end else begin
+      in_valid  <= dist_valid;
+      cfg_valid <= dist_cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dist_valid != 8'd0) begin
+      in_kind <= dist_kind;
+      in_data <= dist_data;
+      in_last <= dist_last;
+    end
+    if (dist_cfg_valid) begin
+      cfg_addr <= dist_cfg_addr;
+      cfg_data <= dist_cfg_data;
+    end
+  end
+
+  // Words and writes on their way to each slice, for its clock gate
+  assign send_now  = word_now | {8{cfg_now}};
+  assign send_dist = dist_valid | {8{dist_cfg_valid}};
+  assign send_mid  = in_valid | {8{cfg_valid}};
+
+endmodule
