@@ -48,6 +48,12 @@ module bank_arb #(
   logic [OFFSETS-1:0] rows_remaining;
   logic [2:0]         row_offset;
   logic [7:0]         row_word;
+  logic [OFFSETS-1:0] row_hot;
+  logic [OFFSETS-1:0] row_map [BANKS];
+  logic [OFFSETS-1:0] use_map [BANKS];
+  logic [7:0]         row_words [OFFSETS];
+  logic [7:0]         first_word;
+  logic [7:0]         next_word;
   logic [2:0]         current_offset;
   logic [OFFSETS-1:0] current_hot;
   logic [OFFSETS-1:0] rows_left;
@@ -55,7 +61,6 @@ module bank_arb #(
   logic [2:0]         next_offset;
   logic [7:0]         read_address;
   logic [LANES-1:0]   grant;
-  logic [BANKS-1:0]   next_read;
   logic [BANKS-1:0]   row_read;
   logic [BANKS-1:0]   bank_read;
 
@@ -74,20 +79,28 @@ module bank_arb #(
     rows_left    = (pass_fresh ? rows_present : rows_remaining) & ~current_hot;
     next_hot     = rows_left & (~rows_left + 5'd1);
     next_offset  = {next_hot[4], next_hot[3] | next_hot[2], next_hot[3] | next_hot[1]};
-    read_address = pass_fresh ? pass_word_base + 8'(pass_word_offset[2:0]) : row_word;
+    first_word   = '0;
+    next_word    = '0;
+    for (int g = 0; g < OFFSETS; g++) begin
+      row_words[g] = pass_word_base + 8'(g);
+      first_word   = first_word | (lane_offset_hot[0][g] ? row_words[g] : 8'd0);
+      next_word    = next_word | (next_hot[g] ? row_words[g] : 8'd0);
+    end
+    read_address = pass_fresh ? first_word : row_word;
     for (int l = 0; l < LANES; l++) begin
       grant[l] = pass_valid & pass_lane_valid[l] & (pass_word_offset[l*3 +: 3] == current_offset);
     end
     for (int k = 0; k < BANKS; k++) begin
-      next_read[k] = 1'b0;
+      use_map[k] = '0;
       for (int l = 0; l < LANES; l++) begin
-        next_read[k] = next_read[k] | (pass_lane_valid[l] & (pass_bank[l*4 +: 4] == 4'(k)) & lane_offset_hot[l][next_offset]);
+        use_map[k] = use_map[k] | ((pass_lane_valid[l] && pass_bank[l*4 +: 4] == 4'(k)) ? lane_offset_hot[l] : '0);
       end
+      row_read[k] = |(row_map[k] & row_hot);
     end
   end
 
   // Every bank reads the first row of a pass, because which banks it needs is known too late for the bank
-  // enables; later rows read only the banks that their lanes use, from a register.
+  // enables; later rows read only the banks that their lanes use, from the map registered in the first cycle.
   assign bank_read = pass_valid ? (pass_fresh ? '1 : row_read) : '0;
 
   assign pass_taken = pass_valid & (rows_left == '0);
@@ -105,8 +118,13 @@ module bank_arb #(
 
   always_ff @(posedge clk) begin
     row_offset <= next_offset;
-    row_word   <= pass_word_base + 8'(next_offset);
-    row_read   <= next_read;
+    row_word   <= next_word;
+    row_hot    <= next_hot;
+    if (pass_fresh) begin
+      for (int k = 0; k < BANKS; k++) begin
+        row_map[k] <= use_map[k];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
