@@ -271,7 +271,7 @@ module mac_array #(
   end
 
   // Adder tree, 3:2 compressors down to two rows
-  logic [SUM_WIDTH-1:0] tree_rows [TREE_LEVELS+1][LANES];
+  logic [SUM_WIDTH-1:0] tree_rows [TREE_LEVELS+1][LANES] /* verilator split_var */;
   logic [SUM_WIDTH-1:0] tree_sum;
   logic [SUM_WIDTH-1:0] tree_carry;
 
@@ -326,11 +326,8 @@ module mac_array #(
   end
 
   // Check that stage-1 chunks and stage-2 passes never meet
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && stage2_active && (|chunk_active))
-      $error("mac_array: stage-2 pass during a stage-1 chunk");
+    assert (!(rst_n && stage2_active && (|chunk_active)));
   end
-`endif
 
 endmodule

@@ -376,7 +376,7 @@ module win_score #(
 
   // Scale A: S2 x X in carry-save form
   logic                   scale_valid;
-  logic [SCALE_WIDTH-1:0] scale_rows [SCALE_LEVELS+1][17];
+  logic [SCALE_WIDTH-1:0] scale_rows [SCALE_LEVELS+1][17] /* verilator split_var */;
   logic [SCALE_WIDTH-1:0] scale_sum;
   logic [SCALE_WIDTH-1:0] scale_carry;
 
@@ -586,25 +586,16 @@ module win_score #(
                 !record_valid;
 
   // Check the port rules of the score macros
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (stage1_pop && store1_valid)
-        $error("win_score: stage-1 read on a write cycle");
-      if (probe_valid && (stage1_pop || store1_valid))
-        $error("win_score: prefetch read while stage 1 uses the macro");
-      if (stage1_pop && queue1_count == 4'd0)
-        $error("win_score: stage-1 sum without a window");
-      if (stage1_push && queue1_count == 4'(STAGE1_DEPTH))
-        $error("win_score: stage-1 queue overflow");
-      if (stage2_push && !stage2_space)
-        $error("win_score: stage-2 queue overflow");
-      if (term_valid && queue2_unscaled == 3'd0)
-        $error("win_score: stage-2 sum without a window");
-      if (end_request && (det_valid || detected))
-        $error("win_score: end of level while a record is held");
+      assert (!(stage1_pop && store1_valid));
+      assert (!(probe_valid && (stage1_pop || store1_valid)));
+      assert (!(stage1_pop && queue1_count == 4'd0));
+      assert (!(stage1_push && queue1_count == 4'(STAGE1_DEPTH)));
+      assert (!(stage2_push && !stage2_space));
+      assert (!(term_valid && queue2_unscaled == 3'd0));
+      assert (!(end_request && (det_valid || detected)));
     end
   end
-`endif
 
 endmodule
