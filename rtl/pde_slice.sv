@@ -1,7 +1,7 @@
 // Stripe slice
 
 module pde_slice #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
