@@ -39,9 +39,9 @@ module bank_arb #(
   end
 
   // ---------------------------------------------------------------------------
-  // Grant: one word row a cycle, lowest first, and every lane in that row is served
+  // Grant: every bank reads the same word row, lowest first, and each lane in that row is served
 
-  // Word offsets never fall with the lane number, so lane 0 always holds the pass's first row
+  // Word offsets never fall with the lane number, so lane 0 holds the pass's first row
   logic [OFFSETS-1:0] lane_offset_hot [LANES];
   logic [OFFSETS-1:0] rows_present;
   logic               pass_fresh;
@@ -64,6 +64,7 @@ module bank_arb #(
   logic [BANKS-1:0]   row_read;
   logic [BANKS-1:0]   bank_read;
 
+  // Find the rows of the pass and the row served this cycle
   always_comb begin
     rows_present = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -76,20 +77,32 @@ module bank_arb #(
     for (int g = 0; g < OFFSETS; g++) begin
       current_hot[g] = current_offset == 3'(g);
     end
-    rows_left    = (pass_fresh ? rows_present : rows_remaining) & ~current_hot;
-    next_hot     = rows_left & (~rows_left + 5'd1);
-    next_offset  = {next_hot[4], next_hot[3] | next_hot[2], next_hot[3] | next_hot[1]};
-    first_word   = '0;
-    next_word    = '0;
+    rows_left   = (pass_fresh ? rows_present : rows_remaining) & ~current_hot;
+    next_hot    = rows_left & (~rows_left + 5'd1);
+    next_offset = {next_hot[4], next_hot[3] | next_hot[2], next_hot[3] | next_hot[1]};
+  end
+
+  // Pick the word of this row and of the next from precomputed sums
+  always_comb begin
+    first_word = '0;
+    next_word  = '0;
     for (int g = 0; g < OFFSETS; g++) begin
       row_words[g] = pass_word_base + 8'(g);
       first_word   = first_word | (lane_offset_hot[0][g] ? row_words[g] : 8'd0);
       next_word    = next_word | (next_hot[g] ? row_words[g] : 8'd0);
     end
     read_address = pass_fresh ? first_word : row_word;
+  end
+
+  // Serve the lanes in this row
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
       grant[l] = pass_valid & pass_lane_valid[l] & (pass_word_offset[l*3 +: 3] == current_offset);
     end
+  end
+
+  // Map the rows that each bank must read
+  always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       use_map[k] = '0;
       for (int l = 0; l < LANES; l++) begin

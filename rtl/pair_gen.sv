@@ -141,13 +141,11 @@ module pair_gen #(
     end
   end
 
-  // Copies of the list rotated by each lane number, so that a lane reads entry l + x by selecting x
-  localparam int ROTATIONS = (LANES > SEGMENTS) ? LANES : SEGMENTS;
-
-  logic [4:0] rotated_list [ROTATIONS][32];
+  // Copies of the list rotated by each lane number, so that lane l reads entry l + x by selecting x
+  logic [4:0] rotated_list [LANES][32];
 
   always_comb begin
-    for (int r = 0; r < ROTATIONS; r++) begin
+    for (int r = 0; r < LANES; r++) begin
       for (int x = 0; x < 32; x++) begin
         rotated_list[r][x] = list[(x + r) % 32];
       end
@@ -214,7 +212,8 @@ module pair_gen #(
   assign sequence_last = sequence_left <= 9'(LANES);
   assign lane_count    = sequence_last ? 5'(sequence_left) : 5'(LANES);
 
-  // Row a + s - 1 ends before lane row_end[s]; rows shrink by one, so the ends follow from rest and m alone
+  // Find where each row of the pass ends: row a + s - 1 ends before lane row_end[s], and because every row is
+  // one pair shorter than the one before, the ends follow from rest and m alone.
   always_comb begin
     row_end[0] = '0;
     reach[0]   = 1'b1;
@@ -222,7 +221,10 @@ module pair_gen #(
       row_end[s] = 10'(sequence_rest) + 10'((s - 1) * sequence_length) - 10'(s * (s - 1) / 2);
       reach[s]   = (s < SEGMENTS) && 6'(s) < sequence_length && row_end[s] <= 10'(LANES);
     end
-    // Lane l lies in segment s or later when row a + s exists and starts at or before it
+  end
+
+  // Flag the lanes in segment s or later, and the column shift of each segment
+  always_comb begin
     above[0] = '1;
     shift[0] = 5'(selected - sequence_rest);
     for (int s = 1; s < SEGMENTS; s++) begin
@@ -231,6 +233,13 @@ module pair_gen #(
       end
       shift[s] = sequence_row + 5'(s + 1 + s * (s - 1) / 2) - 5'(sequence_rest) - 5'((s - 1) * sequence_length);
     end
+    for (int s = 0; s < SEGMENTS; s++) begin
+      row_index[s] = rotated_list[s][sequence_row];
+    end
+  end
+
+  // Start the next pass in the row that holds lane LANES
+  always_comb begin
     next_row    = '0;
     next_length = '0;
     next_rest   = '0;
@@ -240,9 +249,6 @@ module pair_gen #(
         next_length = next_length | (sequence_length - 6'(s));
         next_rest   = next_rest | 6'(row_end[s+1] - 10'(LANES));
       end
-    end
-    for (int s = 0; s < SEGMENTS; s++) begin
-      row_index[s] = rotated_list[s][sequence_row];
     end
   end
 
