@@ -35,6 +35,10 @@ FLAG_ASYNC = 0x02
 FLAG_ANY_VALUE = 0x04
 FLAG_ANY_FRAMING = 0x08
 
+# Flags of a core reset pulse, data[63:56]
+PULSE_FIRST = 0x01
+PULSE_LAST = 0x02
+
 # Markers
 MARK_GAPS = 1
 MARK_STALLS = 2
@@ -58,6 +62,9 @@ TAG_END = 0x20
 TAG_CUTTABLE = 0x40
 
 STATUS_MASK_BUSY = 0xFF
+
+# Words of a stage-2 bank that hold weights: 75 x 50 nibbles
+STAGE2_BANK_WORDS = 235
 
 
 class Case:
@@ -130,9 +137,10 @@ class Case:
             self.beat(model.KIND_DATA, index == len(words) - 1, word)
 
     def load_weights(self, w1, w2):
+        """Stage-1 words and the 235 words of each bank that hold weights, a load each."""
         self.load(0, 0, model.stage1_words(w1))
-        banks = model.stage2_words(w2)
-        self.load(1, 0, [word for bank in banks for word in bank])
+        for index, bank in enumerate(model.stage2_words(w2)):
+            self.load(1, index << 8, bank[:STAGE2_BANK_WORDS])
 
     # Registers
 
@@ -216,9 +224,12 @@ class Case:
         for kind, last, data in beats:
             self.beat(kind, last, data)
 
-    def pulse_sweep(self, address, value):
+    def pulse_sweep(self, address, value, offsets_ns):
+        """One ten-cycle core reset pulse for each offset from the start of a write packet."""
         self.join()
-        self.line(OP_PULSE, address, value)
+        for index, offset in enumerate(offsets_ns):
+            flags = (PULSE_FIRST if index == 0 else 0) | (PULSE_LAST if index == len(offsets_ns) - 1 else 0)
+            self.line(OP_PULSE, address, (flags << 56) | (int(round(10 * offset)) << 32) | (value & 0xFFFFFFFF))
         self.engine.reset()
 
     # Output
@@ -242,8 +253,9 @@ class Case:
         figures = model.workload(self.levels) if self.levels else None
         text = f"{self.name}: {len(self.stimulus)} lines, {beats} beats, {detections} detections, {ends} levels"
         if figures:
-            text += f", busiest slice {figures['busiest_blocks']} blocks"
-            text += f", {figures['pairs_per_block']:.1f} pairs a block, {figures['alive_pct']:.1f}% alive"
+            text += f", busiest slice {figures['busiest_blocks']} blocks, {figures['blocks']} in all"
+            text += f", {figures['pairs_per_block']:.1f} pairs and {figures['alive_windows']:.1f} alive windows a block"
+            text += f", {figures['alive_pct']:.1f}% alive"
         return text + "".join(f"; {note}" for note in self.notes)
 
 
@@ -322,12 +334,25 @@ def frame_windows_per_block():
 
 
 def spread_thresholds(s1, survival):
-    """T1[a] that keep about `survival` of the windows alive at each row."""
+    """T1[a] that drop about 1 - `survival` of the live windows at each row.
+
+    The fraction of a window left over at a row is carried to the next, so a level with few windows
+    still loses some at a few rows instead of one at every row or none at all.
+    """
     alive = np.ones(s1.shape[0], dtype=bool)
     t1 = []
+    carry = 0.0
     for row in range(model.WINDOW_BLOCK_ROWS):
-        values = s1[alive, row]
-        threshold = int(np.floor(np.quantile(values, 1.0 - survival))) if values.size else model.T1_RESET
+        values = np.sort(s1[alive, row])
+        carry += (1.0 - survival) * values.size
+        drops = int(carry)
+        carry -= drops
+        if values.size == 0:
+            threshold = model.T1_RESET
+        elif drops >= values.size:
+            threshold = int(values[-1]) + 1
+        else:
+            threshold = int(values[drops])
         t1.append(threshold)
         alive &= s1[:, row] >= threshold
     return t1
@@ -340,14 +365,21 @@ def quantile_threshold(values, fraction):
 
 
 # Cases
+#
+# Simulation time grows with the blocks that the busy slices score, about 75 cycles a block even
+# when no window is alive, and a slice whose stripe holds no window costs nothing. Most levels are
+# therefore 32 to 64 pixels wide, where two to six slices own windows, and 64 to 72 rows high, which
+# gives one to three window rows. A level only gets more slices or rows where its case needs them.
 
 def case_smoke(folder):
     case = Case("smoke", 101)
     w1, w2 = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 128, 68)
+
+    # Six slices with two window rows each
+    image = synthetic_image(case.rng, 64, 68)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.97)
-    t2 = quantile_threshold(s2, 0.5)
+    t2 = quantile_threshold(s2, 0.25)
 
     case.load_weights(w1, w2)
     case.check_registers()
@@ -359,18 +391,41 @@ def case_smoke(folder):
     return case
 
 
+# Workload level: at W = 68 slices 0 to 2 own four window columns each and the other five none, and
+# 20 window rows put about 22 windows on a block. The thresholds can then keep 19 windows alive at a
+# scored block, as the requirement's block of a full frame has, while still dropping at every row.
+# A level wide enough for all eight slices (W = 192) measures the same block time at three times
+# the simulation time.
+WORKLOAD_WIDTH = 68
+WORKLOAD_HEIGHT = 140
+WORKLOAD_ALIVE_WINDOWS = 19.3
+
+
+def alive_thresholds(image, w1, w2, s1, target):
+    """Spread thresholds whose windows alive at a scored block average `target`."""
+    low, high = 0.5, 1.0
+    for _ in range(24):
+        survival = (low + high) / 2
+        level = model.score_level(image, 0, True, w1, w2, spread_thresholds(s1, survival), -(1 << 31))
+        if model.workload([level])["alive_windows"] < target:
+            low = survival
+        else:
+            high = survival
+    return spread_thresholds(s1, high)
+
+
 def case_workload(folder):
     case = Case("workload", 202)
     w1, w2 = synthetic_weights(case.rng)
 
     # Pick the first noise level that gives 66 to 76 pairs a block
     for noise in (10.0, 11.0, 12.0, 9.0, 13.0, 8.0):
-        image = synthetic_image(np.random.default_rng(2020), 512, 128, noise=noise)
+        image = synthetic_image(np.random.default_rng(2020), WORKLOAD_WIDTH, WORKLOAD_HEIGHT, noise=noise)
         probe = model.score_level(image, 0, True, w1, w2, [model.T1_RESET] * 15, 0)
         if 66.0 <= model.workload([probe])["pairs_per_block"] <= 76.0:
             break
     s1, s2 = window_scores([image], w1, w2)
-    t1 = spread_thresholds(s1, 0.80)
+    t1 = alive_thresholds(image, w1, w2, s1, WORKLOAD_ALIVE_WINDOWS)
     survivors = model.score_level(image, 0, True, w1, w2, t1, -(1 << 31))
     scores = [model.unpack_record(r)["score"] for s in survivors.slices for r in s.records]
     t2 = quantile_threshold(scores, 0.5)
@@ -382,10 +437,11 @@ def case_workload(folder):
     case.frame([image])
     case.drain(16)
     figures = model.workload(case.levels)
-    case.mark(MARK_FIGURES, (int(round(100 * figures["alive_pct"])) << 32) | int(round(100 * figures["pairs_per_block"])))
+    case.mark(MARK_FIGURES, (int(round(100 * figures["alive_pct"])) << 48)
+              | (int(round(100 * figures["alive_windows"])) << 32) | int(round(100 * figures["pairs_per_block"])))
     case.mark(MARK_WINDOWS, (int(round(100 * frame_windows_per_block())) << 32)
               | int(round(100 * figures["window_positions"] / figures["blocks"])))
-    case.mark(MARK_IDLE, 4000)
+    case.mark(MARK_IDLE, 2000)
     case.check_registers()
     return case
 
@@ -393,13 +449,15 @@ def case_workload(folder):
 def case_backpressure(folder):
     case = Case("backpressure", 303)
     w1, w2 = synthetic_weights(case.rng)
-    first = synthetic_image(case.rng, 128, 68)
-    second = synthetic_image(case.rng, 256, 68)
-    third = synthetic_image(case.rng, 128, 68)
+
+    # Six slices with up to six records each fill the merger's queues behind a held det_tready
+    first = synthetic_image(case.rng, 48, 68)
+    second = synthetic_image(case.rng, 64, 72)
+    third = synthetic_image(case.rng, 32, 64)
     s1, _ = window_scores([first, second, third], w1, w2)
     t1 = spread_thresholds(s1, 0.98)
 
-    # Every survivor is a detection, so the record FIFOs fill
+    # Every survivor is a detection, so the record queues fill
     case.load_weights(w1, w2)
     case.thresholds(t1, -(1 << 31))
     case.mark(MARK_STALLS, 30)
@@ -407,7 +465,7 @@ def case_backpressure(folder):
     case.frame([first])
     case.drain()
 
-    # Hold det_tready from the last row, with records left in every slice
+    # Hold det_tready from the last row, with records left in the slices
     case.mark(MARK_STALLS, 0)
     case.mark(MARK_GAPS, 0)
     case.frame([second], inserts={0: {last_row_beat(second): lambda: case.mark(MARK_HOLD_READY)}})
@@ -429,15 +487,23 @@ def last_row_beat(image):
     return (image.shape[0] - 1) * (-(-image.shape[1] // 8))
 
 
+# Offsets of the short core resets from the start of a write packet, whose last byte is taken at
+# 80 ns: coarse before and after, and every 2.5 ns from 75 ns to 130 ns, where the request crosses
+# into the core domain and the answer changes from done to not ready and back.
+PULSE_OFFSETS_NS = [30.0, 50.0, 65.0, 72.5] + [75.0 + 2.5 * step for step in range(23)] + [140.0, 150.0]
+
+
 def case_core_reset(folder):
     case = Case("core_reset", 404)
     w1, w2 = synthetic_weights(case.rng)
     w1_new, w2_new = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 128, 68)
-    cut_image = synthetic_image(case.rng, 128, 100)
-    s1, s2 = window_scores([image], w1, w2)
-    t1 = spread_thresholds(s1, 0.95)
-    t2 = quantile_threshold(s2, 0.3)
+    image = synthetic_image(case.rng, 32, 68)
+
+    # Six window rows, so that the first rows' records are out when the reset cuts the level
+    cut_image = synthetic_image(case.rng, 48, 84)
+    s1, s2 = window_scores([image, cut_image], w1, w2)
+    t1 = spread_thresholds(s1, 0.97)
+    t2 = quantile_threshold(s2, 0.2)
 
     # Reference frame
     case.load_weights(w1, w2)
@@ -471,7 +537,7 @@ def case_core_reset(folder):
     case.drain()
 
     # Short resets against a write in flight
-    case.pulse_sweep(model.REG_T2_NEXT, 0x00001234)
+    case.pulse_sweep(model.REG_T2_NEXT, 0x00001234, PULSE_OFFSETS_NS)
     case.check_registers()
 
     # Full load and a frame
@@ -486,11 +552,11 @@ def case_core_reset(folder):
 def case_ring_reset(folder):
     case = Case("ring_reset", 505)
     w1, w2 = synthetic_weights(case.rng)
-    images = [synthetic_image(case.rng, 160, 68), synthetic_image(case.rng, 128, 68)]
+    images = [synthetic_image(case.rng, 32, 68), synthetic_image(case.rng, 40, 64)]
     s1, s2 = window_scores(images, w1, w2)
-    t1 = spread_thresholds(s1, 0.95)
-    t2 = quantile_threshold(s2, 0.4)
-    new_t1 = spread_thresholds(s1, 0.9)
+    t1 = spread_thresholds(s1, 0.97)
+    t2 = quantile_threshold(s2, 0.2)
+    new_t1 = spread_thresholds(s1, 0.93)
 
     case.load_weights(w1, w2)
     case.thresholds(t1, t2)
@@ -535,10 +601,10 @@ def case_ring_reset(folder):
 def case_ring(folder):
     case = Case("ring", 606)
     w1, w2 = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 128, 68)
+    image = synthetic_image(case.rng, 32, 68)
     s1, s2 = window_scores([image], w1, w2)
-    t1 = spread_thresholds(s1, 0.95)
-    t2 = quantile_threshold(s2, 0.4)
+    t1 = spread_thresholds(s1, 0.97)
+    t2 = quantile_threshold(s2, 0.2)
 
     # Protocol checks before any traffic
     case.ring(RING_PROTOCOL)
@@ -562,6 +628,7 @@ def case_ring(folder):
     words = -(-image.shape[1] // 8)
     case.frame([image], inserts={0: {4 * words: traffic}})
     case.drain()
+
     case.write(model.REG_COMMIT, 1)
     case.read(model.REG_STATUS)
 
@@ -583,10 +650,10 @@ def case_reload(folder):
     case = Case("reload", 707)
     w1, w2 = synthetic_weights(case.rng)
     w1_new, w2_new = synthetic_weights(case.rng)
-    image = synthetic_image(case.rng, 128, 68)
+    image = synthetic_image(case.rng, 40, 68)
     s1, s2 = window_scores([image], w1, w2)
     t1 = spread_thresholds(s1, 0.97)
-    t2 = quantile_threshold(s2, 0.4)
+    t2 = quantile_threshold(s2, 0.2)
 
     case.load_weights(w1, w2)
     case.thresholds(t1, t2)
@@ -619,13 +686,29 @@ def case_reload(folder):
     return case
 
 
+# Pyramid: all 25 widths of the scaler's pyramid. Levels 0 to 14 are kept lower than a window
+# (1 to 8 rows), so every slice gets the header alone and ends the level at once while the top takes
+# and drops the pixel beats. From level 15 (W = 339) on, slice 7 owns no window. The levels below
+# keep a window's height, so that some slices score one or two window rows while the empty ones end
+# at once. The other levels from 15 on are kept low too, because a level with windows costs 2 to
+# 4 s of simulation, as much as the whole run of another case.
+PYRAMID_WINDOWED = {
+    15: 64,   # slice 7 empty for the first time, slice 6 owns 7 of 12 window columns
+    23: 64,   # slices 5 to 7 empty, slice 4 owns 3 of 6
+    24: 68,   # the smallest level, 120 x 68, the frame's last; slice 6 owns 1 of 4
+}
+
+
 def case_pyramid(folder):
     case = Case("pyramid", 808)
     w1, w2 = synthetic_weights(case.rng)
-    images = [synthetic_image(case.rng, width, 64, noise=6.0) for width, _ in model.pyramid_sizes()]
+    images = []
+    for level, (width, _) in enumerate(model.pyramid_sizes()):
+        height = PYRAMID_WINDOWED.get(level, 1 + level % 8)
+        images.append(synthetic_image(case.rng, width, height, noise=6.0))
     s1, s2 = window_scores(images, w1, w2)
     t1 = spread_thresholds(s1, 0.97)
-    t2 = quantile_threshold(s2, 0.6)
+    t2 = quantile_threshold(s2, 0.3)
 
     case.load_weights(w1, w2)
     case.thresholds(t1, t2)
@@ -638,7 +721,7 @@ def case_pyramid(folder):
 def case_thresholds(folder):
     case = Case("thresholds", 909)
     w1, w2 = synthetic_weights(case.rng)
-    images = [synthetic_image(case.rng, 128, 68), synthetic_image(case.rng, 96, 72)]
+    images = [synthetic_image(case.rng, 40, 72), synthetic_image(case.rng, 32, 68)]
     s1, s2 = window_scores(images, w1, w2)
     set_a = (spread_thresholds(s1, 0.97), quantile_threshold(s2, 0.2))
     set_b = (spread_thresholds(s1, 0.85), quantile_threshold(s2, 0.5))

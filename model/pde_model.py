@@ -582,7 +582,7 @@ def beats_to_image(beats, width, height):
 # Workload figures
 
 def workload(levels):
-    """Busiest slice's blocks, mean pairs a block and alive percentage over levels."""
+    """Busiest slice's blocks, mean pairs and alive windows a block, and alive percentage over levels."""
     per_slice = [0] * SLICES
     blocks = pairs = alive = positions = 0
     for level in levels:
@@ -598,6 +598,7 @@ def workload(levels):
         "window_positions": positions,
         "pairs_per_block": pairs / blocks if blocks else 0.0,
         "alive_pct": 100.0 * alive / positions if positions else 0.0,
+        "alive_windows": alive / blocks if blocks else 0.0,
     }
 
 

@@ -26,6 +26,9 @@ module pde_top_tb;
   localparam int FLAG_ANY_VALUE = 4;
   localparam int FLAG_ANY_FRAMING = 8;
 
+  localparam int PULSE_FIRST = 1;
+  localparam int PULSE_LAST = 2;
+
   localparam int MARK_GAPS = 1;
   localparam int MARK_STALLS = 2;
   localparam int MARK_HOLD_READY = 3;
@@ -936,90 +939,105 @@ module pde_top_tb;
       join_none
   endtask
 
-  // Short core resets against a write in flight: status 1 and the reset value, or the write done after the reset
-  task automatic pulse_sweep(input byte unsigned address, input logic [31:0] data);
+  // Short core resets against a write in flight, one pulse a stimulus line in order of offset. Status 1 must leave the
+  // reset value. Status 0 may leave either value while the pulse ends before the request reaches the core, since the ring
+  // half can miss a pulse shorter than a ring cycle; once a pulse has found the write done before it, a later pulse must
+  // find it done before it too, so a written value after that is a replay.
+  bit sweep_status_one = 1'b0;
+  bit sweep_done_before = 1'b0;
+  real sweep_first_offset = 0.0;
+  real sweep_done_offset = 0.0;
+
+  task automatic core_reset_pulse(input byte unsigned address, input logic [31:0] data, input real offset_ns,
+                                  input bit first, input bit last);
     int status;
     logic [31:0] value;
     logic [31:0] reset_value;
     byte unsigned response [$];
-    bit answered;
-    int first_status_one;
-    int written_after;
     int read_status;
-    first_status_one = -1;
-    written_after = -1;
     reset_value = (address >= REG_T1_NEXT && address < REG_T2_NEXT) ? 32'h8000_0000 : 32'h0;
-    core_reset_assert();
-    repeat (20) core_step();
-    core_reset_release();
-    repeat (20) core_step();
-    for (int step = 0; step < 48; step++) begin
-      while (engine_busy)
-        @(posedge ring_clk);
-      engine_busy = 1'b1;
-      response_queue.delete();
-      ring_lock();
-      ring_step();
+    if (first) begin
+      sweep_status_one = 1'b0;
+      sweep_done_before = 1'b0;
+      core_reset_assert();
+      repeat (20) core_step();
+      core_reset_release();
+      repeat (20) core_step();
+    end
 
-      // Pulse the core reset for ten core cycles, from 30 ns after the packet starts and 2.5 ns later at each step;
-      // the last byte is taken 80 ns after the start
-      fork
-        ring_send('{ENGINE_NODE, 8'h01, address, data[7:0], data[15:8], data[23:16], data[31:24]});
-        begin
-          #(30.0 + 2.5 * step);
-          core_safe_time();
-          core_rst_n = 1'b0;
-          in_core_reset = 1'b1;
-          #(10 * period_ns);
-          core_rst_n = 1'b1;
-          in_core_reset = 1'b0;
-        end
-      join
-      ring_unlock();
-      repeat (400) begin
-        if (response_queue.size() == 0)
-          @(posedge ring_clk);
+    while (engine_busy)
+      @(posedge ring_clk);
+    engine_busy = 1'b1;
+    response_queue.delete();
+    ring_lock();
+    ring_step();
+
+    // Pulse the core reset for ten core cycles, offset_ns after the packet starts; the last byte is taken 80 ns after the start
+    fork
+      ring_send('{ENGINE_NODE, 8'h01, address, data[7:0], data[15:8], data[23:16], data[31:24]});
+      begin
+        #(offset_ns);
+        core_safe_time();
+        core_rst_n = 1'b0;
+        in_core_reset = 1'b1;
+        #(10 * period_ns);
+        core_rst_n = 1'b1;
+        in_core_reset = 1'b0;
       end
-      engine_busy = 1'b0;
-      if (response_queue.size() == 0) begin
-        fail($sformatf("no response to a write with a core reset pulse %0.1f ns after its start", 30.0 + 2.5 * step));
-        continue;
-      end
+    join
+    ring_unlock();
+    repeat (400) begin
+      if (response_queue.size() == 0)
+        @(posedge ring_clk);
+    end
+    engine_busy = 1'b0;
+    if (response_queue.size() == 0) begin
+      fail($sformatf("no response to a write with a core reset pulse %0.1f ns after its start", offset_ns));
+    end else begin
       response = response_queue.pop_front();
       status = response[3];
       register_access(1'b0, address, 0, read_status, value);
       if (read_status != 0)
         fail($sformatf("read after a core reset pulse: status %0d", read_status));
       $display("bench: %0d ns core reset pulse %0.1f ns into the write: status %0d, register %08h", $time,
-               30.0 + 2.5 * step, status, value);
+               offset_ns, status, value);
       if (status == 1) begin
-        if (first_status_one < 0)
-          first_status_one = step;
+        if (!sweep_status_one) begin
+          sweep_status_one = 1'b1;
+          sweep_first_offset = offset_ns;
+        end
         if (value != reset_value)
           fail($sformatf("write answered with status 1 left %08h in register %02h (pulse at %0.1f ns)", value, address,
-                         30.0 + 2.5 * step));
+                         offset_ns));
       end else if (status == 0) begin
         if (value != reset_value && value != data)
-          fail($sformatf("write left %08h in register %02h (pulse at %0.1f ns)", value, address, 30.0 + 2.5 * step));
-        if (value == data && first_status_one >= 0 && written_after < 0)
-          written_after = step;
+          fail($sformatf("write left %08h in register %02h (pulse at %0.1f ns)", value, address, offset_ns));
+        if (value == data && sweep_done_before)
+          fail($sformatf("pulse at %0.1f ns: the write was done again after the reset, though the pulse at %0.1f ns found it done before",
+                         offset_ns, sweep_done_offset));
+        if (value == reset_value && !sweep_done_before) begin
+          sweep_done_before = 1'b1;
+          sweep_done_offset = offset_ns;
+        end
       end else begin
         fail($sformatf("write with a core reset pulse: status %0d", status));
       end
-
-      // Return to the reset value before the next step
-      core_reset_assert();
-      repeat (20) core_step();
-      core_reset_release();
-      repeat (20) core_step();
     end
-    if (first_status_one < 0)
-      fail("no core reset pulse gave a status 1 response to the write in flight");
-    if (written_after >= 0)
-      fail($sformatf("pulse at %0.1f ns: the write was done after the reset, though an earlier pulse already answered it with status 1",
-                     30.0 + 2.5 * written_after));
-    $display("bench: %0d ns core reset pulses against a write in flight done, status 1 from %0.1f ns on", $time,
-             30.0 + 2.5 * first_status_one);
+
+    // Return to the reset value before the next pulse
+    core_reset_assert();
+    repeat (20) core_step();
+    core_reset_release();
+    repeat (20) core_step();
+
+    if (last) begin
+      if (!sweep_status_one)
+        fail("no core reset pulse gave a status 1 response to the write in flight");
+      if (!sweep_done_before)
+        fail("no core reset pulse came after the write was done");
+      $display("bench: %0d ns core reset pulses against a write in flight done, status 1 from %0.1f ns, done before the pulse from %0.1f ns",
+               $time, sweep_first_offset, sweep_done_offset);
+    end
   endtask
 
   // Markers
@@ -1041,7 +1059,7 @@ module pde_top_tb;
         previous = value;
         stable_since = cycle;
       end
-      if (cycle - stable_since > 4000) begin
+      if (cycle - stable_since > 1000) begin
         $display("bench: %0d ns busy stays %02h with det_tready low", $time, value[7:0]);
         break;
       end
@@ -1058,6 +1076,7 @@ module pde_top_tb;
     real block_cycles;
     real pairs;
     real alive;
+    real alive_windows;
     case (marker)
       MARK_GAPS: gap_pct = int'(data);
       MARK_STALLS: stall_pct = int'(data);
@@ -1080,13 +1099,15 @@ module pde_top_tb;
         elapsed = last_record_cycle - measure_start_cycle;
         block_cycles = real'(elapsed) / real'(measure_blocks);
         pairs = real'(data[31:0]) / 100.0;
-        alive = real'(data[63:32]) / 100.0;
+        alive_windows = real'(data[47:32]) / 100.0;
+        alive = real'(data[63:48]) / 100.0;
         load_end_time = last_record_time;
         $display("bench: %0d cycles for %0d blocks of the busiest slice, %0.2f cycles a block", elapsed,
                  measure_blocks, block_cycles);
         $display("FIGURE block_cycles %0d", longint'($ceil(block_cycles)));
         $display("FIGURE pairs_per_block %0d", longint'($floor(pairs)));
         $display("FIGURE alive_pct %0d", longint'($floor(alive)));
+        $display("FIGURE alive_windows %0d", longint'($floor(alive_windows)));
       end
       MARK_WINDOWS: begin
         $display("bench: the level's blocks lie in %0.1f windows each on average, a full frame's in %0.1f",
@@ -1153,7 +1174,7 @@ module pde_top_tb;
         end
         OP_CUT: cut_segment(data[31:0], data[63:32], argument[0]);
         OP_JOIN: ring_join();
-        OP_PULSE: pulse_sweep(argument, data[31:0]);
+        OP_PULSE: core_reset_pulse(argument, data[31:0], real'(data[47:32]) / 10.0, data[56 + 0], data[56 + 1]);
         default: fatal($sformatf("unknown stimulus line %0d: %020h", sp, stim[sp]));
       endcase
       sp++;
