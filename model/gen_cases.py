@@ -32,8 +32,6 @@ OP_END = 0xFF
 # Flags of the ring operations, data[63:56]
 FLAG_ANY_BUSY = 0x01
 FLAG_ASYNC = 0x02
-FLAG_ANY_VALUE = 0x04
-FLAG_ANY_FRAMING = 0x08
 
 # Flags of a core reset pulse, data[63:56]
 PULSE_FIRST = 0x01
@@ -150,13 +148,9 @@ class Case:
         self.pending_ring |= asynchronous
         self.line(OP_WRITE, address, (flags << 56) | (status << 32) | (value & 0xFFFFFFFF))
 
-    def read(self, address, asynchronous=False, any_busy=False, any_framing=False):
+    def read(self, address, asynchronous=False, any_busy=False):
         status, value = self.engine.read_register(address)
         flags = (FLAG_ASYNC if asynchronous else 0) | (FLAG_ANY_BUSY if any_busy else 0)
-        flags |= FLAG_ANY_FRAMING if any_framing else 0
-        if value is None:
-            flags |= FLAG_ANY_VALUE
-            value = 0
         self.pending_ring |= asynchronous
         self.line(OP_READ, address, (flags << 56) | (status << 32) | value)
 
@@ -523,7 +517,9 @@ def case_core_reset(folder):
                 (model.KIND_PIXELS, 0, 0), (model.KIND_DATA, 0, 0x5555555555555555)])
     case.frame([image])
     case.drain()
-    case.read(model.REG_STATUS, any_framing=True)
+
+    # Beats dropped after a reset are no framing error
+    case.read(model.REG_STATUS)
     case.write(model.REG_CLEAR, 1)
     case.check_registers()
 
@@ -532,6 +528,7 @@ def case_core_reset(folder):
     case.cut_load(1, 0, [word for bank in banks for word in bank], 1001, read_during=True)
     garbage = [int(v) for v in case.rng.integers(0, 1 << 63, 300, dtype=np.int64)]
     case.stray([(model.KIND_DATA, int(i == 299), word) for i, word in enumerate(garbage)])
+    case.read(model.REG_STATUS)
     case.thresholds(t1, t2)
     case.frame([image])
     case.drain()
@@ -629,12 +626,16 @@ def case_ring(folder):
     case.frame([image], inserts={0: {4 * words: traffic}})
     case.drain()
 
+    # Write-only registers read as zero and keep their effect
     case.write(model.REG_COMMIT, 1)
+    case.read(model.REG_COMMIT)
     case.read(model.REG_STATUS)
 
     # Framing errors: a wrong pix_tlast inside a level, then a stray beat outside
     case.level(image, 0, True, True, flip_tlast=3)
     case.drain()
+    case.read(model.REG_STATUS)
+    case.read(model.REG_CLEAR)
     case.read(model.REG_STATUS)
     case.write(model.REG_CLEAR, 1)
     case.read(model.REG_STATUS)

@@ -446,7 +446,7 @@ class Engine:
         return STATUS_DONE
 
     def read_register(self, address):
-        """(status, value); value None for a write-only register."""
+        """(status, value); a write-only register reads as zero."""
         if address == REG_ID:
             return STATUS_DONE, ID_VALUE
         if address == REG_STATUS:
@@ -454,7 +454,7 @@ class Engine:
         if address == REG_DETECTIONS:
             return STATUS_DONE, self.detections & 0xFFFFFFFF
         if address in (REG_COMMIT, REG_CLEAR):
-            return STATUS_DONE, None
+            return STATUS_DONE, 0
         if REG_T1_NEXT <= address < REG_T1_NEXT + WINDOW_BLOCK_ROWS:
             return STATUS_DONE, self.t1_next[address - REG_T1_NEXT] & 0xFFFFFFFF
         if address == REG_T2_NEXT:

@@ -23,8 +23,6 @@ module pde_top_tb;
 
   localparam int FLAG_ANY_BUSY = 1;
   localparam int FLAG_ASYNC = 2;
-  localparam int FLAG_ANY_VALUE = 4;
-  localparam int FLAG_ANY_FRAMING = 8;
 
   localparam int PULSE_FIRST = 1;
   localparam int PULSE_LAST = 2;
@@ -443,6 +441,25 @@ module pde_top_tb;
     ring_step();
   endtask
 
+  // Send two packets with no idle cycle between them, so the second's start ends the first
+  task automatic ring_send_joined(input byte unsigned first [$], input byte unsigned second [$]);
+    byte unsigned bytes [$];
+    int second_start;
+    bytes = {first, second};
+    second_start = first.size();
+    foreach (bytes[i]) begin
+      ring_step();
+      ring_in_valid = 1'b1;
+      ring_in_sop = (i == 0 || i == second_start);
+      ring_in_data = bytes[i];
+    end
+    ring_step();
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+    ring_in_data = '0;
+    ring_step();
+  endtask
+
   task automatic send_foreign(input int length);
     byte unsigned bytes [$];
     byte unsigned node;
@@ -722,17 +739,51 @@ module pde_top_tb;
         check_response(response, bad_commands[i], REG_T2_NEXT, 3, 0, 32'hFFFF_FFFF, $sformatf("command %02h", bad_commands[i]));
     end
 
-    // Packets that end early
-    engine_request('{ENGINE_NODE, 8'h01, REG_T2_NEXT, 8'hAA, 8'hBB}, 400, response, answered);
-    if (!answered)
-      fail("no response to a write of five bytes");
-    else
-      check_response(response, 8'h01, REG_T2_NEXT, 3, 0, 32'hFFFF_FFFF, "write of five bytes");
+    // Packets that end early, at every length; missing command and address bytes read as zero
+    for (int length = 1; length < 7; length++) begin
+      byte unsigned bytes [$];
+      bytes = '{ENGINE_NODE, 8'h01, REG_T2_NEXT, 8'hAA, 8'hBB, 8'hCC};
+      bytes = bytes[0:length - 1];
+      engine_request(bytes, 400, response, answered);
+      if (!answered)
+        fail($sformatf("no response to a write of %0d bytes", length));
+      else
+        check_response(response, length > 1 ? 8'h01 : 8'h00, length > 2 ? REG_T2_NEXT : 8'h00, 3, 0, 32'hFFFF_FFFF,
+                       $sformatf("write of %0d bytes", length));
+    end
     engine_request('{ENGINE_NODE, 8'h02}, 400, response, answered);
     if (!answered)
       fail("no response to a read of two bytes");
-    else if (response.size() != 8 || response[1] != 8'h82 || response[3] != 3)
-      fail($sformatf("read of two bytes: response %p, expected status 3", response));
+    else
+      check_response(response, 8'h02, 8'h00, 3, 0, 32'hFFFF_FFFF, "read of two bytes");
+    read_expect(REG_T2_NEXT, 0, saved, 32'hFFFF_FFFF);
+
+    // A write cut by the start of a foreign packet, and one cut by a second request, which is dropped
+    for (int cut = 0; cut < 2; cut++) begin
+      byte unsigned follower [$];
+      while (engine_busy)
+        @(posedge ring_clk);
+      engine_busy = 1'b1;
+      response_queue.delete();
+      ring_lock();
+      if (cut == 0) begin
+        follower = '{8'h5A, 8'h01, 8'h02, 8'h03};
+        foreign_expected.push_back(follower);
+      end else begin
+        follower = '{ENGINE_NODE, 8'h02, REG_ID};
+      end
+      ring_send_joined('{ENGINE_NODE, 8'h01, REG_T2_NEXT, 8'h11, 8'h22}, follower);
+      ring_unlock();
+      repeat (300) @(posedge ring_clk);
+      if (response_queue.size() != 1)
+        fail($sformatf("a write cut by %s gave %0d responses, expected 1", cut ? "a request" : "a foreign packet",
+                       response_queue.size()));
+      else
+        check_response(response_queue.pop_front(), 8'h01, REG_T2_NEXT, 3, 0, 32'hFFFF_FFFF,
+                       cut ? "write cut by a request" : "write cut by a foreign packet");
+      response_queue.delete();
+      engine_busy = 1'b0;
+    end
     read_expect(REG_T2_NEXT, 0, saved, 32'hFFFF_FFFF);
 
     // A second request before the first is answered is dropped
@@ -806,10 +857,6 @@ module pde_top_tb;
         mask = 32'hFFFF_FFFF;
         if (data[56 + 0])
           mask[7:0] = 8'h00;
-        if (data[56 + 3])
-          mask[8] = 1'b0;
-        if (data[56 + 2])
-          mask = 32'h0;
         read_expect(argument, data[39:32], data[31:0], mask);
       end
       OP_RING: begin

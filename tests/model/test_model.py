@@ -253,11 +253,21 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(engine.write_register(model.REG_ID, 1), model.STATUS_BAD_ADDRESS)
         self.assertEqual(engine.read_register(0x30)[0], model.STATUS_BAD_ADDRESS)
 
+        # Write-only registers read as zero and reads have no effect
+        self.assertEqual(engine.read_register(model.REG_CLEAR), (0, 0))
+        self.assertEqual(engine.read_register(model.REG_COMMIT), (0, 0))
+        self.assertEqual(engine.read_register(model.REG_STATUS), (0, 0x100))
+
         # A core reset drops the stream up to a frame or load header
         engine.reset()
         self.assertEqual(engine.read_register(model.REG_T2), (0, 0))
         self.assertIsNone(engine.beat(model.KIND_LEVEL, 0, model.level_header_word(96, 64, 1, False, True)))
         self.assertEqual(engine.state, "drop")
+
+        # Beats dropped after the reset are no framing error
+        engine.beat(model.KIND_PIXELS, 1, 0)
+        engine.beat(model.KIND_DATA, 0, 0)
+        self.assertEqual(engine.read_register(model.REG_STATUS), (0, 0))
         engine.beat(model.KIND_LOAD, 0, model.load_header_word(2, 0, 1))
         engine.beat(model.KIND_DATA, 1, 0)
         self.assertEqual(engine.state, "idle")
