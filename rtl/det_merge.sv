@@ -234,7 +234,7 @@ module det_merge (
       det_tlast  <= 1'b0;
     end else if (out_free) begin
       det_tvalid <= rst_n && (out_from_queue || out_from_merge);
-      det_tlast  <= out_from_queue ? east_last[east_read] : merge_last;
+      det_tlast  <= (out_from_queue && east_last[east_read]) || (out_from_merge && merge_last);
     end
   end
 

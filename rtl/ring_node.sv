@@ -62,6 +62,8 @@ module ring_node #(
   logic        waiting;
   logic        ack_seen;
   logic        refuse_seen;
+  logic [2:0]  down_count;
+  logic        down_long;
   logic        answer_ready;
   logic [7:0]  answer_cmd;
   logic [7:0]  answer_addr;
@@ -170,6 +172,19 @@ module ring_node #(
     .data_out (refuse_seen)
   );
 
+  // Count how long a raised request has seen the core in reset
+  // The indication can stay high for two cycles after a short reset that ended before the request was raised,
+  // and the core may then carry the request out, so only a longer indication ends the request.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ring_request || !core_down) begin
+      down_count <= 3'd0;
+    end else if (!down_long) begin
+      down_count <= down_count + 3'd1;
+    end
+  end
+
+  assign down_long = down_count == 3'd4;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held         <= 1'b0;
@@ -182,7 +197,7 @@ module ring_node #(
         waiting      <= packet_complete && !core_down;
         answer_ready <= !packet_complete || core_down;
       end
-      if (ring_request && (ack_seen || refuse_seen || core_down)) begin
+      if (ring_request && (ack_seen || refuse_seen || down_long)) begin
         ring_request <= 1'b0;
         answer_ready <= 1'b1;
       end
@@ -211,7 +226,7 @@ module ring_node #(
     if (ring_request && ack_seen) begin
       answer_status <= core_status;
       answer_data   <= core_rdata;
-    end else if (ring_request && (refuse_seen || core_down)) begin
+    end else if (ring_request && (refuse_seen || down_long)) begin
       answer_status <= STATUS_BUSY;
       answer_data   <= 32'd0;
     end

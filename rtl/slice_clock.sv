@@ -34,19 +34,20 @@ module slice_clock (
     end
   end
 
-  // Register idle from the terms that the next cycle will hold, so it is a clean flip-flop output
+  // Register idle from the terms that the next cycle will hold
+  // Only the registered busy is used, because the farthest slice is most of the strip away.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_idle <= 8'd0;
     end else begin
-      slice_idle <= ~(send_now | send_dist | send_mid | after_input | after_write | busy);
+      slice_idle <= ~(send_now | send_dist | send_mid | after_input | after_write | after_busy | busy_q);
     end
   end
 
   // Enable one cycle ahead of the distributor register, and through the slice reset
   // The enable is registered so that the gate sees a clean flip-flop output at the root.
   always_ff @(posedge clk) begin
-    enable <= {8{!port_rst_n}} | send_now | send_dist | send_mid | after_input | after_write | busy;
+    enable <= {8{!port_rst_n}} | send_now | send_dist | send_mid | after_input | after_write | after_busy | busy_q;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_gate
