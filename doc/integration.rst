@@ -25,7 +25,7 @@ The engine is one node of the configuration ring, with the node number of the pa
 Test
 ----
 
-``scan_en`` selects shift. In shift mode both clocks run at 10 ns. The sixteen chains have at most 2,500 flip-flops each, and each one passes through slice chains with a lockup latch where it enters and leaves a slice.
+``scan_en`` selects shift. In shift mode both clocks run at 10 ns. There are 33 chains of at most 2,500 flip-flops each. Chains 0 to 31 each pass one slice chain, with a lockup latch where they enter and leave the slice, and chain 32 holds the ring clock's flip-flops.
 
 Power
 -----

@@ -29,8 +29,8 @@ Port                      Dir    Edge   Clock        Function
 ``ring_out_valid``        out    north  ring_clk     Byte valid
 ``ring_out_sop``          out    north  ring_clk     First byte of a packet
 ``scan_en``               in     north               Scan shift enable, 0 in functional mode
-``scan_in[15:0]``         in     north               Scan chain inputs
-``scan_out[15:0]``        out    north               Scan chain outputs
+``scan_in[32:0]``         in     north               Scan chain inputs
+``scan_out[32:0]``        out    north               Scan chain outputs
 ========================  =====  =====  ===========  ==========================================
 
 The stream port delays count from the mean clock arrival at the port registers, which is the convention of sign-off. The scaler and the DSP must therefore see a clock whose latency equals that arrival. This is an integration constraint, stated again in the integration notes.

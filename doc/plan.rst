@@ -169,7 +169,7 @@ Clocks and resets
 
 Resets are synchronised in their own domain. The registered ready and valid outputs at the ports are cleared in the first cycle of the synchronised reset, and the logic behind them is reset one cycle later. The slices get a registered synchronous reset from the top.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains and the top sixteen, no chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters or leaves a slice, and no chain ends on a synchroniser's first stage. ``scan_en`` drives the test enable of every clock gate.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains of about 2,100 flip-flops. The top has 33: chain n (0 to 31) passes chain n mod 4 of slice n div 4 and a share of the top's own ``core_clk`` flip-flops, and chain 32 holds the ``ring_clk`` flip-flops. No chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters or leaves a slice, and no chain ends on a synchroniser's first stage. ``scan_en`` drives the test enable of every clock gate.
 
 Sizes and margins
 -----------------
