@@ -15,12 +15,18 @@ all: test
 test:
 	./scripts/ci_checks
 
-# Run every unit testbench
+# Run every unit testbench, three at a time
+UNIT_BENCHES := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+UNIT_JOBS ?= 3
+
 unit:
-	@for bench in tests/unit/*_tb.sv; do \
-	  name=$$(basename $$bench _tb.sv); \
-	  tests/unit/run $$name || exit 1; \
-	done
+	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	@case $* in \
+	  *_stub) tests/unit/run_stub $* > build/unit-$*.log 2>&1 ;; \
+	  *) tests/unit/run $* > build/unit-$*.log 2>&1 ;; \
+	esac; status=$$?; grep -E '^(unit|BENCH)' build/unit-$*.log | tail -3; exit $$status
 
 # Sign off each level from a clean build
 signoff: signoff-slice signoff-top
