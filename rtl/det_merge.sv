@@ -87,7 +87,7 @@ module det_merge (
   end
 
   // Register each record straight off the slice port, then shift x and queue it
-  // The data register loads every cycle, so the slice pins see no enable fanout.
+  // The data register is enabled by the slice's valid alone, which synthesis turns into a clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived <= 8'd0;
@@ -98,7 +98,9 @@ module det_merge (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      arrival[k] <= slice_data[64*k +: 64];
+      if (slice_valid[k]) begin
+        arrival[k] <= slice_data[64*k +: 64];
+      end
     end
   end
 
@@ -238,9 +240,8 @@ module det_merge (
     end
   end
 
-  // Load the data register whenever the port is free, so det_tready drives only one gate ahead of it
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (out_free && (east_count != 2'd0 || merge_valid)) begin
       det_tdata <= east_count != 2'd0 ? east_data[east_read] : merge_data;
     end
   end
