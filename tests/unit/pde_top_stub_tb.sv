@@ -422,7 +422,7 @@ module pde_top_stub_tb;
     expect_reg(8'h01, 32'h00000100, 32'h00000000);
 
     // Wrong kinds and last flags inside a level are counted through and flagged
-    $display("pde_top_stub_tb: framing errors inside a level");
+    $display("pde_top_stub_tb: framing errors and a ring reset inside a level");
     begin
       int base;
       base = stream.size();
@@ -431,6 +431,17 @@ module pde_top_stub_tb;
       stream[base + 1 + 10 * 25 + 24].last = 1'b0;
       stream[base + 1 + 11 * 25 + 7].last  = 1'b1;
       stream[base + 1 + 12 * 25].kind      = 2'd1;
+    end
+
+    // A ring reset in the middle of the level leaves the stream running
+    repeat (600) @(posedge core_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (20) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    if (stream.size() == 0) begin
+      error("the ring reset came after the level");
     end
     wait_stream(400000);
     check_words();
