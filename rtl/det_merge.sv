@@ -77,7 +77,7 @@ module det_merge (
   logic        handshake;
   logic        freed;
 
-  // Shift x to level columns and queue each record
+  // Heads of the slice queues
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       head_data[k]  = queue_data[k][queue_read[k]];
