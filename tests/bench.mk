@@ -34,12 +34,13 @@ sim-build: $(BENCH_OUT)/obj/Vpde_top_tb
 
 # Run one bench run (RUN=name) or all of them, each from the repository root
 sim: sim-build
-	@runs="$(if $(filter all,$(RUN)),$(BENCH_RUNS),$(RUN))"; failed=""; \
+	@runs="$(if $(filter all,$(RUN)),$(BENCH_RUNS),$(RUN))"; failed=""; total=0; \
 	for run in $$runs; do \
 	  echo "sim: running +test=$$run"; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_OUT)/obj/Vpde_top_tb +verilator+quiet +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
+	  total=$$(awk "BEGIN{print $$total + $$end - $$start}"); \
 	  grep -E '^(FIGURE|BENCH|ERROR)' $(BENCH_OUT)/$$run.log | head -20; \
 	  if grep -v '^- ' $(BENCH_OUT)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 	    echo "sim: $$run passed in $$(awk "BEGIN{printf \"%.1f\", $$end - $$start}") s"; \
@@ -47,5 +48,6 @@ sim: sim-build
 	    tail -5 $(BENCH_OUT)/$$run.log; echo "sim: $$run FAILED in $$(awk "BEGIN{printf \"%.1f\", $$end - $$start}") s"; failed="$$failed $$run"; \
 	  fi; \
 	done; \
+	echo "sim: $$(echo $$runs | wc -w) runs in $$(awk "BEGIN{printf \"%.1f\", $$total}") s"; \
 	if [ -n "$$failed" ]; then echo "sim: failed:$$failed"; exit 1; fi; \
 	echo "sim: all runs passed"
