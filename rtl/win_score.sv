@@ -214,7 +214,10 @@ module win_score #(
     below1     = 33'($signed(merge1_old[30:0])) + merge1_margin;
     new1_alive = merge1_old[31] & !(merge1_drop & below1[32]);
     merged1    = merge1_base;
-    merged1[32*merge1_entry +: 32] = {new1_alive, new1_score};
+    for (int entry = 0; entry < 4; entry++) begin
+      if (merge1_entry == 2'(entry))
+        merged1[32*entry +: 32] = {new1_alive, new1_score};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -524,7 +527,10 @@ module win_score #(
   always_comb begin
     new2    = merge2_old + 32'($signed(merge2_term));
     merged2 = merge2_base;
-    merged2[32*merge2_entry +: 32] = new2;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (merge2_entry == 2'(entry))
+        merged2[32*entry +: 32] = new2;
+    end
   end
 
   always_ff @(posedge clk) begin
