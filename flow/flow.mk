@@ -61,7 +61,7 @@ slice-abstract: slice-place
 # pde_top
 TOP_WORK = $(FLOW_WORK)/pde_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pde_top/base
-TOP_RTL ?= $(shell $(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/design_files.py $(FLOW_ROOT)/designs/pde_top.json)
+TOP_RTL ?= $(shell $(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/design_files.py $(FLOW_ROOT)/designs/pde_top.json --hardened $(FLOW_ROOT)/designs/pde_slice.json)
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/pde_top/config.mk WORK_HOME=$(TOP_WORK) \
   PROJECT_ROOT=$(FLOW_ROOT) VERILOG_FILES='$(TOP_RTL)'
 TOP_CONFIG = $(FLOW_ROOT)/flow/pde_top/config.mk
@@ -79,6 +79,7 @@ top-synth: slice-abstract
 top-floorplan: top-synth
 	$(STAGE) --name top-floorplan --stamp $(TOP_WORK)/floorplan.stamp \
 	  --inputs $(TOP_WORK)/synth.stamp $(TOP_CONFIG)::Floorplan::Routing\ layers $(SCRIPTS)/top_macros.tcl \
+	    $(SCRIPTS)/top_keepouts.tcl \
 	    $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/scan_swap.tcl \
 	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
@@ -123,6 +124,21 @@ slice-check:
 
 slice-early: slice-place
 	signoff run $(FLOW_ROOT)/signoff/pde_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+# The same checks of the placed top, whose chains pass through the slices
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/pde_top/base
+.PHONY: top-check top-early
+top-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --design pde_top \
+	  --config $(FLOW_ROOT)/flow/pde_top/config.mk --odb $(TOP_RESULTS)/3_place.odb \
+	  --sync $(TOP_OBJECTS)/sync_stages.txt --slice-chains $(SLICE_REPORTS)/scan_chains.txt
+
+top-early: top-place
+	signoff run $(FLOW_ROOT)/signoff/pde_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+# Bump feed points for the top's drop analysis, from its grid
+flow/pde_top/bumps.toml: $(TOP_WORK)/floorplan.stamp $(SCRIPTS)/bump_sources.py
+	$(FLOW_PYTHON) $(SCRIPTS)/bump_sources.py --odb $(TOP_RESULTS)/2_floorplan.odb --out $@
 
 # The floorplan check must fail on a settings file and a placed DEF that break the plan
 SELFTEST_CASE = $(FLOW_ROOT)/tests/cases/check_floorplan

@@ -26,7 +26,7 @@ KEEP = []
 # Targets from the plan (Floorplan, Sizes and margins, Clocks and resets)
 TARGETS = {
     "pde_slice": {
-        "outline_um": (182.0, 168.0),
+        "outline_um": (210.6, 194.4),
         "outline_tolerance": 0.02,
         "utilisation_pct": (50.0, 60.0),
         "routing_layers": ("M2", "M6"),
@@ -39,9 +39,9 @@ TARGETS = {
         "scan_max_length": 2500,
     },
     "pde_top": {
-        "outline_um": (780.0, 390.0),
+        "outline_um": (890.0, 440.0),
         "outline_tolerance": 0.03,
-        "utilisation_pct": (20.0, 95.0),
+        "utilisation_pct": (60.0, 95.0),
         "routing_layers": ("M2", "M7"),
         "supply_pin_layer": "M9",
         "macros": {"pde_slice": 8},
@@ -49,7 +49,7 @@ TARGETS = {
         "keepout_um": (0.0, 0.0),
         "pin_edges": [(r"(core_clk|core_rst_n|pix_.*)", "west"), (r"det_.*", "east"),
                       (r"(ring_.*|scan_.*)", "north")],
-        "scan_chains": 16,
+        "scan_chains": 33,
         "scan_max_length": 2500,
         "channel_max_um": 12.0,
         "strip_um": (30.0, 50.0),
@@ -175,7 +175,8 @@ def check_outline(check, block, die):
 
 
 def check_macros(check, block, target):
-    core = block.getCoreArea()
+    # The top keeps rows only in its strip, so its slices must lie inside the die.
+    core = block.getCoreArea() if target["macros"].get("pde_slice") is None else block.getDieArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     counts = {}
     for inst in macros:
@@ -191,7 +192,7 @@ def check_macros(check, block, target):
                    f"{orient}, allowed {' '.join(target['macro_orients'])}")
         x0, y0, x1, y1 = box_of(inst)
         inside = x0 >= core.xMin() and y0 >= core.yMin() and x1 <= core.xMax() and y1 <= core.yMax()
-        check.item(f"macro {name} inside the core", inside, f"at {um(block, x0):.3f} {um(block, y0):.3f} um")
+        check.item(f"macro {name} inside", inside, f"at {um(block, x0):.3f} {um(block, y0):.3f} um")
         boxes.append((name, (x0, y0, x1, y1)))
     for index, (name, box) in enumerate(boxes):
         for other, other_box in boxes[index + 1:]:
@@ -245,7 +246,7 @@ def check_keepouts(check, block, macros, target):
 
 
 def check_utilisation(check, block, target):
-    core = block.getCoreArea()
+    core = block.getCoreArea() if target["macros"].get("pde_slice") is None else block.getDieArea()
     area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -255,7 +256,7 @@ def check_utilisation(check, block, target):
             area += master.getWidth() * master.getHeight()
     share = 100.0 * area / (core.dx() * core.dy())
     low, high = target["utilisation_pct"]
-    check.item("utilisation", low <= share <= high, f"{share:.1f}% of the core (cells and macros), target {low} to {high}%")
+    check.item("utilisation", low <= share <= high, f"{share:.1f}% of the placement area (cells and macros), target {low} to {high}%")
 
 
 def edge_of(block, bterm):
@@ -306,6 +307,66 @@ def check_pins(check, block, target, settings):
                f"{len(supplies)} supply ports, {len(on_layer)} with pins on {layer}")
 
 
+def check_top_rows(check, block, target, macros):
+    """Slices in two rows around the strip, port edges facing it, narrow empty channels between them"""
+    dbu = block.getDbUnitsPerMicron()
+    slices = {inst.getName(): inst for inst in macros}
+    rows = {"lower": [f"u_slice{k}" for k in range(4)], "upper": [f"u_slice{k}" for k in range(4, 8)]}
+    wanted = {"lower": "R0", "upper": "MX"}
+    edges = {}
+    channels = []
+    for row, names in rows.items():
+        found = [slices.get(name) for name in names]
+        if None in found:
+            check.item(f"{row} row", False, f"slices {' '.join(names)} not all found")
+            return
+        orients = {inst.getOrient() for inst in found}
+        heights = {inst.getBBox().yMin() for inst in found}
+        check.item(f"{row} row", orients == {wanted[row]} and len(heights) == 1,
+                   f"{' '.join(sorted(orients))} at {len(heights)} heights, target {wanted[row]} in one row")
+        edges[row] = found[0].getBBox().yMax() if row == "lower" else found[0].getBBox().yMin()
+        ordered = sorted(found, key=lambda inst: inst.getBBox().xMin())
+        for left, right in zip(ordered, ordered[1:]):
+            gap = right.getBBox().xMin() - left.getBBox().xMax()
+            channels.append((left.getName(), right.getName(), left.getBBox().xMax(), right.getBBox().xMin(),
+                             left.getBBox().yMin(), left.getBBox().yMax()))
+            check.item(f"channel {left.getName()} to {right.getName()}", 0 < gap <= target["channel_max_um"] * dbu,
+                       f"{um(block, gap):.3f} um, target at most {target['channel_max_um']} um")
+    strip = um(block, edges["upper"] - edges["lower"])
+    low, high = target["strip_um"]
+    check.item("strip", low <= strip <= high, f"{strip:.3f} um between the rows' port edges, target {low} to {high} um")
+
+    # Channels hold no logic: each is under a placement blockage and no cell other than a tap lies in it
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    for left, right, x0, x1, y0, y1 in channels:
+        covered = any(box.xMin() <= x0 and box.xMax() >= x1 and box.yMin() <= y0 and box.yMax() >= y1 for box in blockages)
+        cells = [inst.getName() for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL")
+                 and inst.isPlaced() and box_of(inst)[0] < x1 and box_of(inst)[2] > x0
+                 and box_of(inst)[1] < y1 and box_of(inst)[3] > y0]
+        check.item(f"channel {left} to {right} empty", covered and not cells,
+                   ("under a placement blockage" if covered else "no placement blockage")
+                   + f", {len(cells)} cells" + (f", first {cells[0]}" if cells else ""))
+    return edges
+
+
+def check_top_pins(check, block, edges, channels_x):
+    """West and east pins reach the strip's ends; north pins reach it through the middle channel"""
+    outside = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                side = edge_of(block, bterm)
+                if side & {"west", "east"} and not (edges["lower"] <= box.yMin() and box.yMax() <= edges["upper"]):
+                    outside.append(bterm.getName())
+                if "north" in side and not (channels_x[0] <= box.xMin() and box.xMax() <= channels_x[1]):
+                    outside.append(bterm.getName())
+    check.item("pins at the strip", not outside,
+               f"{len(outside)} pins off the strip's ends or the middle channel" + (f", first {outside[0]}" if outside else ""))
+
+
 def clock_root(iterm):
     for _ in range(32):
         net = iterm.getNet()
@@ -328,9 +389,13 @@ def clock_root(iterm):
     return None
 
 
-def chain_loads(net, depth=6):
-    """Scan inputs and output ports that a net reaches, through buffers and inverters that repair added"""
-    inputs = [term for term in net.getITerms() if term.getMTerm().getName() == "SI"]
+def chain_loads(net, depth=16):
+    """Chain inputs and output ports that a net reaches, through buffers and inverters that repair
+    added: scan inputs of flip-flops, lockup latches and slice scan inputs"""
+    inputs = [term for term in net.getITerms()
+              if term.getMTerm().getName() == "SI"
+              or (term.getMTerm().getName() == "D" and term.getInst().getMaster().getName().startswith("DLL"))
+              or (term.getInst().getMaster().isBlock() and term.getMTerm().getName().startswith("scan_in["))]
     ports = [port.getName() for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
     if depth == 0:
         return inputs, ports
@@ -345,7 +410,22 @@ def chain_loads(net, depth=6):
     return inputs, ports
 
 
-def check_chains(check, block, target, sync_path, need_chains):
+def slice_chain_lengths(path):
+    lengths = {}
+    if not path:
+        return lengths
+    if not os.path.exists(path):
+        raise ValueError(f"slice chain report {path} not found")
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            words = line.split()
+            if len(words) < 5 or words[0] != "chain":
+                raise ValueError(f"{path}:{number} can't be parsed: {line.strip()}")
+            lengths[words[1]] = int(words[4])
+    return lengths
+
+
+def check_chains(check, block, target, sync_path, need_chains, slice_lengths):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
     if not stitched and not need_chains:
@@ -371,6 +451,7 @@ def check_chains(check, block, target, sync_path, need_chains):
         index = match.group(1)
         net = bterm.getNet()
         members = []
+        length = 0
         end = None
         while net is not None and end is None:
             following, ports = chain_loads(net)
@@ -380,25 +461,38 @@ def check_chains(check, block, target, sync_path, need_chains):
             if len(following) != 1:
                 break
             inst = following[0].getInst()
-            if inst.getName() in seen:
+            pin = following[0].getMTerm().getName()
+            key = f"{inst.getName()}/{pin}"
+            if key in seen:
                 break
-            seen.add(inst.getName())
-            members.append(inst)
-            net = inst.findITerm("QN").getNet()
-        domains = {clock_root(inst.findITerm("CLK")) for inst in members}
+            seen.add(key)
+            if inst.getMaster().isBlock():
+                chain = re.fullmatch(r"scan_in\[(\d+)\]", pin).group(1)
+                if chain not in slice_lengths:
+                    raise ValueError(f"no length for slice chain {chain}: give --slice-chains")
+                length += slice_lengths[chain]
+                members.append(inst)
+                net = inst.findITerm(f"scan_out[{chain}]").getNet()
+            elif pin == "D":
+                net = inst.findITerm("Q").getNet()
+            else:
+                length += 1
+                members.append(inst)
+                net = inst.findITerm("QN").getNet()
+        domains = {clock_root(inst.findITerm("core_clk" if inst.getMaster().isBlock() else "CLK")) for inst in members}
         check.item(f"scan chain {index} complete", end is not None and members,
-                   f"{len(members)} flip-flops from scan_in[{index}]" + (f" to {end}" if end else ", no scan_out reached"))
-        check.item(f"scan chain {index} length", len(members) <= target["scan_max_length"],
-                   f"{len(members)}, target at most {target['scan_max_length']}")
+                   f"{length} flip-flops from scan_in[{index}]" + (f" to {end}" if end else ", no scan_out reached"))
+        check.item(f"scan chain {index} length", length <= target["scan_max_length"],
+                   f"{length}, target at most {target['scan_max_length']}")
         check.item(f"scan chain {index} clock domains", len(domains) == 1 and None not in domains,
                    f"{' '.join(sorted(str(domain) for domain in domains))}")
         if members:
             check.item(f"scan chain {index} end", members[-1].getName() not in firsts,
                        f"ends on {members[-1].getName()}")
     check.item("scan chain count", chains == target["scan_chains"], f"{chains}, target {target['scan_chains']}")
-    missing = [inst.getName() for inst in flops if inst.getName() not in seen]
+    missing = [inst.getName() for inst in flops if f"{inst.getName()}/SI" not in seen]
     check.item("scan coverage", not missing,
-               f"{len(seen)} of {len(flops)} scan flip-flops on a chain" + (f", first left out {missing[0]}" if missing else ""))
+               f"{len(flops) - len(missing)} of {len(flops)} scan flip-flops on a chain" + (f", first left out {missing[0]}" if missing else ""))
 
 
 def main():
@@ -410,6 +504,7 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--sync", help="synchroniser stages listed at synthesis")
+    parser.add_argument("--slice-chains", help="the slice's chain report, for a top whose chains pass through slices")
     parser.add_argument("--floorplan", action="store_true", help="the layout is not placed yet")
     args = parser.parse_args()
 
@@ -424,10 +519,16 @@ def main():
         macros = check_macros(check, block, target)
         if args.design == "pde_slice":
             check_sram_pins(check, block, macros)
+        else:
+            edges = check_top_rows(check, block, target, macros)
+            if edges:
+                middle = sorted(inst.getBBox().xMax() for inst in macros if inst.getName() in ("u_slice1", "u_slice5"))
+                right = sorted(inst.getBBox().xMin() for inst in macros if inst.getName() in ("u_slice2", "u_slice6"))
+                check_top_pins(check, block, edges, (middle[-1], right[0]))
         check_keepouts(check, block, macros, target)
         check_utilisation(check, block, target)
         check_pins(check, block, target, settings)
-        check_chains(check, block, target, args.sync, not args.floorplan)
+        check_chains(check, block, target, args.sync, not args.floorplan, slice_chain_lengths(args.slice_chains))
     except (OSError, ValueError, KeyError) as error:
         check.item("input", False, str(error))
     if check.failures:

@@ -37,17 +37,22 @@ export UNIT_REPORT = $(PROJECT_ROOT)/build/flow/pde_slice/cells_by_unit.txt
 export SYNC_STAGES = $(OBJECTS_DIR)/sync_stages.txt
 
 # Floorplan
-export DIE_AREA = 0 0 182.088 168.48
-export CORE_AREA = 1.08 1.08 181.008 167.4
+export DIE_AREA = 0 0 210.6 194.4
+export CORE_AREA = 1.08 1.08 209.52 193.32
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Take out synthesis buffers instead of sizing without wires; the repair after placement sizes.
+export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 export PLACE_DENSITY = 0.75
+# The placer's timing loops buffer every net without wires and took most of the placement time;
+# setup is repaired once after global placement instead.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_MAX_LENGTH = 2500

@@ -36,16 +36,30 @@ set placement_failed [catch { check_placement -verbose } placement_text]
 puts $report $placement_text
 puts $report "place_checks: placement [expr {$placement_failed ? {illegal} : {legal}}]"
 
-# Report the macros that are not fixed inside the core
+# Report the macros that are not fixed inside the die or that overlap another
 set illegal 0
-set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
   set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  set fault ""
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { set fault "not fixed" }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    set fault "outside the die"
+  }
+  foreach other $macros {
+    set far [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$far xMax] && [$far xMin] < [$box xMax]
+        && [$box yMin] < [$far yMax] && [$far yMin] < [$box yMax]} {
+      set fault "overlaps [$other getName]"
+    }
+  }
+  if {$fault ne ""} {
     incr illegal
-    puts $report "illegal macro [$inst getName]"
+    puts $report "illegal macro [$inst getName]: $fault"
   }
 }
 puts $report "place_checks: illegal macros $illegal"

@@ -1,0 +1,71 @@
+# pde_top flow settings
+
+# Paths
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+SLICE_ABSTRACT = $(PROJECT_ROOT)/build/flow/pde_slice/abstract
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = pde_top
+export DESIGN_NICKNAME = pde_top
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) $(FLOW_SCRIPTS)/design_files.py $(PROJECT_ROOT)/designs/pde_top.json --hardened $(PROJECT_ROOT)/designs/pde_slice.json)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pde_top_func.sdc
+export FLOW_SCAN_EN_FREE = 1
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/pde_slice.lef
+# The SRAM views only let the slice's RTL files, which the list holds, be read.
+export SLICE_MACROS = fakeram7_128x64 fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/pde_slice_ss.lib $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries
+# RVT comes first, so flops, clock buffers and synthesis take it; repair may use LVT and SLVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Synthesis
+# The slice is a black box here, through its abstract's Liberty.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+export UNIT_REPORT = $(PROJECT_ROOT)/build/flow/pde_top/cells_by_unit.txt
+export SYNC_STAGES = $(OBJECTS_DIR)/sync_stages.txt
+
+# Floorplan
+export DIE_AREA = 0 0 780 390
+export CORE_AREA = 1.08 1.08 778.92 388.92
+export TOP_CHANNEL = 10.8
+export TOP_STRIP = 40.5
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_MAX_LENGTH = 2500
+export SLICE_CHAINS = 4
+export SLICE_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/pde_slice/reports/asap7/pde_slice/base/scan_chains.txt
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# Repair buffers nets from the north pins down the middle channel, which holds no logic, so
+# legalising may move cells a whole slice height into the strip.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 700}
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
