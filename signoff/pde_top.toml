@@ -1,0 +1,97 @@
+# pde_top sign-off configuration
+
+include = ["signoff/pde_top.limits.toml", "flow/pde_top/bumps.toml"]
+design = "designs/pde_top.json"
+
+[files]
+synth = "build/flow/pde_top/results/asap7/pde_top/base/1_2_yosys.v"
+odb = "build/flow/pde_top/results/asap7/pde_top/base/6_final.odb"
+gds = "build/flow/pde_top/results/asap7/pde_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pde_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pde_top_shift.sdc"]
+
+# Clock ports and the asynchronous resets
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Stream and ring ports while shifting, at the functional figures
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports while the engine runs, when scan_en is held low
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "pde_slice"
+lef = "build/flow/pde_slice/abstract/pde_slice.lef"
+gds = "build/flow/pde_slice/results/asap7/pde_slice/base/6_final.gds"
+lib = { slow = "build/flow/pde_slice/abstract/pde_slice_ss.lib", typical = "build/flow/pde_slice/abstract/pde_slice_tt.lib", fast = "build/flow/pde_slice/abstract/pde_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronised in its own domain and in the other one"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and lockup latches are added and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters or leaves a slice"
