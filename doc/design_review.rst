@@ -29,7 +29,7 @@ Findings
      - The workload counted only windows that survive all rows, while stage 2 runs on every window still alive when a block is scored.
      - serious
      - The workload is taken per block (a quarter of the block's windows alive), measured as ``alive_pct``, with drops spread over the rows.
-     - Bench run ``workload`` (``FIGURE block_cycles``, ``pairs_per_block``, ``alive_pct``).
+     - Bench run ``workload`` (``FIGURE block_cycles``, ``pairs_per_block``, ``alive_pct`` and ``alive_windows``, about 19 windows alive a block as on a full frame).
    * - DR4
      - Processing every received block column gave 90,548 blocks a frame, which is 29.3 frames a second at 400 cycles a block.
      - serious

@@ -125,7 +125,7 @@ Byte        Contents
 4 to 7      read data, least significant byte first (zero for a write or a failed read)
 ==========  ========================================================================
 
-A packet for the engine with any other command, or one that ends before all its bytes have arrived, is answered with status 3 and is not executed. Status 2 is given for an address that the register map does not list, and for a write to a read-only register.
+A packet for the engine with any other command, or one that ends before all its bytes have arrived, is answered with status 3 and is not executed. Bytes that such a packet lacks are answered as zero, so a one-byte packet gives the response 00 80 00 03 00 00 00 00. Bytes after a complete request are ignored. Status 2 is given for an address that the register map does not list, and for a write to a read-only register. A read of a write-only register returns 0 with status 0.
 
 The ring has no flow control. The engine keeps up to eight foreign bytes in a queue while it sends a response, so a foreign packet that arrives during a response is delayed, never damaged. A response starts only in a cycle in which no foreign packet is passing and the queue is empty. The engine holds one request at a time: a request for the engine that arrives while an earlier one has not yet been answered is dropped without a response, so the controller must wait for each response before it sends the engine another request.
 
