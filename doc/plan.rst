@@ -158,7 +158,7 @@ Each lane has its own h_i and h_j from shifted copies of the compacted list, so 
 Throughput
 ^^^^^^^^^^
 
-The requirement is 30 frames a second. The busiest slice scores 88,244 blocks a frame, so a block must retire in at most 401 cycles. The workload is taken per block: a quarter of the block's window positions alive when it is scored (about 19 of 75) and 64 selected pairs. At 16 lanes stage 1 takes at most 75 x 2 = 150 cycles, stage 2 about 19 x 7.5 = 143 cycles, and score traffic, block changes and the stall at each block row about 50, which is about 350 cycles a block.
+The requirement is 30 frames a second. The busiest slice scores 88,244 blocks a frame, so a block must retire in at most 401 cycles. The workload is taken per block: a quarter of the block's window positions alive when it is scored (about 19 of 75) and 64 selected pairs. At 16 lanes stage 1 takes at most 75 x 2 = 150 cycles, stage 2 about 19 x 7.5 = 143 cycles, and score traffic, block changes and the stall at each block row about 50, which is about 350 cycles a block. The slice runs stage 1 only on the windows that are still alive, so a block with 19 live windows takes about 276 cycles at the chosen 12 lanes (three cycles a window in stage 1, about 8.3 in stage 2).
 
 Clocks and resets
 -----------------
@@ -177,10 +177,10 @@ Sizes and margins
 =====================================  ===============================================
 Item                                   Derivation
 =====================================  ===============================================
-Slice outline                          182 x 168 um first guess, frozen with the RTL
+Slice outline                          210.6 x 194.4 um from the first synthesis at 12 lanes (about 9,000 um2 of cells after scan), to be frozen with the RTL
 Slice macro area                       3 x 361 + 12 x 702 + 2 x 1,404 = 12,318 um2
-Slice starting utilisation             54%: (12,318 + cells) / outline
-Top outline                            about 780 x 390 um: four slices and three channels of at most 12 um a row, two rows and a strip of about 40 um
+Slice starting utilisation             54%: (12,318 + 9,000) / 40,070 um2 of core
+Top outline                            about 890 x 440 um: four slices and three channels of at most 12 um a row, two rows and a strip of about 40 um
 Setup and hold uncertainty             28 ps and 8 ps at both levels
 Stream input path                      5 cycles from the port to the slice's line buffer: port register, distributor, mid-strip register, slice input register, SRAM write
 =====================================  ===============================================
