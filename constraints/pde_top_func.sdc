@@ -78,9 +78,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# Both resets are asynchronous at the ports. Each feeds a synchroniser in its own domain and one
-# in the other, and the raw core and ring resets also gate pix_tready, det_tvalid and
-# ring_out_valid at the ports. Bound those paths to one core period and drop their hold checks.
+# Both resets are asynchronous at the ports and reach only synchroniser inputs, one in their own
+# domain and one in the other. Bound those paths to one core period and drop their hold checks.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
