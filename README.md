@@ -43,7 +43,8 @@ Open:
 - The slice is 2.4 times the estimated cell count. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
 - Coverage is not yet in CI.
 - Clock trees, routing, GDS and every sign-off check beyond function and constraints, at both levels.
-- The top's floorplan is not yet redone for the larger slice outline.
+- The top's floorplan, pin and scan scripts still use the first slice outline (top 780 x 390 um) and 16 chains. The specification now asks for a top of about 890 x 440 um and 33 chains, because a slice holds about 8,300 flip-flops. The top is synthesized in CI but not placed.
+- CI takes about 90 minutes, most of it in the slice's placement, against an aim of 20.
 
 ## Documents
 
