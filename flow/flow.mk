@@ -144,6 +144,7 @@ flow/pde_top/bumps.toml: $(TOP_WORK)/floorplan.stamp $(SCRIPTS)/bump_sources.py
 SELFTEST_CASE = $(FLOW_ROOT)/tests/cases/check_floorplan
 check-floorplan-selftest:
 	@echo "check-floorplan-selftest: running the check on a bad case, which must fail"
+	@mkdir -p $(FLOW_WORK)
 	@if $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --design pde_slice \
 	    --config $(SELFTEST_CASE)/bad_config.mk --def $(SELFTEST_CASE)/bad_slice.def \
 	    --sync $(SELFTEST_CASE)/sync_stages.txt > $(FLOW_WORK)/check_floorplan_selftest.log 2>&1; then \
