@@ -21,6 +21,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 # the same run also repairs hold on the shift paths from each QN to the next SI.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable changes only between shift and capture at the tester's 10 ns, so while it is free
+  # its tree to every scan flip-flop gets ten core periods for setup.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # Port drivers and loads

@@ -50,9 +50,6 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 export PLACE_DENSITY = 0.75
-# The placer's timing loops buffer every net without wires and took most of the placement time;
-# setup is repaired once after global placement instead.
-export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_MAX_LENGTH = 2500

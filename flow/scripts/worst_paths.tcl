@@ -4,9 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# The unit of a pin is the first level of its hierarchical name.
+# The unit of a pin is the first level of its instance's hierarchical name.
 proc unit_of {pin} {
-  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} { return "(top)" }
+  set name [get_full_name [get_property $pin instance]]
   return [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
 }
 
