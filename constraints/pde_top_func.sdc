@@ -57,25 +57,36 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_vali
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 
-# Scan access, timed here only while the flow leaves scan enable free. Chain 15 holds the ring
-# domain's flip-flops and the others the core domain's.
-set core_scan [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$core_outside -max 380 $core_scan
-set_input_delay {*}$core_outside -min 0 $core_scan
-set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$core_outside -max 380 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+# Scan access, timed here only while the flow leaves scan enable free. The last chain holds the
+# ring domain's flip-flops and the others the core domain's.
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set k 0} {$k < $ring_chain} {incr k} {
+  lappend core_scan_in "scan_in\[$k\]"
+  lappend core_scan_out "scan_out\[$k\]"
+}
+set_input_delay {*}$core_outside -max 380 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$ring_outside -max 5000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$core_outside -max 380 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$ring_outside -max 5000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # Scan outputs show chain data, which only shifting uses, and a chain leaves each slice through a
 # lockup latch that opens half a cycle late. Nothing captures them while scan enable is low, so their
 # paths are not timed in this mode.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Scan inputs and the lockup latches in front of each slice reach only scan inputs of flip-flops,
+# which carry data only while shifting at the tester's 10 ns. Their paths get ten core periods
+# here, so they stay bounded without holding the strip to a broadcast that no capture uses.
+set_multicycle_path 10 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
+set_multicycle_path 10 -setup -to [get_pins {u_slice*/scan_in[*]}]
+set_multicycle_path 9 -hold -to [get_pins {u_slice*/scan_in[*]}]
 
 # Asynchronous resets
 # Both resets are asynchronous at the ports and reach only synchroniser inputs, one in their own

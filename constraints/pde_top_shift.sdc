@@ -28,19 +28,23 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Scan chains, north edge. Chain 15 holds the ring domain's flip-flops and the others the core domain's.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 5000 $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 5000 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+# Scan chains, north edge. The last chain holds the ring domain's flip-flops and the others the
+# core domain's.
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set k 0} {$k < $ring_chain} {incr k} {
+  lappend core_scan_in "scan_in\[$k\]"
+  lappend core_scan_out "scan_out\[$k\]"
+}
+set_input_delay {*}$core_outside -max 5000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 5000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 5000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max 5000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # Functional ports, idle while shifting
 set pixel_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser[*] det_tready}]

@@ -40,8 +40,8 @@ export UNIT_REPORT = $(PROJECT_ROOT)/build/flow/pde_top/cells_by_unit.txt
 export SYNC_STAGES = $(OBJECTS_DIR)/sync_stages.txt
 
 # Floorplan
-export DIE_AREA = 0 0 780 390
-export CORE_AREA = 1.08 1.08 778.92 388.92
+export DIE_AREA = 0 0 890 440
+export CORE_AREA = 1.08 1.08 888.92 438.92
 export TOP_CHANNEL = 10.8
 export TOP_STRIP = 40.5
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -56,7 +56,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
-export SCAN_CHAINS = 16
+export SCAN_CHAINS = 33
 export SCAN_MAX_LENGTH = 2500
 export SLICE_CHAINS = 4
 export SLICE_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/pde_slice/reports/asap7/pde_slice/base/scan_chains.txt

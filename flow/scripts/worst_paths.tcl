@@ -4,11 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# The unit of a pin is the first level of its instance's hierarchical name.
+# The unit of a pin is the first level of its instance's hierarchical name; ports and the
+# level's own cells belong to (top).
 proc unit_of {pin} {
-  if {[get_property $pin is_port]} { return "(top)" }
-  set name [get_full_name [get_property $pin instance]]
-  return [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
+  set name [get_full_name $pin]
+  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+  return [expr {[string first / $instance] > 0 ? [lindex [split $instance /] 0] : "(top)"}]
 }
 
 set report [open $::env(REPORTS_DIR)/worst_paths.txt w]
