@@ -16,7 +16,7 @@ Figures come from the runs named beside them, on the commit given in each run re
 | Selected pairs a block (bench workload) | at least 64 | 67 | bench `workload` |
 | Windows alive when a block is scored | at least 25% | 87% (19.3 windows of about 22) | bench `workload` |
 | Slice starting utilisation | 54% | 53% at floorplan (210.6 x 194.4 um) | `2026-12-20-slice-place-12-lanes` |
-| Placed slice timing at SS (trial bar) | WNS at least -47 ps | -159.1 ps, missed (TNS -46,162 ps) | `2026-12-20-slice-place-12-lanes` |
+| Placed slice timing at SS (trial bar) | WNS at least -47 ps | +2.6 ps with the flow's constraints (scan_en free with ten periods); not yet re-read with scan_en held at 0. The earlier run without the placer's timing loops read -159.1 ps | `2026-12-20-slice-place-timing-gp` |
 | SLVT share | at most 28% of cells | 0.7% after placement | `2026-12-20-slice-place-12-lanes` |
 | Channels between slices | at most 12 um | 12 um in the top floorplan script, not yet checked on a placed top | not run |
 | Clock insertion, port to any clock pin | at most 595 ps | not measured (no clock tree yet) | not run |
@@ -37,14 +37,14 @@ Closed:
 - Constraints by level and mode, the slice flow through placement, and the floorplan and scan check.
 
 Open:
-- Placed slice timing misses the trial bar: WNS -159 ps against -47 ps. The worst paths are the live-window search in `slice_ctrl`, the lane enable into `mac_array` and the operand select in `block_stats` (see the run record), all RTL fixes.
+- Placed slice timing: +2.6 ps with the flow's constraints, where `scan_en` is free with ten core periods; the reading with `scan_en` held at 0, as sign-off times it, is not yet taken. That ten-period multicycle on `scan_en` is a flow-only constraint and still needs its written proof.
 - The top's early sign-off lists 80 unconstrained merger inputs that take constant slice outputs, and a scan-output exception that matches nothing before stitching (`signoff/pending`).
 - Mutant survivors (seven, in the next-block prediction of `slice_ctrl`, the stage-2 score address and an unused operand load in `block_stats`) have no sharper test yet, although the mutant bars are met.
 - The slice is 2.4 times the estimated cell count. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
 - Coverage is not yet in CI.
 - Clock trees, routing, GDS and every sign-off check beyond function and constraints, at both levels.
-- The top's floorplan, pin and scan scripts still use the first slice outline (top 780 x 390 um) and 16 chains. The specification now asks for a top of about 890 x 440 um and 33 chains, because a slice holds about 8,300 flip-flops. The top is synthesized in CI but not placed.
-- CI takes about 90 minutes, most of it in the slice's placement, against an aim of 20.
+- The top is placed at 890 x 440 um (`2026-12-20-top-place`, WNS 0.0 ps), but `rtl/pde_top.sv` still has 16 scan ports, so its chains hold 4,317 to 6,476 flip-flops against the limit of 2,500 until the RTL widens them to the plan's 33.
+- CI takes about 80 minutes, most of it in the slice's placement, against an aim of 20.
 
 ## Documents
 
