@@ -10,6 +10,8 @@ all: test
 
 -include tests/bench.mk
 -include flow/flow.mk
+-include flow/metrics.mk
+-include tests/checks.mk
 
 # Run the continuous-integration checks
 test:
