@@ -57,23 +57,22 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_vali
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 
-# Scan access, timed here only while the flow leaves scan enable free. The last chain holds the
-# ring domain's flip-flops and the others the core domain's.
-set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+# Scan access, timed here only while the flow leaves scan enable free. Chains 0 to 31 hold the core
+# domain's flip-flops and chain 32 the ring domain's.
 set core_scan_in {}
 set core_scan_out {}
-for {set k 0} {$k < $ring_chain} {incr k} {
-  lappend core_scan_in "scan_in\[$k\]"
-  lappend core_scan_out "scan_out\[$k\]"
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max 380 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$ring_outside -max 5000 [get_ports "scan_in\[$ring_chain\]"]
-set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[32]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$core_outside -max 380 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_output_delay {*}$ring_outside -max 5000 [get_ports "scan_out\[$ring_chain\]"]
-set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[32]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]
 
 # Scan outputs show chain data, which only shifting uses, and a chain leaves each slice through a
 # lockup latch that opens half a cycle late. Nothing captures them while scan enable is low, so their

@@ -28,23 +28,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Scan chains, north edge. The last chain holds the ring domain's flip-flops and the others the
-# core domain's.
-set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+# Scan chains, north edge. Chains 0 to 31 hold the core domain's flip-flops and chain 32 the ring
+# domain's.
 set core_scan_in {}
 set core_scan_out {}
-for {set k 0} {$k < $ring_chain} {incr k} {
-  lappend core_scan_in "scan_in\[$k\]"
-  lappend core_scan_out "scan_out\[$k\]"
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max 5000 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 5000 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_outside -max 5000 [get_ports "scan_in\[$ring_chain\]"]
-set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
-set_output_delay {*}$ring_outside -max 5000 [get_ports "scan_out\[$ring_chain\]"]
-set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[32]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[32]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]
 
 # Functional ports, idle while shifting
 set pixel_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser[*] det_tready}]

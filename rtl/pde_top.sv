@@ -27,8 +27,8 @@ module pde_top #(
   output logic        ring_out_sop,
 
   input  logic        scan_en,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  input  logic [32:0] scan_in,
+  output logic [32:0] scan_out
 );
 
   // Resets
@@ -96,7 +96,7 @@ module pde_top #(
   logic [31:0]  core_rdata;
 
   // Scan chains are stitched after synthesis
-  assign scan_out = 16'd0;
+  assign scan_out = 33'd0;
 
   reset_sync u_reset_sync (
     .core_clk         (core_clk),

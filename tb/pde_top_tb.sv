@@ -71,8 +71,8 @@ module pde_top_tb;
   wire         ring_out_valid;
   wire         ring_out_sop;
   logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  wire  [15:0] scan_out;
+  logic [32:0] scan_in = '0;
+  wire  [32:0] scan_out;
 
   pde_top dut (
     .core_clk       (core_clk),

@@ -37,11 +37,11 @@ place_along $west west M4 [expr {$strip_middle - 36 * 0.48}] 0.48
 set east [concat [bus det_tdata 64] det_tvalid det_tlast det_tready]
 place_along $east east M4 [expr {$strip_middle - 33 * 0.48}] 0.48
 
-# Ring and scan on the north edge, over the middle channel, as many scan ports as the RTL has
-set chains [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+# Ring and scan on the north edge, over the middle channel
+# The pins go two M5 tracks apart, so that all 89 of them fit over the 10.8 um channel.
 set north [concat ring_clk ring_rst_n [bus ring_in_data 8] ring_in_valid ring_in_sop \
-  [bus ring_out_data 8] ring_out_valid ring_out_sop scan_en [bus scan_in $chains] [bus scan_out $chains]]
-set pitch 0.144
+  [bus ring_out_data 8] ring_out_valid ring_out_sop scan_en [bus scan_in 33] [bus scan_out 33]]
+set pitch 0.096
 place_along $north north M5 [expr {$die_w / 2.0 - ([llength $north] - 1) * $pitch / 2.0}] $pitch
 
 # Fail on any pin left unplaced

@@ -3,11 +3,11 @@
 source $::env(FLOW_SCRIPTS)/scan_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# Stitch as many chains as the RTL has scan ports, and leave any shortfall against the plan's
-# count to the floorplan check.
+
+# Check the RTL's scan ports against the chain count
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
 if {$chain_count != $::env(SCAN_CHAINS)} {
-  puts "scan: WARNING the RTL has $chain_count scan ports, the plan $::env(SCAN_CHAINS) chains"
+  error "scan: the RTL has $chain_count scan ports, the settings $::env(SCAN_CHAINS) chains"
 }
 set max_length $::env(SCAN_MAX_LENGTH)
 set db [ord::get_db]
