@@ -27,6 +27,8 @@ Test
 
 ``scan_en`` selects shift. In shift mode both clocks run at 10 ns. There are 33 chains of at most 2,500 flip-flops each. Chain n (0 to 31) passes chain n mod 4 of slice n div 4, with a lockup latch where it enters and leaves the slice, and a share of the top's own core clock flip-flops. Chain 32 holds the ring clock's flip-flops.
 
+Change ``scan_en`` only while both clocks are stopped or run at the 10 ns shift period, and at least 10 ns before the next rising edge of either clock. The engine's timing assumes this and does not check it.
+
 Power
 -----
 

@@ -171,6 +171,8 @@ Resets are synchronised in their own domain. The registered ready and valid outp
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains of about 2,100 flip-flops. The top has 33: chain n (0 to 31) passes chain n mod 4 of slice n div 4 and a share of the top's own ``core_clk`` flip-flops, and chain 32 holds the ``ring_clk`` flip-flops. No chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters or leaves a slice, and no chain ends on a synchroniser's first stage. ``scan_en`` drives the test enable of every clock gate.
 
+Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``), so its own transitions are never timed there. The flow leaves it free, so that hold is also repaired on the shift paths, and gives its paths ten core periods (9,410 ps) for setup and nine for hold. The tester changes ``scan_en`` only with the clocks stopped or running at the 10 ns shift period, and at least one shift period before the next rising clock edge, as the integration notes require. Every real transition therefore has at least 10,000 ps to settle, which is more than the flow's ten core periods, and none can be captured in the cycle it is launched, so the multicycle is never optimistic.
+
 Sizes and margins
 -----------------
 

@@ -1,8 +1,11 @@
 # Worst setup paths of a placed level, with the units they cross
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+# Functional mode as sign-off times it: scan enable held low, whatever the flow's SDC leaves free
+set_case_analysis 0 [get_ports scan_en]
+if {$stage eq "3_place"} { estimate_parasitics -placement } else { estimate_parasitics -global_routing }
 
 # The unit of a pin is the first level of its instance's hierarchical name; ports and the
 # level's own cells belong to (top).
