@@ -214,6 +214,8 @@ Port                   Dir    Function
 ``scan_out[3:0]``      out    Scan chain outputs
 =====================  =====  ====================================================================
 
+The top takes only the fields of ``det_data`` that a slice computes: the kind in bits [62:61], the level, x[7:2], y[10:2] and the score. A window's x within its stripe is 4c with c below 64 and its y is 4r, so every other bit is zero, and the merger puts those zeros back on ``det_tdata``.
+
 The slice level header carries [10:0] W, [26:16] H, [36:32] level, [40] first level, [41] last level, [50:42] the stripe width S and [61:51] the stripe's first column kS. Loads reach the slice exactly as on ``pix_*``.
 
 A slice that owns at least one window of the level receives, for every row, the words from word kS / 8 up to (kS + S + 24) / 8 - 1 or the row's last word, whichever comes first. A slice that owns no window receives the header alone. A slice accepts a word in every cycle; the distributor sends a pixel word only against a credit. When it sends a level header, the distributor sets its credit count for that slice to six rows of the slice's words, and the slice returns a credit for each slot that it frees after that.

@@ -6,7 +6,7 @@ module det_merge (
   input  logic         rst_n,
 
   input  logic [7:0]   slice_valid,
-  input  logic [511:0] slice_data,
+  input  logic [431:0] slice_fields,
   output logic [7:0]   slice_ready,
 
   input  logic [63:0]  stripe_words,
@@ -26,63 +26,70 @@ module det_merge (
   localparam logic [2:0] RECORD_END       = 3'd2;
   localparam logic [2:0] EAST_SLOTS       = 3'd4;
 
+  // Record fields kept inside the merger. A slice gives {kind[1:0], level, x / 4, y / 4, score} with
+  // x counted in its stripe (54 bits). Once kS is added, x / 4 takes ten bits (58 bits). The other
+  // bits of a record are always zero and are put back at det_tdata.
+  localparam int SLICE_BITS  = 54;
+  localparam int RECORD_BITS = 58;
+
   // Record registers at the slice ports
-  logic [7:0]  arrived;
-  logic [63:0] arrival [8];
+  logic [7:0]             arrived;
+  logic [SLICE_BITS-1:0]  arrival [8];
 
   // Slice queues, two records each
-  logic [63:0] queue_data [8][2];
-  logic [7:0]  queue_write;
-  logic [7:0]  queue_read;
-  logic [1:0]  queue_count [8];
-  logic [7:0]  queue_pop;
-  logic [7:0]  queue_take;
-  logic [63:0] record [8];
-  logic [1:0]  count_next [8];
-  logic [63:0] head_data [8];
-  logic [7:0]  head_valid;
-  logic [7:0]  head_end;
+  logic [RECORD_BITS-1:0] queue_data [8][2];
+  logic [7:0]             queue_write;
+  logic [7:0]             queue_read;
+  logic [1:0]             queue_count [8];
+  logic [7:0]             queue_pop;
+  logic [7:0]             queue_take;
+  logic [RECORD_BITS-1:0] record [8];
+  logic [1:0]             count_next [8];
+  logic [RECORD_BITS-1:0] head_data [8];
+  logic [7:0]             head_valid;
+  logic [7:0]             head_end;
 
   // Arbiter
-  logic [7:0]  priority_mask;
-  logic [7:0]  waiting_above;
-  logic [7:0]  candidates;
-  logic [7:0]  grant;
-  logic        grant_found;
-  logic        grant_end;
-  logic [63:0] grant_data;
-  logic [7:0]  ended;
-  logic        all_ended;
-  logic [2:0]  credits;
-  logic        credit_ok;
-  logic        merge_load;
-  logic        merge_end;
-  logic [63:0] merge_next;
+  logic [7:0]             priority_mask;
+  logic [7:0]             waiting_above;
+  logic [7:0]             candidates;
+  logic [7:0]             grant;
+  logic                   grant_found;
+  logic                   grant_end;
+  logic [RECORD_BITS-1:0] grant_data;
+  logic [7:0]             ended;
+  logic                   all_ended;
+  logic [2:0]             credits;
+  logic                   credit_ok;
+  logic                   merge_load;
+  logic                   merge_end;
+  logic [RECORD_BITS-1:0] merge_next;
 
   // Merge register
-  logic        merge_valid;
-  logic [63:0] merge_data;
-  logic        merge_last;
+  logic                   merge_valid;
+  logic [RECORD_BITS-1:0] merge_data;
+  logic                   merge_last;
 
   // East queue and output register
-  logic [63:0] east_data [3];
-  logic [2:0]  east_last;
-  logic [1:0]  east_write;
-  logic [1:0]  east_read;
-  logic [1:0]  east_count;
-  logic        out_free;
-  logic        out_from_queue;
-  logic        out_from_merge;
-  logic        east_push;
-  logic        handshake;
-  logic        freed;
+  logic [RECORD_BITS-1:0] east_data [3];
+  logic [2:0]             east_last;
+  logic [1:0]             east_write;
+  logic [1:0]             east_read;
+  logic [1:0]             east_count;
+  logic                   out_free;
+  logic                   out_from_queue;
+  logic                   out_from_merge;
+  logic                   east_push;
+  logic                   handshake;
+  logic                   freed;
+  logic [RECORD_BITS-1:0] out_record;
 
   // Heads of the slice queues
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       head_data[k]  = queue_data[k][queue_read[k]];
       head_valid[k] = queue_count[k] != 2'd0;
-      head_end[k]   = head_data[k][63:61] == RECORD_END;
+      head_end[k]   = head_data[k][57:56] == RECORD_END[1:0];
     end
   end
 
@@ -99,7 +106,7 @@ module det_merge (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (slice_valid[k]) begin
-        arrival[k] <= slice_data[64*k +: 64];
+        arrival[k] <= slice_fields[SLICE_BITS*k +: SLICE_BITS];
       end
     end
   end
@@ -107,8 +114,8 @@ module det_merge (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       queue_take[k]    = arrived[k];
-      record[k]        = arrival[k];
-      record[k][55:44] = arrival[k][55:44] + {1'b0, stripe_words[8*k +: 8], 3'd0};
+      record[k]        = {arrival[k][53:47], 10'(arrival[k][46:41]), arrival[k][40:0]};
+      record[k][50:41] = record[k][50:41] + {1'b0, stripe_words[8*k +: 8], 1'b0};
       count_next[k]    = queue_count[k] + 2'(queue_take[k]) - 2'(queue_pop[k]);
     end
   end
@@ -153,9 +160,9 @@ module det_merge (
     grant         = candidates & (~candidates + 8'd1);
     grant_found   = head_valid != 8'd0;
     grant_end     = (grant & head_end) != 8'd0;
-    grant_data    = 64'd0;
+    grant_data    = '0;
     for (int k = 0; k < 8; k++) begin
-      grant_data = grant_data | (head_data[k] & {64{grant[k]}});
+      grant_data = grant_data | (head_data[k] & {RECORD_BITS{grant[k]}});
     end
   end
 
@@ -163,7 +170,7 @@ module det_merge (
   assign merge_end  = all_ended && credit_ok;
   assign queue_pop  = credit_ok && !all_ended ? grant : 8'd0;
   assign merge_load = merge_end || (grant_found && credit_ok && !all_ended && !grant_end);
-  assign merge_next = merge_end ? {RECORD_END, level_number, 56'd0} : grant_data;
+  assign merge_next = merge_end ? {RECORD_END[1:0], level_number, 51'd0} : grant_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,9 +249,12 @@ module det_merge (
 
   always_ff @(posedge clk) begin
     if (out_free && (east_count != 2'd0 || merge_valid)) begin
-      det_tdata <= east_count != 2'd0 ? east_data[east_read] : merge_data;
+      out_record <= east_count != 2'd0 ? east_data[east_read] : merge_data;
     end
   end
+
+  // Put back the record bits that are always zero
+  assign det_tdata = {1'b0, out_record[57:51], out_record[50:41], 2'd0, 1'b0, out_record[40:32], 2'd0, out_record[31:0]};
 
   // Report records that left
   always_ff @(posedge clk) begin

@@ -65,6 +65,7 @@ module pde_top #(
   // Slice outputs
   logic [7:0]   slice_det_valid;
   logic [511:0] slice_det_data;
+  logic [431:0] slice_det_fields;
   logic [7:0]   slice_det_ready;
   logic [7:0]   busy;
   logic [7:0]   busy_q;
@@ -182,12 +183,20 @@ module pde_top #(
     .slice_clk  (slice_clk)
   );
 
+  // Take kind[1:0], level, x[7:2], y[10:2] and score of each slice's record
+  // The slice drives its other det_data bits from constants, which would leave merger registers
+  // without a timed path, so they stay unconnected and the merger puts the zeros back.
+  for (genvar k = 0; k < 8; k++) begin : g_fields
+    assign slice_det_fields[54*k +: 54] = {slice_det_data[64*k+56 +: 7], slice_det_data[64*k+46 +: 6],
+                                           slice_det_data[64*k+34 +: 9], slice_det_data[64*k +: 32]};
+  end
+
   det_merge u_det_merge (
     .clk            (core_clk),
     .port_rst_n     (core_port_rst_n),
     .rst_n          (core_logic_rst_n),
     .slice_valid    (slice_det_valid),
-    .slice_data     (slice_det_data),
+    .slice_fields   (slice_det_fields),
     .slice_ready    (slice_det_ready),
     .stripe_words   (stripe_words),
     .level_number   (level_number),
