@@ -3,6 +3,7 @@
 import os
 import subprocess
 import sys
+import threading
 import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -18,7 +19,32 @@ class MetricError(Exception):
     pass
 
 
-def liberty(corner, extra=()):
+def untimed_gate_fix(path, workdir):
+    """Copy of a sequential view whose clock gates keep their falling arc unconditional.
+
+    OpenSTA takes the condition on an ICG's CLK to GCLK fall arc as a mode, so a gate whose enable is
+    constant passes no rising clock edge and its registers get no arrival at all. The copy drops that
+    condition, and timing through the gate stays as the kit's tables give it."""
+    with open(path) as view:
+        lines = view.read().split("\n")
+    dropped = 0
+    for index in range(1, len(lines)):
+        if lines[index].strip() == 'when : "(ENA) + (!ENA * SE)";' and "combinational_fall" in lines[index - 1]:
+            lines[index] = ""
+            dropped += 1
+    if dropped == 0:
+        raise MetricError(f"{path} has no conditional clock-gate arc to drop; the kit's view has changed")
+    os.makedirs(workdir, exist_ok=True)
+    copy = os.path.join(workdir, os.path.basename(path))
+    # Write aside and rename, because sessions of one corner run side by side.
+    partial = f"{copy}.{os.getpid()}.{threading.get_ident()}"
+    with open(partial, "w") as view:
+        view.write("\n".join(lines))
+    os.replace(partial, copy)
+    return copy
+
+
+def liberty(corner, workdir, extra=()):
     """Liberty files of every flavour the flow uses at one corner, the SRAM views and any extra views"""
     if corner not in CORNERS:
         raise MetricError(f"unknown corner {corner}, expected one of {' '.join(CORNERS)}")
@@ -35,7 +61,7 @@ def liberty(corner, extra=()):
     missing = [path for path in paths if not os.path.isfile(path)]
     if missing:
         raise MetricError(f"Liberty view {missing[0]} not found")
-    return paths
+    return [untimed_gate_fix(path, workdir) if "_SEQ_" in path else path for path in paths]
 
 
 def need(path, what):
