@@ -159,7 +159,7 @@ metrics-selftest:
 	@for item in "flat setup at SS" "flat setup at FF"; do \
 	  grep -q "FAIL $$item" $(METRICS_SELFTEST)/flat.log || { echo "metrics-selftest: FAIL, flat missed $$item"; exit 1; }; done
 	@echo "metrics-selftest: power from a bench log without the idle window"
-	@! $(METRICS_PYTHON) $(METRICS_SCRIPTS)/power.py --bench-log $(METRICS_CASES)/power_bad_bench.log \
+	@! $(METRICS_PYTHON) $(METRICS_SCRIPTS)/power.py --bench-log $(METRICS_CASES)/power_bad_workload.txt \
 	  --out $(METRICS_SELFTEST)/power > $(METRICS_SELFTEST)/power.log 2>&1 \
 	  || { cat $(METRICS_SELFTEST)/power.log; echo "metrics-selftest: FAIL, power passed"; exit 1; }
 	@grep -q "FAIL, .*no FIGURE idle_start_ns idle_end_ns" $(METRICS_SELFTEST)/power.log \
