@@ -10,7 +10,7 @@ module det_merge_tb;
   logic         port_rst_n = 1'b0;
   logic         rst_n = 1'b0;
   logic [7:0]   slice_valid = 8'd0;
-  logic [511:0] slice_data = '0;
+  logic [431:0] slice_fields = '0;
   logic [7:0]   slice_ready;
   logic [63:0]  stripe_words = '0;
   logic [4:0]   level_number = 5'd0;
@@ -27,7 +27,7 @@ module det_merge_tb;
     .port_rst_n     (port_rst_n),
     .rst_n          (rst_n),
     .slice_valid    (slice_valid),
-    .slice_data     (slice_data),
+    .slice_fields   (slice_fields),
     .slice_ready    (slice_ready),
     .stripe_words   (stripe_words),
     .level_number   (level_number),
@@ -61,6 +61,11 @@ module det_merge_tb;
     end
   endfunction
 
+  // Keep the fields that the top takes from a slice record: kind[1:0], level, x[7:2], y[10:2], score
+  function automatic logic [53:0] record_fields(input logic [63:0] record);
+    return {record[62:56], record[51:46], record[42:34], record[31:0]};
+  endfunction
+
   // Drive each slice's records with random gaps, holding each one until it is taken
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -74,7 +79,7 @@ module det_merge_tb;
       if (!offered) begin
         if (pending[k].size() != 0 && $urandom_range(3) != 0) begin
           slice_valid[k]         <= 1'b1;
-          slice_data[64*k +: 64] <= pending[k][0];
+          slice_fields[54*k +: 54] <= record_fields(pending[k][0]);
         end else begin
           slice_valid[k] <= 1'b0;
         end
@@ -147,7 +152,7 @@ module det_merge_tb;
       for (int n = 0; n < per_slice * (k % 3); n++) begin
         logic [11:0] x;
         logic [63:0] record;
-        x      = 12'($urandom_range(239));
+        x      = 12'(4 * $urandom_range(59));
         record = {3'd1, 5'(level), x, 12'(4 * n), 8'(k), 24'(n)};
         pending[k].push_back(record);
         record[55:44] = x + {1'b0, stripe_words[8*k +: 8], 3'd0};

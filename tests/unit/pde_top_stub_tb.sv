@@ -284,7 +284,7 @@ module pde_top_stub_tb;
       stripe(spec.width, spec.height, k, owns, first, stop, size);
       if (owns) begin
         for (int row = record_every - 1; row < spec.height; row += record_every) begin
-          records_expected[k].push_back({3'd1, 5'(spec.level), 12'((row * 4) % size + k * size), 12'(row),
+          records_expected[k].push_back({3'd1, 5'(spec.level), 12'((row * 4) % size + k * size), 12'(4 * row),
                                          32'(k * 100000 + row)});
         end
       end

@@ -116,7 +116,7 @@ module pde_slice #(
     if (row_word == row_words) begin
       row_word = 0;
       if (row % record_every == record_every - 1) begin
-        records.push_back({3'd1, level, 12'((row * 4) % stripe), 12'(row), 32'(id * 100000 + row)});
+        records.push_back({3'd1, level, 12'((row * 4) % stripe), 12'(4 * row), 32'(id * 100000 + row)});
       end
       row++;
     end
