@@ -27,15 +27,16 @@ METRICS_IDLE_MAX = 15
 METRICS_WINDOW_SS = 270 330
 METRICS_WINDOW_FF = 150 210
 
-# Inputs: the routed levels as sign-off writes them, or with METRICS_FROM=place the placed databases
-# with parasitics estimated from placement
+# Inputs: the routed levels as sign-off writes them, or with METRICS_FROM=place or cts a flow stage's
+# databases with parasitics estimated from placement. Placed levels are timed flat with ideal clocks.
 METRICS_FROM ?= final
-ifeq ($(METRICS_FROM),place)
-METRICS_SLICE_ODB ?= $(FLOW_SLICE_RESULTS)/3_place.odb
-METRICS_TOP_ODB ?= $(FLOW_TOP_RESULTS)/3_place.odb
+METRICS_STAGE_ODB = $(if $(filter place,$(METRICS_FROM)),3_place.odb,4_cts.odb)
+ifneq ($(filter place cts,$(METRICS_FROM)),)
+METRICS_SLICE_ODB ?= $(FLOW_SLICE_RESULTS)/$(METRICS_STAGE_ODB)
+METRICS_TOP_ODB ?= $(FLOW_TOP_RESULTS)/$(METRICS_STAGE_ODB)
 METRICS_SLICE_LEVEL ?= --slice-odb $(METRICS_SLICE_ODB)
 METRICS_TOP_LEVEL ?= --top-odb $(METRICS_TOP_ODB)
-METRICS_VIEWS = $(METRICS_OUT)/views
+METRICS_VIEWS = $(METRICS_OUT)/views-$(METRICS_FROM)
 METRICS_SLICE_NETLIST ?= $(METRICS_VIEWS)/pde_slice.v
 METRICS_TOP_NETLIST ?= $(METRICS_VIEWS)/pde_top.v
 METRICS_SLICE_SPEF_SS ?= $(METRICS_VIEWS)/pde_slice.spef
@@ -45,6 +46,7 @@ METRICS_TOP_SPEF_SS ?= $(METRICS_VIEWS)/pde_top.spef
 METRICS_TOP_SPEF_TT ?= $(METRICS_VIEWS)/pde_top.spef
 METRICS_TOP_SPEF_FF ?= $(METRICS_VIEWS)/pde_top.spef
 METRICS_NEEDS_VIEWS = $(METRICS_VIEWS)/views.stamp
+METRICS_FLAT_CLOCKS = $(if $(filter place,$(METRICS_FROM)),--ideal-clocks)
 else
 METRICS_SLICE_ODB ?= $(FLOW_SLICE_RESULTS)/6_final.odb
 METRICS_TOP_ODB ?= $(FLOW_TOP_RESULTS)/6_final.odb
@@ -63,6 +65,7 @@ METRICS_SLICE_LEVEL ?= --slice-netlist $(METRICS_SLICE_NETLIST) \
 METRICS_TOP_LEVEL ?= --top-netlist $(METRICS_TOP_NETLIST) \
   --top-spef-ss $(METRICS_TOP_SPEF_SS) --top-spef-ff $(METRICS_TOP_SPEF_FF)
 METRICS_NEEDS_VIEWS =
+METRICS_FLAT_CLOCKS =
 endif
 METRICS_SLICE_START_ODB ?= $(FLOW_SLICE_RESULTS)/2_floorplan.odb
 
@@ -98,7 +101,7 @@ metrics-flat: $(METRICS_NEEDS_VIEWS)
 	$(METRICS_PYTHON) $(METRICS_SCRIPTS)/flat.py --top-netlist $(METRICS_TOP_NETLIST) --slice-netlist $(METRICS_SLICE_NETLIST) \
 	  --top-spef-ss $(METRICS_TOP_SPEF_SS) --top-spef-ff $(METRICS_TOP_SPEF_FF) \
 	  --slice-spef-ss $(METRICS_SLICE_SPEF_SS) --slice-spef-ff $(METRICS_SLICE_SPEF_FF) \
-	  --sdc $(METRICS_TOP_SDC) --jobs 2 --out $(METRICS_OUT)/flat
+	  --sdc $(METRICS_TOP_SDC) $(METRICS_FLAT_CLOCKS) --jobs 2 --out $(METRICS_OUT)/flat
 
 # Idle against full-load power, from the bench's workload run and a traced copy of the bench
 METRICS_BENCH = $(METRICS_OUT)/bench
@@ -119,17 +122,16 @@ metrics-power: $(METRICS_TRACED_BENCH) $(METRICS_NEEDS_VIEWS)
 	  --top-spef $(METRICS_TOP_SPEF_TT) --slice-spef $(METRICS_SLICE_SPEF_TT) --sdc $(METRICS_TOP_SDC) \
 	  --ratio-max $(METRICS_IDLE_MAX) --jobs 2 --out $(METRICS_OUT)/power
 
-# Netlists and estimated parasitics of the placed levels
-$(METRICS_OUT)/views/views.stamp: $(METRICS_SLICE_ODB) $(METRICS_TOP_ODB) $(METRICS_SCRIPTS)/level_views.tcl
-	@mkdir -p $(METRICS_OUT)/views
+# Netlists and estimated parasitics of a flow stage's levels
+$(METRICS_OUT)/views-%/views.stamp: $(METRICS_SLICE_ODB) $(METRICS_TOP_ODB) $(METRICS_SCRIPTS)/level_views.tcl
+	@mkdir -p $(@D)
 	$(METRICS_PYTHON) -c "import sys; sys.path.insert(0, '$(METRICS_SCRIPTS)'); import kit; \
-	  open('$(METRICS_OUT)/views/liberty.txt', 'w').write(chr(10).join(kit.liberty('TT', '$(METRICS_OUT)/views/liberty')))"
+	  open('$(@D)/liberty.txt', 'w').write(chr(10).join(kit.liberty('TT', '$(@D)/liberty')))"
 	for level in pde_slice pde_top; do \
 	  odb=$$( [ $$level = pde_slice ] && echo $(METRICS_SLICE_ODB) || echo $(METRICS_TOP_ODB) ); \
-	  METRICS_LIBERTY=$(METRICS_OUT)/views/liberty.txt METRICS_ODB=$$odb \
-	  METRICS_NETLIST=$(METRICS_OUT)/views/$$level.v METRICS_SPEF=$(METRICS_OUT)/views/$$level.spef \
+	  METRICS_LIBERTY=$(@D)/liberty.txt METRICS_ODB=$$odb METRICS_NETLIST=$(@D)/$$level.v METRICS_SPEF=$(@D)/$$level.spef \
 	  openroad -no_init -no_splash -threads 1 -exit $(METRICS_SCRIPTS)/level_views.tcl \
-	    > $(METRICS_OUT)/views/$$level.log 2>&1 || { tail -5 $(METRICS_OUT)/views/$$level.log; exit 1; }; \
+	    > $(@D)/$$level.log 2>&1 || { tail -5 $(@D)/$$level.log; exit 1; }; \
 	done
 	@touch $@
 

@@ -25,6 +25,7 @@ def engine_env(args, corner, out):
         "METRICS_SLICE_SPEF": need(getattr(args, f"slice_spef_{corner.lower()}"), f"slice parasitics at {corner}"),
         "METRICS_SDC": need(args.sdc, "top constraints"),
         "METRICS_TABLE": f"{out}.tsv",
+        "METRICS_CLOCKS": "ideal" if args.ideal_clocks else "propagated",
     })
 
 
@@ -73,6 +74,7 @@ def main():
     parser.add_argument("--slice-spef-ff")
     parser.add_argument("--sdc")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--ideal-clocks", action="store_true", help="time a level without its clock tree")
     parser.add_argument("--out", default="build/metrics/flat")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=5400)
@@ -80,7 +82,8 @@ def main():
 
     verdict = Verdict("flat")
     try:
-        print(f"flat: {args.top} from {args.top_netlist} with {args.slice_netlist} in every {args.block}", flush=True)
+        print(f"flat: {args.top} from {args.top_netlist} with {args.slice_netlist} in every {args.block}, "
+              f"{'ideal' if args.ideal_clocks else 'propagated'} clocks", flush=True)
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {corner: pool.submit(session, corner, args) for corner in args.corners}
             results = {corner: future.result() for corner, future in futures.items()}

@@ -18,7 +18,15 @@ foreach instance $block_instances {
 }
 puts "metrics: [llength $block_instances] instances of $::env(METRICS_BLOCK) with their parasitics"
 
-# Constrain the engine as the top is signed off, with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(METRICS_SDC)
-set_propagated_clock [all_clocks]
+# Constrain the engine as the top is signed off, with the tree built. Before the tree exists the
+# clocks stay ideal, as in the flow up to placement.
+if {[info exists ::env(METRICS_CLOCKS)] && $::env(METRICS_CLOCKS) eq "ideal"} {
+  set ::clock_tree_built 0
+  read_sdc $::env(METRICS_SDC)
+  puts "metrics: ideal clocks"
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(METRICS_SDC)
+  set_propagated_clock [all_clocks]
+  puts "metrics: propagated clocks"
+}

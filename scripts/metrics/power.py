@@ -245,6 +245,7 @@ def power_session(window, args):
         "METRICS_SDC": need(args.sdc, "top constraints"),
         "METRICS_ACTIVITY": f"{out}.activity",
         "METRICS_TABLE": f"{out}.tsv",
+        "METRICS_CLOCKS": "propagated",
     })
     for stale in (f"{out}.tsv", f"{out}.tsv.json"):
         if os.path.exists(stale):

@@ -52,6 +52,6 @@ report_activity_annotation
 
 # Report power by group
 set report_file $::env(METRICS_TABLE).json
-report_power -format json > $report_file
+report_power -format json -digits 6 > $report_file
 report_power
 close $table
