@@ -112,7 +112,10 @@ def judge_engine(verdict, corner, slice_sinks, top, args):
     latest, earliest, skew = spread(engine)
     own_latest, own_earliest, own_skew = spread(flops) if flops else (None, None, 0.0)
     if flops:
-        verdict.note(f"top at {corner}: {len(flops)} own sinks, latency {own_earliest[2]:.1f} to {own_latest[2]:.1f} ps")
+        verdict.note(f"top at {corner}: {len(flops)} own sinks, latency {own_earliest[2]:.1f} ({own_earliest[0]}) to "
+                     f"{own_latest[2]:.1f} ps ({own_latest[0]})")
+        verdict.figure(f"top_clock_latency_{corner.lower()}_ps", f"{own_latest[2]:.1f}")
+        verdict.figure(f"top_clock_skew_{corner.lower()}_ps", f"{own_skew:.1f}")
     verdict.note(f"engine at {corner}: {len(engine)} sinks, latency {earliest[2]:.1f} ({earliest[0]}) to "
                  f"{latest[2]:.1f} ps ({latest[0]})")
     verdict.figure(f"clock_insertion_{corner.lower()}_ps", f"{latest[2]:.1f}")

@@ -156,6 +156,8 @@ def annotation_plan(args):
             enable = dict(CONNECTION.findall(text)).get("ENA", "").lstrip("\\")
             if enable:
                 plan["pin"].append((name, "ENA", (prefix + enable).replace("/", ".")))
+    if not totals["registers"]:
+        raise MetricError(f"no flip-flop found in {args.top_netlist} and {args.slice_netlist}")
     return plan, totals, instances
 
 
@@ -314,8 +316,9 @@ def main():
                                     os.path.join(args.out, f"power_{window}.activity"))
             share = 100.0 * found["reg"] / totals["registers"]
             verdict.note(f"{window}: annotated {found['reg']} of {totals['registers']} flip-flop outputs ({share:.1f}%), "
-                         f"{found['pin']} SRAM output, clock-gate output and enable pins, {found['port']} input ports; "
-                         f"every other net, the clock tree below each gate and the rest of the gates are propagated")
+                         f"{found['pin']} SRAM output, clock-gate output and clock-gate enable pins, {found['port']} input ports; "
+                         f"every other net is propagated, among them the outputs of the clock gates that synthesis "
+                         f"inferred and the clock tree below every gate")
             verdict.item(f"{window} annotation", share >= args.annotated_min,
                          f"{share:.1f}% of the flip-flops, at least {args.annotated_min}% wanted")
 
