@@ -46,6 +46,35 @@ slice-place: slice-floorplan
 	  --outputs $(SLICE_RESULTS)/3_place.odb -- \
 	  $(SLICE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
 
+# From the clock tree on, every stage reads both corners and repairs at both
+SLICE_ORFS_CORNERS = $(SLICE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='slow fast'
+
+.PHONY: slice-cts slice-grt slice-route slice-final
+slice-cts: slice-place
+	$(STAGE) --name slice-cts --stamp $(SLICE_WORK)/cts.stamp \
+	  --inputs $(SLICE_WORK)/place.stamp $(SLICE_CONFIG)::Corners::Clock\ tree $(SLICE_SDC) \
+	    $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl \
+	  --outputs $(SLICE_RESULTS)/4_cts.odb -- \
+	  $(SLICE_ORFS_CORNERS) do-cts
+
+slice-grt: slice-cts
+	$(STAGE) --name slice-grt --stamp $(SLICE_WORK)/grt.stamp \
+	  --inputs $(SLICE_WORK)/cts.stamp $(SLICE_CONFIG)::Global\ route \
+	  --outputs $(SLICE_RESULTS)/5_1_grt.odb -- \
+	  $(SLICE_ORFS_CORNERS) do-grt
+
+slice-route: slice-grt
+	$(STAGE) --name slice-route --stamp $(SLICE_WORK)/route.stamp \
+	  --inputs $(SLICE_WORK)/grt.stamp \
+	  --outputs $(SLICE_RESULTS)/5_route.odb -- \
+	  $(SLICE_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final: slice-route
+	$(STAGE) --name slice-final --stamp $(SLICE_WORK)/final.stamp \
+	  --inputs $(SLICE_WORK)/route.stamp \
+	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- \
+	  $(SLICE_ORFS_CORNERS) do-finish do-gds
+
 # Slice abstract: LEF and one Liberty view a corner, each corner in a session of its own
 SLICE_ABSTRACT = $(SLICE_WORK)/abstract
 .PHONY: slice-abstract

@@ -56,6 +56,31 @@ export SCAN_MAX_LENGTH = 2500
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
+# Corners
+# The stages from the clock tree on repair at both corners (flow.mk sets CORNERS for them).
+# The SRAMs have one typical view, which serves both.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export PROJECT_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_SPLIT_SIZE = 16
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_GAP = $(MACRO_ROWS_HALO_X)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -clk_nets core_clk_root
+
+# Global route
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

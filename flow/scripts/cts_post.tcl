@@ -1,0 +1,98 @@
+# SRAM clocks, constraints and timing repair after the tree
+
+set block [ord::get_db_block]
+
+# Collect the buffers of the tree below a net, and those that drive registers
+proc tree_buffers {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend pending $output
+        foreach sink [$output getITerms] {
+          if {[string match {*DFF*} [[[$sink getInst] getMaster] getName]] ||
+              [string match {SDF*} [[[$sink getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on the register tree through a buffer of its own. The buffer is fed one level
+# above the nearest leaf buffer, because it drives the SRAM's 25 fF clock pin about as slowly as
+# a leaf buffer and its clock gate together drive their registers.
+set added 0
+foreach entry $::sram_clocks {
+  lassign $entry name net_name
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  set root [$block findNet $net_name]
+  set leaves [tree_buffers $root]
+  if {![llength $leaves]} { error "cts_post: no register leaf below $net_name for $name" }
+  set pin_box [$pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set upper [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$upper getMaster] getName]]} { set feed [[$upper findITerm A] getNet] }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)] sram_clkbuf_$added]
+  set clock_net [odb::dbNet_create $block sram_clk_$added]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  set sram_box [$sram getBBox]
+  set gap [expr {[ord::microns_to_dbu $::env(SRAM_CLOCK_GAP)] + [[$buffer getMaster] getWidth]}]
+  if {$pin_x - [$sram_box xMin] > [$sram_box xMax] - $pin_x} {
+    $buffer setLocation [expr {[$sram_box xMax] + $gap}] $pin_y
+  } else {
+    $buffer setLocation [expr {[$sram_box xMin] - 2 * $gap}] $pin_y
+  }
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: $name clk on [$buffer getName] fed like [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr added
+}
+global_connect
+estimate_parasitics -placement
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold at both corners, then legalise with the root buffer free again
+repair_timing_helper
+[$block findInst clock_root] setPlacementStatus PLACED
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
