@@ -35,6 +35,7 @@ module pde_top_tb;
   localparam int MARK_FIGURES = 6;
   localparam int MARK_IDLE = 7;
   localparam int MARK_WINDOWS = 8;
+  localparam int MARK_LEVEL_CYCLES = 9;
 
   localparam int RING_RESET = 1;
   localparam int RING_RESET_IN_WRITE = 2;
@@ -225,6 +226,15 @@ module pde_top_tb;
   longint last_record_cycle = 0;
   realtime last_record_time = 0;
 
+  // Recorded schedules of the levels whose headers were taken, each counted from its header or the
+  // previous end-of-level record, whichever is later, since the top takes a header ahead of time
+  bit     schedule_pending = 1'b0;
+  longint schedule_next = 0;
+  longint schedule_expected [$];
+  longint schedule_header [$];
+  logic [4:0] schedule_level [$];
+  longint previous_end_cycle = 0;
+
   task automatic open_level();
     int index;
     if (level_open || expect_next >= expect_count)
@@ -293,6 +303,20 @@ module pde_top_tb;
       levels_done++;
       $display("bench: %0d ns level %0d ended, %0d levels, %0d detections so far", $time, record[60:56],
                levels_done, detections_seen);
+      if (schedule_level.size() > 0 && schedule_level[0] == record[60:56]) begin
+        longint start;
+        longint expected;
+        void'(schedule_level.pop_front());
+        start = schedule_header.pop_front();
+        expected = schedule_expected.pop_front();
+        if (previous_end_cycle > start)
+          start = previous_end_cycle;
+        $display("bench: level %0d took %0d cycles, the recorded schedule %0d", record[60:56], cycle - start, expected);
+        if (cycle - start != expected)
+          fail($sformatf("level %0d took %0d cycles instead of the recorded %0d", record[60:56], cycle - start,
+                         expected));
+      end
+      previous_end_cycle = cycle;
       expect_next = level_end_index + 1;
       level_open = 1'b0;
     end
@@ -301,6 +325,9 @@ module pde_top_tb;
   // Drop the expected records of a level that a core reset cut
   task automatic discard_cut_levels();
     int left;
+    schedule_expected.delete();
+    schedule_header.delete();
+    schedule_level.delete();
     open_level();
     if (level_open && expect_mem[level_end_index][70]) begin
       left = 0;
@@ -399,6 +426,12 @@ module pde_top_tb;
     while (!pix_hs);
     beats_taken++;
     last_activity = cycle;
+    if (schedule_pending && argument[1:0] == 2'd1) begin
+      schedule_pending = 1'b0;
+      schedule_expected.push_back(schedule_next);
+      schedule_header.push_back(cycle);
+      schedule_level.push_back(data[36:32]);
+    end
     if (measure_armed && argument[1:0] == 2'd0) begin
       measure_armed = 1'b0;
       measure_start_cycle = cycle;
@@ -1155,6 +1188,10 @@ module pde_top_tb;
         $display("FIGURE pairs_per_block %0d", longint'($floor(pairs)));
         $display("FIGURE alive_pct %0d", longint'($floor(alive)));
         $display("FIGURE alive_windows %0d", longint'($floor(alive_windows)));
+      end
+      MARK_LEVEL_CYCLES: begin
+        schedule_pending = 1'b1;
+        schedule_next = longint'(data);
       end
       MARK_WINDOWS: begin
         $display("bench: the level's blocks lie in %0.1f windows each on average, a full frame's in %0.1f",

@@ -6,7 +6,7 @@ BENCH_OUT ?= build/bench
 BENCH_RTL ?= $(filter-out %_tb.sv,$(wildcard rtl/*.sv))
 BENCH_MACROS ?= $(wildcard tb/macros/*.sv)
 BENCH_SOURCES ?= tb/pde_top_tb.sv
-BENCH_RUNS := smoke workload backpressure core_reset ring_reset ring reload pyramid thresholds
+BENCH_RUNS := smoke workload backpressure core_reset ring_reset ring reload pyramid thresholds schedule
 BENCH_PERIOD_NS ?= 0.941
 RUN ?= all
 
@@ -20,6 +20,7 @@ model-test:
 # Regenerate every case in tests/cases
 cases:
 	@$(PYTHON) model/gen_cases.py --out tests/cases
+	@$(PYTHON) tb/bench_cases.py --out tests/cases
 
 # Build the bench on the RTL and the macro models
 $(BENCH_OUT)/obj/Vpde_top_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
