@@ -24,6 +24,7 @@ OP_RECORD = 3    # record: the next record expected on det_*
 OP_LEVEL_END = 4  # wait for the end-of-level record
 OP_WORKLOAD = 5  # 1 starts and 0 stops the cycle count
 OP_CREDITS = 6   # count: the credits that the distributor holds after a level header
+OP_LEVEL_CYCLES = 7  # count: cycles from the level header to the end-of-level record
 
 
 class SliceCase:
@@ -46,8 +47,8 @@ class SliceCase:
 
     # Weights, with words that the slice must drop
 
-    def load_weights(self):
-        self.w1 = self.rng.integers(-128, 128, (model.BLOCK_POSITIONS, model.VALUES))
+    def load_weights(self, w1=None):
+        self.w1 = self.rng.integers(-128, 128, (model.BLOCK_POSITIONS, model.VALUES)) if w1 is None else w1
         # Keep the stage-2 weights centred, with a few at -8
         self.w2 = self.rng.integers(-7, 8, (model.BLOCK_POSITIONS, model.PAIRS))
         self.w2[self.rng.random(self.w2.shape) < 0.005] = -8
@@ -344,6 +345,43 @@ def workload_case():
     return case
 
 
+def spotted_image(width, height, spots, rng):
+    """Mid-grey level with 3 x 3 spots of random texture, each given by its top-left pixel."""
+    image = np.full((height, width), 128, dtype=np.int64)
+    for x, y in spots:
+        image[y:y + 3, x:x + 3] = rng.integers(0, 256, (3, 3))
+    return image
+
+
+# Cycles from each level header to its end-of-level record at 12 lanes, as the RTL schedules the
+# levels of the sparse case; a change of the slice's block schedule must update them
+SPARSE_LEVEL_CYCLES = {0: 39938, 1: 27342, 2: 64540}
+
+
+def sparse_case():
+    """Levels where almost every window drops at its first row, for the slice's schedule and score slots."""
+    case = SliceCase(seed=41)
+    case.load_weights(w1=case.rng.integers(1, 101, (model.BLOCK_POSITIONS, model.VALUES)))
+    case.thresholds([1] * model.WINDOW_BLOCK_ROWS, -(1 << 31))
+
+    # Slice 0 of a 960-pixel level owns 30 window columns. Two spots keep windows (0, 27) to (0, 29)
+    # and (8, 0) to (9, 1) alive, and the score words of (0, 28) and (9, 0) differ in bit 7 alone.
+    # Slice 7 owns 25 window columns, so 29 block columns, and nothing alive.
+    # The tall level's block rows pass 255, whose row phase takes the digit sum's third step.
+    tall = spotted_image(24, 1028, (), case.rng)
+    tall[-96:, :] = make_image(24, 96, case.rng)
+    levels = [
+        (spotted_image(960, 100, ((129, 1), (1, 37)), case.rng), 0),
+        (spotted_image(960, 84, (), case.rng), 7),
+        (tall, 0),
+    ]
+    for level, (image, slice_index) in enumerate(levels):
+        case.image_level(image, level, level == 0, level == len(levels) - 1, slice_index)
+        if level in SPARSE_LEVEL_CYCLES:
+            case.lines.append(f"{OP_LEVEL_CYCLES:x} {SPARSE_LEVEL_CYCLES[level]:x}")
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the slice bench vectors")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "unit"))
@@ -353,6 +391,7 @@ def main():
         os.path.join("slice_ctrl", "workload.hex"): workload_case(),
         os.path.join("pde_slice", "levels.hex"): slice_case(),
         os.path.join("pde_slice", "workload.hex"): slice_workload_case(),
+        os.path.join("slice_ports", "sparse.hex"): sparse_case(),
     }
     for name, case in cases.items():
         path = os.path.join(args.out, name)
