@@ -105,6 +105,7 @@ module ring_cfg_tb;
   realtime     raised_at;
   int          out_in_reset;
   bit          ring_reset_window;
+  bit          glitch;
 
   function automatic void fail(string text);
     errors++;
@@ -450,6 +451,35 @@ module ring_cfg_tb;
     end
     if (out_in_reset != 0) begin
       fail($sformatf("%0d bytes sent during ring resets", out_in_reset));
+    end
+
+    // Ring resets held over one ring edge, and with +glitch pulses that fall between two edges, swept
+    // over a write: every request after one must be answered, and the write is done or not
+    glitch = $test$plusargs("glitch");
+    $display("ring_cfg_tb: ring reset %s swept over a write",
+             glitch ? "pulses between two ring edges" : "pulses over one ring edge");
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [31:0] previous;
+      logic [31:0] data;
+      previous = offset == 0 ? T1_RESET : 32'h1B00 + 32'(offset - 1);
+      data = 32'h1B00 + 32'(offset);
+      put_packet(cycle + 2, write_packet(8'h1B, data));
+      ring_cycles(5 + offset);
+      @(posedge ring_clk);
+      #(glitch ? 2.0 : 7.0);
+      ring_rst_n = 1'b0;
+      #(glitch ? 3.0 : 6.0);
+      ring_rst_n = 1'b1;
+      ring_cycles(40);
+      seen.delete();
+      current = {};
+      request(read_packet(8'h1B), status, value);
+      if (status != 2'd0 || (value != previous && value != data)) begin
+        fail($sformatf("ring reset pulse at offset %0d: status %0d, register 1b holds %h", offset, status, value));
+      end
+      if (value != data) begin
+        write_reg(8'h1B, data);
+      end
     end
 
     $display("ring_cfg_tb: %0d errors", errors);

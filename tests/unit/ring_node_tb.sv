@@ -80,6 +80,7 @@ module ring_node_tb;
   int          release_at = -1;
   int          out_during_reset;
   bit          in_reset_window;
+  bit          headless;
 
   function automatic void fail(string text);
     errors++;
@@ -111,6 +112,12 @@ module ring_node_tb;
     end
   end
 
+  task automatic put_run(input int at, input packet_t packet);
+    foreach (packet[i]) begin
+      schedule[at + i] = {1'b1, 1'b0, packet[i]};
+    end
+  endtask
+
   task automatic put_packet(input int at, input packet_t packet);
     foreach (packet[i]) begin
       if (schedule.exists(at + i)) begin
@@ -134,8 +141,11 @@ module ring_node_tb;
       current_at = cycle;
       current.push_back(ring_out_data);
     end else if (ring_out_valid) begin
-      if (current.size() == 0) begin
+      if (current.size() == 0 && !headless) begin
         fail("output byte without a start byte");
+      end
+      if (current.size() == 0) begin
+        current_at = cycle;
       end
       current.push_back(ring_out_data);
     end else if (current.size() != 0) begin
@@ -274,6 +284,21 @@ module ring_node_tb;
     expect_packets("node only", '{answer(8'h80, 8'h00, 2'd3, 32'd0)});
     put_packet(cycle + 3, '{NODE, 8'h02, 8'h15, 8'h99, 8'h98});
     expect_packets("long read", '{answer(8'h82, 8'h15, 2'd0, 32'hA5000015)});
+    put_packet(cycle + 3, '{NODE, 8'h01, 8'h17, 8'h01, 8'h02, 8'h03, 8'h04, 8'hEE, 8'hEF, 8'hF0, 8'hF1});
+    expect_packets("long write", '{answer(8'h81, 8'h17, 2'd0, 32'd0)});
+    if (registers[8'h17] != 32'h04030201) begin
+      fail($sformatf("long write left %h in the register", registers[8'h17]));
+    end
+
+    // A run of bytes without a start byte is nobody's request, so it passes on unchanged
+    headless = 1'b1;
+    requests_raised = 0;
+    put_run(cycle + 3, '{NODE, 8'h02, 8'h18});
+    expect_packets("run without a start byte", '{'{NODE, 8'h02, 8'h18}});
+    if (requests_raised != 0) begin
+      fail("a run without a start byte raised a request");
+    end
+    headless = 1'b0;
 
     // A response colliding with a foreign packet at every offset
     $display("ring_node_tb: foreign packets during a response");
