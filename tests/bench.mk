@@ -10,7 +10,7 @@ BENCH_RUNS := smoke workload backpressure core_reset ring_reset ring reload pyra
 BENCH_PERIOD_NS ?= 0.941
 RUN ?= all
 
-.PHONY: model-test cases sim sim-build
+.PHONY: model-test cases sim sim-build coverage coverage-data coverage-selftest
 
 # Check the model against its own worked cases
 model-test:
@@ -21,6 +21,7 @@ model-test:
 cases:
 	@$(PYTHON) model/gen_cases.py --out tests/cases
 	@$(PYTHON) tb/bench_cases.py --out tests/cases
+	@$(PYTHON) tests/unit/gen_slice_cases.py --out tests/cases/unit
 
 # Build the bench on the RTL and the macro models
 $(BENCH_OUT)/obj/Vpde_top_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
@@ -52,3 +53,63 @@ sim: sim-build
 	echo "sim: $$(echo $$runs | wc -w) runs in $$(awk "BEGIN{printf \"%.1f\", $$total}") s"; \
 	if [ -n "$$failed" ]; then echo "sim: failed:$$failed"; exit 1; fi; \
 	echo "sim: all runs passed"
+
+# Line and branch coverage of the RTL under every bench run and unit testbench
+# The top-level bench builds first on all jobs, since it is the longest build. Unit benches then build
+# on one job each, without C++ optimisation and with one shared copy of the Verilator runtime, which
+# halves the target's time; their runs are short.
+COVERAGE_OUT ?= build/coverage
+COVERAGE_JOBS ?= 3
+COVERAGE_LONGEST := pde_slice pair_gen bank_arb stage2_path
+COVERAGE_UNITS := $(COVERAGE_LONGEST) \
+                  $(filter-out $(COVERAGE_LONGEST),$(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv)))
+
+# List the longest unit builds first, so that no long build is left running alone at the end
+COVERAGE_DATA := $(foreach unit,$(COVERAGE_UNITS),$(COVERAGE_OUT)/unit-$(unit).dat) \
+                 $(foreach run,$(BENCH_RUNS),$(COVERAGE_OUT)/top-$(run).dat)
+COVERAGE_SELFTEST := tests/cases/coverage
+
+coverage:
+	@echo "coverage: building and running $(words $(BENCH_RUNS)) bench runs and $(words $(COVERAGE_UNITS)) unit benches"
+	@rm -rf $(COVERAGE_OUT)/*.dat $(COVERAGE_OUT)/runtime
+	@$(MAKE) --no-print-directory -j $(COVERAGE_JOBS) coverage-data
+	@$(PYTHON) scripts/coverage.py --out $(COVERAGE_OUT) $(COVERAGE_DATA)
+
+coverage-data: $(COVERAGE_DATA)
+
+$(COVERAGE_OUT)/top/Vpde_top_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
+	@mkdir -p $(COVERAGE_OUT)/top
+	@echo "coverage: building pde_top_tb"
+	@$(VERILATOR) --binary --timing -j $(COVERAGE_JOBS) --coverage-line -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module pde_top_tb --Mdir $(COVERAGE_OUT)/top \
+	  -o Vpde_top_tb -Irtl $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) > $(COVERAGE_OUT)/top/build.log 2>&1 \
+	  || { tail -40 $(COVERAGE_OUT)/top/build.log; echo "coverage: build of pde_top_tb failed"; exit 1; }
+
+$(COVERAGE_OUT)/top-%.dat: $(COVERAGE_OUT)/top/Vpde_top_tb
+	@echo "coverage: running +test=$*"
+	@$(COVERAGE_OUT)/top/Vpde_top_tb +verilator+quiet +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  +verilator+coverage+file+$@.part > $(COVERAGE_OUT)/top-$*.log 2>&1; \
+	if grep -v '^- ' $(COVERAGE_OUT)/top-$*.log | tail -1 | grep -q '^BENCH PASS'; then mv $@.part $@; \
+	else tail -5 $(COVERAGE_OUT)/top-$*.log; echo "coverage: run $* failed"; exit 1; fi
+
+$(COVERAGE_OUT)/unit-%.dat: | $(COVERAGE_OUT)/top/Vpde_top_tb
+	@mkdir -p $(COVERAGE_OUT)/unit
+	@case $* in *_stub) runner=tests/unit/run_stub ;; *) runner=tests/unit/run ;; esac; \
+	UNIT_OUT=$(abspath $(COVERAGE_OUT))/unit UNIT_BUILD_JOBS=1 UNIT_RUNTIME_CACHE=$(abspath $(COVERAGE_OUT))/runtime \
+	UNIT_BUILD_OPTIONS="--coverage-line -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+	  -MAKEFLAGS OBJCACHE=$(abspath tests/unit/runtime_cache)" \
+	UNIT_RUN_OPTIONS=+verilator+coverage+file+$(abspath $@).part \
+	$$runner $* > $(COVERAGE_OUT)/unit-$*.log 2>&1 \
+	  && mv $@.part $@ && echo "coverage: unit bench $* passed" \
+	  || { tail -5 $(COVERAGE_OUT)/unit-$*.log; echo "coverage: unit bench $* failed"; exit 1; }
+
+# The coverage script must fail on a coverage file that it can't read
+coverage-selftest:
+	@echo "coverage-selftest: running the script on a broken coverage file, which must fail"
+	@mkdir -p $(COVERAGE_OUT)/selftest
+	@if $(PYTHON) scripts/coverage.py --out $(COVERAGE_OUT)/selftest $(COVERAGE_SELFTEST)/truncated.dat \
+	    > $(COVERAGE_OUT)/selftest/run.log 2>&1; then \
+	  cat $(COVERAGE_OUT)/selftest/run.log; echo "coverage-selftest: FAIL, the broken file passed"; exit 1; fi
+	@grep "FAIL .*truncated.dat:.*can't parse" $(COVERAGE_OUT)/selftest/run.log \
+	  || { cat $(COVERAGE_OUT)/selftest/run.log; echo "coverage-selftest: FAIL, wrong reason"; exit 1; }
+	@echo "coverage-selftest: PASS, the broken file was refused"
