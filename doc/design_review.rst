@@ -128,3 +128,39 @@ Second reading
      - serious
      - Shadow registers, copied to the slices at the next frame header after a ``COMMIT`` write.
      - Bench run ``thresholds``.
+
+Mutant survivors
+----------------
+
+The slice's mutant check drew seven mutants that the first nine bench runs did not catch. Six of them change what the ports show, and the bench run ``schedule`` or the unit bench ``slice_ports`` now catches each one. The seventh changes no output. ``slice_ports`` drives a single slice at its ports only, so sign-off can also run it as an extra bench of ``pde_slice``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome and test
+   * - 17
+     - ``slice_ctrl``: bit 4 of ``current_column`` reads 0 where the next block's column is formed.
+     - From column 16 on the prefetch predicts the wrong block, so stage 1 runs on every valid window of the next block instead of the live ones. Only the time changes. Caught by ``slice_ports`` (34 and 29 block columns).
+   * - 20
+     - ``slice_ctrl``: bit 0 of ``block_columns`` reads 0 in the same compare.
+     - With an odd number of block columns, the last block of each row is mispredicted. Caught by ``schedule`` (five block columns) and ``slice_ports``.
+   * - 21
+     - ``slice_ctrl``: ``prefetch_done`` rises one cycle early.
+     - The last alive flag lands in that same cycle, so a block that waits for its prefetch ends one cycle sooner and nothing else changes. Caught by ``schedule`` and ``slice_ports``.
+   * - 26
+     - ``slice_ctrl``: bit 7 of the stage-2 score word is stuck at 1.
+     - Words 0 to 127 move up by 128, so window (r, c) with c of 28 or more shares a word with window (r + 9, c - 28), which overwrites its running score. That needs 29 window columns in one slice and ten window rows (W of 897 or more and H of 100 or more). Caught by ``slice_ports``, where windows (0, 28) and (0, 29) then report wrong scores.
+   * - 95
+     - ``slice_ctrl``: ``lane_wait`` steps by two, so stage 2 opens one cycle earlier.
+     - Stage-2 operands still reach the lanes after the last stage-1 chunk, so only the block time changes. Caught by ``schedule`` and ``slice_ports``.
+   * - 100
+     - ``block_stats``: the multiplier's byte register takes ``factor_a[7:0]`` in every cycle outside SUM and NEWTON cycle 0, not only in NEWTON cycle 1.
+     - Equivalent. ``factor_a`` holds its value through a Newton step, so cycles 2 to 5 load again what cycle 1 loaded. In the other states no product is used, because the sum of squares takes a product only three cycles after a SUM load and a Newton step takes only the product of its own cycle 0 and 1 loads. No output changes under any input.
+   * - 108
+     - ``slice_ctrl``: ``next_column`` is never loaded.
+     - Every block outside column 0 is mispredicted. Caught by ``schedule`` and ``slice_ports``.
+
+Mutants 17, 20, 21, 95 and 108 move only the cycles in which records leave and credits return. ``schedule`` and ``slice_ports`` therefore compare the cycles of each level, from its header or the end of the previous level to its end-of-level record, with the counts that the RTL gives at 12 lanes. The counts are kept in ``tb/bench_cases.py`` and ``tests/unit/gen_slice_cases.py``, and a change of the slice's block schedule must update them together with the RTL.
