@@ -96,8 +96,10 @@ module pde_top #(
   logic [1:0]   core_status;
   logic [31:0]  core_rdata;
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = 33'd0;
+  // Join slice chain n mod 4 of slice n div 4 to scan port n
+  // The flow adds the top's own flip-flops and the lockup latches to these chains, and builds
+  // chain 32 from the ring flip-flops, after synthesis.
+  assign scan_out[32] = 1'b0;
 
   reset_sync u_reset_sync (
     .core_clk         (core_clk),
@@ -269,8 +271,8 @@ module pde_top #(
     .det_ready (slice_det_ready[0]),
     .busy      (busy[0]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[3:0]),
+    .scan_out  (scan_out[3:0])
   );
 
   pde_slice u_slice1 (
@@ -289,8 +291,8 @@ module pde_top #(
     .det_ready (slice_det_ready[1]),
     .busy      (busy[1]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[7:4]),
+    .scan_out  (scan_out[7:4])
   );
 
   pde_slice u_slice2 (
@@ -309,8 +311,8 @@ module pde_top #(
     .det_ready (slice_det_ready[2]),
     .busy      (busy[2]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[11:8]),
+    .scan_out  (scan_out[11:8])
   );
 
   pde_slice u_slice3 (
@@ -329,8 +331,8 @@ module pde_top #(
     .det_ready (slice_det_ready[3]),
     .busy      (busy[3]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[15:12]),
+    .scan_out  (scan_out[15:12])
   );
 
   pde_slice u_slice4 (
@@ -349,8 +351,8 @@ module pde_top #(
     .det_ready (slice_det_ready[4]),
     .busy      (busy[4]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[19:16]),
+    .scan_out  (scan_out[19:16])
   );
 
   pde_slice u_slice5 (
@@ -369,8 +371,8 @@ module pde_top #(
     .det_ready (slice_det_ready[5]),
     .busy      (busy[5]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[23:20]),
+    .scan_out  (scan_out[23:20])
   );
 
   pde_slice u_slice6 (
@@ -389,8 +391,8 @@ module pde_top #(
     .det_ready (slice_det_ready[6]),
     .busy      (busy[6]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[27:24]),
+    .scan_out  (scan_out[27:24])
   );
 
   pde_slice u_slice7 (
@@ -409,8 +411,8 @@ module pde_top #(
     .det_ready (slice_det_ready[7]),
     .busy      (busy[7]),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  ()
+    .scan_in   (scan_in[31:28]),
+    .scan_out  (scan_out[31:28])
   );
 
 endmodule

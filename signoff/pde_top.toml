@@ -89,7 +89,7 @@ reason = "asynchronous resets, each synchronised in its own domain and in the ot
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and lockup latches are added and stitched by the flow after synthesis; the RTL ties scan_out low"
+reason = "the RTL joins each slice chain to its scan ports and ties scan_out[32] low; the flow adds the top's scan flip-flops and the lockup latches to the chains after synthesis"
 
 [[allow]]
 what = "latch"

@@ -77,6 +77,42 @@ proc lockup {block master name data clock near_x near_y} {
   return [scan_output_net [$latch findITerm Q]]
 }
 
+# The net where a chain starts: the scan input port's, or behind the buffers that placement put
+# between the port and the slice pin that the RTL joined to it.
+proc chain_start {block j} {
+  set net [scan_port_net [$block findBTerm "scan_in\[$j\]"]]
+  while {1} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {[llength $loads] != 1} break
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set net [scan_output_net [$buffer findITerm Y]]
+  }
+  return $net
+}
+
+# Drive a scan output port from the end of its chain, through the buffers that synthesis or
+# placement put in front of the port, so they stay its port buffers.
+proc chain_end {block j net} {
+  set bterm [$block findBTerm "scan_out\[$j\]"]
+  set input ""
+  set driven [$bterm getNet]
+  while {$driven ne "NULL"} {
+    set driver [$driven getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    set driven [$input getNet]
+  }
+  if {$input eq ""} {
+    scan_drive_port $bterm $net
+  } else {
+    scan_connect_input $input $net
+  }
+}
+
 # The point in the strip in front of a slice pin
 proc strip_point {iterm} {
   set inst [$iterm getInst]
@@ -89,7 +125,7 @@ proc strip_point {iterm} {
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set j 0} {$j < $core_chains} {incr j} {
-  set net [scan_port_net [$block findBTerm "scan_in\[$j\]"]]
+  set net [chain_start $block $j]
   set clock ""
   set length 0
   foreach inst [dict get $plan $j flops] {
@@ -121,20 +157,20 @@ for {set j 0} {$j < $core_chains} {incr j} {
   if {$length > $max_length} {
     puts "scan: WARNING chain $j has $length flip-flops, more than $max_length, which the floorplan check fails"
   }
-  scan_drive_port [$block findBTerm "scan_out\[$j\]"] $net
+  chain_end $block $j $net
   puts "scan: chain $j has $length flip-flops, [llength [dict get $plan $j flops]] of them in the top, through [llength [dict get $plan $j slices]] slice chains"
   puts $report "chain $j scan_in\[$j\] scan_out\[$j\] $length [dict get $plan $j slices]"
 }
 
 # The ring domain's chain stays in the top
 set j $core_chains
-set net [scan_port_net [$block findBTerm "scan_in\[$j\]"]]
+set net [chain_start $block $j]
 set ring [scan_keep_pairs [scan_serpentine [dict get $domains ring_clk] [expr {8 * $dbu}] 1] $followers]
 foreach inst $ring {
   scan_connect_input [$inst findITerm SI] $net
   set net [scan_output_net [$inst findITerm QN]]
 }
-scan_drive_port [$block findBTerm "scan_out\[$j\]"] $net
+chain_end $block $j $net
 puts "scan: chain $j has [llength $ring] ring flip-flops"
 puts $report "chain $j scan_in\[$j\] scan_out\[$j\] [llength $ring] ring"
 close $report
