@@ -53,7 +53,7 @@ SLICE_ORFS_CORNERS = $(SLICE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='sl
 slice-cts: slice-place
 	$(STAGE) --name slice-cts --stamp $(SLICE_WORK)/cts.stamp \
 	  --inputs $(SLICE_WORK)/place.stamp $(SLICE_CONFIG)::Corners::Clock\ tree $(SLICE_SDC) \
-	    $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl \
+	    $(SCRIPTS)/clock_common.tcl $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl \
 	  --outputs $(SLICE_RESULTS)/4_cts.odb -- \
 	  $(SLICE_ORFS_CORNERS) do-cts
 
@@ -119,6 +119,34 @@ top-place: top-floorplan
 	    $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/place_checks.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+
+TOP_ORFS_CORNERS = $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='slow fast'
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-place
+	$(STAGE) --name top-cts --stamp $(TOP_WORK)/cts.stamp \
+	  --inputs $(TOP_WORK)/place.stamp $(TOP_CONFIG)::Corners::Clock\ tree $(TOP_SDC) \
+	    $(SCRIPTS)/clock_common.tcl $(SCRIPTS)/top_cts_pre.tcl $(SCRIPTS)/top_cts_post.tcl \
+	  --outputs $(TOP_RESULTS)/4_cts.odb -- \
+	  $(TOP_ORFS_CORNERS) do-cts
+
+top-grt: top-cts
+	$(STAGE) --name top-grt --stamp $(TOP_WORK)/grt.stamp \
+	  --inputs $(TOP_WORK)/cts.stamp $(TOP_CONFIG)::Global\ route \
+	  --outputs $(TOP_RESULTS)/5_1_grt.odb -- \
+	  $(TOP_ORFS_CORNERS) do-grt
+
+top-route: top-grt
+	$(STAGE) --name top-route --stamp $(TOP_WORK)/route.stamp \
+	  --inputs $(TOP_WORK)/grt.stamp \
+	  --outputs $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(STAGE) --name top-final --stamp $(TOP_WORK)/final.stamp \
+	  --inputs $(TOP_WORK)/route.stamp \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS_CORNERS) do-finish do-gds
 
 # Pictures and path reports of the placed levels
 .PHONY: slice-image top-image slice-paths top-paths

@@ -55,7 +55,9 @@ proc put {inst x y orient} {
   puts [format "slice_macros: %-48s %-16s %s at %.3f %.3f" [$inst getName] [$master getName] $orient $x $y]
 }
 
-# Columns: west wall, two facing pairs west of the middle, two east of it, east wall
+# Columns: west wall, two pairs west of the middle, two east of it, east wall
+# The inner macro of each pair faces the middle, because two pin edges facing each other across
+# the 15 um street left the detailed router no path to their pins.
 set west_x 0.0
 set pair1_left [expr {$west_x + $bank_w + $channel}]
 set pair1_right [expr {$pair1_left + $bank_w + $street}]
@@ -73,8 +75,8 @@ put [lindex $banks 0] $west_x 0 MY
 put [lindex $banks 1] $west_x $bank_h MY
 put [lindex $banks 2] $west_x [expr {2 * $bank_h}] MY
 put [lindex $banks 3] $pair1_left 0 MY
-put [lindex $banks 4] $pair1_right 0 R0
-put [lindex $banks 5] $pair2_left 0 MY
+put [lindex $banks 4] $pair1_right 0 MY
+put [lindex $banks 5] $pair2_left 0 R0
 put [lindex $banks 6] $pair2_right 0 R0
 put [lindex $banks 7] $east_x 0 R0
 put [lindex $banks 8] $east_x $bank_h R0
@@ -82,13 +84,13 @@ put [lindex $banks 9] $east_x [expr {2 * $bank_h}] R0
 
 # First-stage weights beside the lane array
 put [lindex $first_stage 0] $pair1_left $middle_y MY
-put [lindex $first_stage 1] $pair1_right $middle_y R0
+put [lindex $first_stage 1] $pair1_right $middle_y MY
 
 # Line buffers next to the input ports
 put [lindex $line_buffers 0] $west_x $north_y MY
 put [lindex $line_buffers 1] $pair1_left $north_y MY
-put [lindex $line_buffers 2] $pair1_right $north_y R0
+put [lindex $line_buffers 2] $pair1_right $north_y MY
 
 # Score memories beside win_score
-put [lindex $score_memories 0] $pair2_left $score_y MY
+put [lindex $score_memories 0] $pair2_left $score_y R0
 put [lindex $score_memories 1] $pair2_right $score_y R0

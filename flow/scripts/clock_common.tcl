@@ -1,0 +1,91 @@
+# Clock tree procedures shared by both levels
+
+# Split sinks into groups of at most the given size, halving the longer side of their spread
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys { lappend keyed [list [expr {$spread_x >= $spread_y ? $x : $y}] $sink] }
+  set ordered [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $ordered $half end] $size]]
+}
+
+# Give every group of nearby registers of each gate a copy of the gate on the given cell
+proc split_gates {gates master_name size} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    $gate swapMaster $master
+    set index 0
+    foreach group [split_sinks $sinks $size] {
+      set x 0
+      set y 0
+      foreach sink $group {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {[incr index] == 1} {
+        $gate setLocation $x $y
+        continue
+      }
+      set copy [odb::dbInst_create $block $master [$gate getName]_split$index]
+      foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block [$output getName]_split$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  return $copies
+}
+
+# Place an instance on the site grid at a point in microns, inside the core, and lock it
+proc lock_at {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([ord::microns_to_dbu $x], [$core xMax] - [$master getWidth]))}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set y [expr {max([$core yMin], min([ord::microns_to_dbu $y], [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+}
+
+# Add a buffer of the given cell between a net's driver and its loads; return the buffer
+proc buffer_net {net_name cell name x y} {
+  set block [ord::get_db_block]
+  insert_buffer -net $net_name -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name ${name}_out
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+  }
+  $buffer rename $name
+  [[$buffer findITerm Y] getNet] rename ${name}_out
+  return $buffer
+}
