@@ -58,7 +58,7 @@
       "+test=ring",
       "+test=reload",
       "+test=pyramid",
-      "+test=thresholds"
+      "+test=thresholds", "+test=schedule"
     ]
   },
   "spec": "doc/plan.rst",

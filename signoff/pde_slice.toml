@@ -87,6 +87,12 @@ name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The slice alone, driven and checked at its ports, for faults that the top's bench reaches too rarely
+[[extra_bench]]
+top = "slice_ports_tb"
+files = ["tests/unit/slice_ports_tb.sv"]
+plusargs = ["+case=sparse"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
