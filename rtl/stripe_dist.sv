@@ -82,7 +82,10 @@ module stripe_dist (
   logic [7:0]  first_word [8];
   logic [8:0]  last_word [8];
   logic [7:0]  owns;
-  logic [7:0]  credit [8];
+  // Keep the credits a packed array, so synthesis makes plain registers of them. As an unpacked
+  // array they became a memory with write enables that are always high, and the clock gates on
+  // those enables hid the rising clock edge from timing.
+  logic [7:0][7:0] credit;
   logic [7:0]  credit_mid;
   logic [7:0]  credit_back;
 
