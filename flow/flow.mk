@@ -76,15 +76,19 @@ slice-final: slice-route
 	  $(SLICE_ORFS_CORNERS) do-finish do-gds
 
 # Slice abstract: LEF and one Liberty view a corner, each corner in a session of its own
+# The top can start from the placed slice or the slice with its tree (SLICE_ABSTRACT_FROM = place
+# or cts); its sign-off takes the routed slice (final).
 SLICE_ABSTRACT = $(SLICE_WORK)/abstract
+SLICE_ABSTRACT_FROM ?= final
+SLICE_ABSTRACT_STAGE = $(if $(filter final,$(SLICE_ABSTRACT_FROM)),6_final,$(if $(filter cts,$(SLICE_ABSTRACT_FROM)),4_cts,3_place))
 .PHONY: slice-abstract
-slice-abstract: slice-place
+slice-abstract: slice-$(SLICE_ABSTRACT_FROM)
 	$(STAGE) --name slice-abstract --stamp $(SLICE_WORK)/abstract.stamp \
-	  --inputs $(SLICE_WORK)/place.stamp $(SLICE_SDC) $(SCRIPTS)/slice_abstract.tcl \
+	  --inputs $(SLICE_WORK)/$(SLICE_ABSTRACT_FROM).stamp $(SLICE_SDC) $(SCRIPTS)/slice_abstract.tcl \
 	  --outputs $(SLICE_ABSTRACT)/pde_slice.lef $(SLICE_ABSTRACT)/pde_slice_ss.lib \
 	    $(SLICE_ABSTRACT)/pde_slice_tt.lib $(SLICE_ABSTRACT)/pde_slice_ff.lib -- \
 	  $(FLOW_PYTHON) $(SCRIPTS)/each.py --vary ABSTRACT_CORNER WC TC BC -- \
-	  $(SLICE_ORFS) ABSTRACT_DIR=$(SLICE_ABSTRACT) RUN_SCRIPT=$(SCRIPTS)/slice_abstract.tcl \
+	  $(SLICE_ORFS) ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) RUN_SCRIPT=$(SCRIPTS)/slice_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract run
 
 # pde_top

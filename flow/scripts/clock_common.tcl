@@ -78,14 +78,21 @@ proc lock_at {inst x y} {
   $inst setPlacementStatus LOCKED
 }
 
-# Add a buffer of the given cell between a net's driver and its loads; return the buffer
+# Add a buffer of the given cell between a net's driver and its loads, and return it
+# insert_buffer numbers the names it is given and keeps the old net on the loads' side unless a
+# port drives it, so the nets are renamed: the driver keeps the net's name, the loads get NAME_out.
 proc buffer_net {net_name cell name x y} {
   set block [ord::get_db_block]
-  insert_buffer -net $net_name -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name ${name}_out
+  insert_buffer -net $net_name -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  set buffer ""
   foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+    if {[string match ${name}* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
   }
+  if {$buffer eq ""} { error "buffer_net: no buffer $name found on $net_name" }
   $buffer rename $name
-  [[$buffer findITerm Y] getNet] rename ${name}_out
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  $output rename ${name}_out
+  if {[$input getName] ne $net_name} { $input rename $net_name }
   return $buffer
 }
