@@ -30,14 +30,18 @@ unit-%:
 	  *) tests/unit/run $* > build/unit-$*.log 2>&1 ;; \
 	esac; status=$$?; grep -E '^(unit|BENCH)' build/unit-$*.log | tail -3; exit $$status
 
-# Sign off each level from a clean build
+# Sign off each level from a clean build: the flow to GDS, the sign-off command, then the
+# project's own checks of what the command does not measure. It takes hours and is not in CI.
 signoff: signoff-slice signoff-top
 
-signoff-slice:
-	$(SIGNOFF) run signoff/pde_slice.toml
+signoff-slice: slice-final
+	@status=0; $(SIGNOFF) run signoff/pde_slice.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim-slice metrics-slice || status=1; exit $$status
 
-signoff-top: signoff-slice
-	$(SIGNOFF) run signoff/pde_top.toml
+signoff-top: slice-final top-final
+	@status=0; $(SIGNOFF) run signoff/pde_top.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim-top reset-sim metrics-top metrics-flat metrics-power || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
