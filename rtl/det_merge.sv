@@ -82,6 +82,7 @@ module det_merge (
   logic                   east_push;
   logic                   handshake;
   logic                   freed;
+  logic [1:0]             freed_kind;
   logic [RECORD_BITS-1:0] out_record;
 
   // Heads of the slice queues
@@ -257,16 +258,22 @@ module det_merge (
   assign det_tdata = {1'b0, out_record[57:51], out_record[50:41], 2'd0, 1'b0, out_record[40:32], 2'd0, out_record[31:0]};
 
   // Report records that left
+  // Only freed is registered from det_tready. The level and detection reports are decoded after it
+  // from the kind of the record that left, because det_tready arrives late at the east edge and
+  // the reports cross the strip.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      freed          <= 1'b0;
-      level_done     <= 1'b0;
-      detection_sent <= 1'b0;
+      freed <= 1'b0;
     end else begin
-      freed          <= handshake;
-      level_done     <= handshake && det_tdata[63:61] == RECORD_END;
-      detection_sent <= handshake && det_tdata[63:61] == RECORD_DETECTION;
+      freed <= handshake;
     end
   end
+
+  always_ff @(posedge clk) begin
+    freed_kind <= out_record[57:56];
+  end
+
+  assign level_done     = freed && freed_kind == RECORD_END[1:0];
+  assign detection_sent = freed && freed_kind == RECORD_DETECTION[1:0];
 
 endmodule
