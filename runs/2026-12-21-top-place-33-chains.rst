@@ -3,7 +3,7 @@ Top placement with 33 scan chains
 
 ``pde_top`` at commit ``77c3fdb`` was taken through synthesis, floorplan, scan stitching and placement around eight copies of the placed 12-lane slice, read through the same abstract as in the previous top run, with 4 threads. The slice stages were held back with ``make -o slice-abstract top-place FLOW_THREADS=4``, because the thread count is part of every stage's command and would otherwise have rebuilt the slice.
 
-The scan and constraint faults of the previous run are closed. The floorplan and scan check passes every item, with 32 chains of 2,274 to 2,277 flip-flops and a ring chain of 269. The early sign-off passes lock, placement, constrained, exceptions and sdc on the placed top and on the synthesized netlist, and no top row is left in ``signoff/pending``. Setup misses by 8.7 ps on three merger endpoints.
+The scan and constraint faults of the previous run are closed. The floorplan and scan check passes every item, with 32 chains of 2,274 to 2,277 flip-flops and a ring chain of 269. The early sign-off passes lock, placement, constrained, exceptions and sdc on the placed top and on the synthesized netlist, and no top row is left in ``signoff/pending``. The scan shift simulation (``make scan-sim-top`` on this database, with the placed slice in each instance) shifts through all 33 chains, 73,068 flip-flops, with the lag and inversion that the stitching reports. Setup misses by 8.7 ps on three merger endpoints.
 
 Causes and fixes
 ----------------
@@ -60,6 +60,7 @@ Report lines::
     place_repair: RVT 14683 LVT 2205 SLVT 301 of 17189 cells, SLVT share 1.8%
     place_checks: 4 unconstrained endpoints, 0 open supply pins, 0 illegal macros
     check_floorplan: PASS
+    scan-sim: PASS pde_top: 33 chains, 73068 flip-flops, 578 s
     SIGNOFF PARTIAL pde_top (not signed off): 5 passed; not run: design, bench, ...
 
 Synthesis gave 15,817 cells, 3,988 flip-flops and 80 clock gates. Placement ends with 17,189 cells and 2,713 um2 of standard cells. Synthesis took 1.1 minutes, the floorplan 1.0 and placement 20.4 (global placement 10.4, repair 1.9, detailed placement 7.6).
