@@ -66,6 +66,30 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 700}
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
+# Corners
+# The stages from the clock tree on repair at both corners (flow.mk sets CORNERS for them), each
+# with the slice's view of that corner.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/pde_slice_ss.lib $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/pde_slice_ff.lib $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export PROJECT_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_GATE_CELL = ICGx4_ASAP7_75t_L
+export SLICE_GATE_GAP = $(MACRO_ROWS_HALO_Y)
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_SPLIT_SIZE = 16
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Global route
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
