@@ -1,0 +1,25 @@
+Slice to global route, and two detailed routes that stopped
+===========================================================
+
+``pde_slice`` at 12 lanes was taken from placement through the clock tree and global routing twice, and detailed routing stopped both times with ``DRT-0255`` on SRAM pin edges. The slice has no routed database yet, so neither GDS nor the full sign-off of the slice has run.
+
+Run 5 used the placement of ``2026-12-20-slice-place-timing-gp`` and the fifth clock tree of ``2026-12-21-slice-cts``. Global routing had no overflow. Detailed routing (8 threads, 28 GB) stopped 37 minutes in, during its first iteration::
+
+    Failed to find a path between pin u_bank_arb/g_bank\[6\].u_sram/u_macro/clk and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net u_bank_arb/bank_data\[244\] in worker of routeBox ( 163590 15960 ) ( 167580 19950 ).
+    Error: detail_route.tcl, 54 DRT-0255
+
+All 24 errors lay on three pin edges: x = 46.5 um (bank 3 and the first-stage weights, MY), 149.1 um (bank 5, MY) and 164.1 um (bank 6, R0). Each pair of columns faced its pins into a 15 um street, so the inner macro of each pair was turned toward the middle (commit ``781a279``), and the slice was placed again (run 6).
+
+Run 6 placed at WNS -0.35 ps, TNS -0.35 ps at SS with ``scan_en`` held at 0 (``make slice-paths``), built the same clock tree (setup +5.5 ps, hold +9.8 ps, 1,490 hold buffers after repair) and routed globally with no overflow on any layer (23.4% of the M2 to M6 resource, 647,445 um of wire), with +3.1 ps of setup after the repair at global route. Detailed routing again reported ``DRT-0255``, now on 24 workers along the two MY pin edges at x = 46.5 um (bank 3, weights 0, line buffer 1) and x = 78.2 um (bank 4, weights 1, line buffer 2), and was stopped at 60% of its first iteration. The MY column at x = 17.8 um and every R0 column routed without an error in the part that ran, although the power straps near all MY pin edges are the same (a VDD M5 strap of the SRAM grid over the pin edge).
+
+==================================  ============  ============  ==============  =================================
+Run                                 Setup (ps)    Hold (ps)     GRT overflow    Detailed route
+==================================  ============  ============  ==============  =================================
+5, pairs facing                     +5.1 (CTS)    +9.2 (CTS)    0               DRT-0255 at x = 46.5, 149.1, 164.1
+6, inner macros turned              +3.1 (GRT)    +9.8 (CTS)    0               DRT-0255 at x = 46.5, 78.2
+==================================  ============  ============  ==============  =================================
+
+The cause is not yet found. What differs between the MY edge at 17.8 um, which routes, and those at 46.5 and 78.2 um, which don't, is being narrowed down on a small reproduction, before the slice is placed a third time.
+
+.. image:: 2026-12-21-slice-grt.png
