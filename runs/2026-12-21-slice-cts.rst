@@ -31,3 +31,18 @@ Report lines of run 5::
 The hold buffers are 1.4% of the standard-cell area and SLVT cells 0.2% of the cells (``scripts/metrics/cells.py`` on the run's ``4_cts.odb``).
 
 Still open: the registers spread over 84 ps inside the slice, which leaves only 16 ps of the 100 ps skew budget to the top, and the mean of 269 ps is about 50 ps over the plan's 220 ps. The register tree is still seven buffers deep below the root, and the first buffer of each tree drives the wire from the port on the north edge to the middle of the slice (52 and 65 ps). Neither was changed in these runs.
+
+Tree shape trials
+-----------------
+
+Three shapes of the run-6 tree were tried outside the flow on the slice's second placement (``2026-12-21-slice-route``), with the same hooks and only the SS libraries loaded, reading the late arrival at every register (so about 30 ps above the midway figures of the table):
+
+===================================================  ========================  ==============
+Tree builder options                                 Registers min/mean/max    Clock buffers
+===================================================  ========================  ==============
+Flow's settings                                      276 / 302 / 336           594
+Sink clusters of up to 30 within 60 um               264 / 294 / 336           269
+Clusters of up to 40 within 80 um                    248 / 287 / 336           222
+===================================================  ========================  ==============
+
+Larger clusters halve the clock buffers and lower the mean, but the latest register stays at 336 ps and the spread grows, so the flow's settings were kept. The latest registers sit six buffers below the root, and the first of them (a BUFx8 at the port driving the wire to the middle of the slice) takes 50 ps.
