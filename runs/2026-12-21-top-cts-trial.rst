@@ -14,3 +14,19 @@ An earlier trial outside the flow, with the slice gates on a net of their own an
 A global route of the placed top (``global_route`` on ``3_place.odb``, 4 threads, 35 s) had no overflow on any layer and used 6.2% of M2 to M7, so the top's placement is routable.
 
 Next: a built trunk along the strip with the slice gates and their enable registers at its end, and the rest of the top's registers on a branch delayed by the slice's own latency, as in the plan; and a slice tree that is shallower than the 234 to 318 ps of ``2026-12-21-slice-cts``, since trunk, gate and slice must fit in 595 ps.
+
+Trunk trials
+------------
+
+Balanced trunks to the eight slice gates were built by hand outside the flow on the same placed top, to find the trunk's floor: a BUFx16f at the port, repeaters on straight segments to the middle of the gates' span (x = 430 um), to the middle of each half and to each pair of gates, all on the strip's centre line, with wires estimated on M5. Late arrivals at the gates' clock pins at SS:
+
+=======================================  ============  ===================
+Repeaters                                Repeaters     Gate clock pins
+=======================================  ============  ===================
+BUFx16f (LVT) every 80 um                20            513 to 516 ps
+BUFx12f (LVT) every 60 um                24            526 to 529 ps
+BUFx16f (SLVT) every 80 um               20            about 453 ps
+BUFx16f (SLVT) every 120 um              12            about 426 ps
+=======================================  ============  ===================
+
+The gates are balanced to within 3 ps, but each LVT repeater stage takes 35 ps for 80 um of wire, so the 780 um from the port to the farthest gate cost 0.44 ps/um. With the slice's own 306 ps and the gate, insertion would still be about 750 ps against 595, so the wire layer (M7, wider wires) and the slice's depth are the next levers.
