@@ -38,18 +38,20 @@ module reset_sync (
   end
 
   // Tell each domain that the other one is in reset
-  // These synchronisers run through the other domain's reset, so they always show the current state.
+  // Take the other domain's synchronised reset rather than its pin, so that a pulse which that domain
+  // never samples reaches neither half of the register handshake. These synchronisers run through the
+  // other domain's reset, so they always show the current state.
   sync_2ff u_ring_in_core (
     .clk      (core_clk),
     .rst_n    (1'b1),
-    .data_in  (ring_rst_n),
+    .data_in  (ring_node_rst_n),
     .data_out (ring_up_core)
   );
 
   sync_2ff u_core_in_ring (
     .clk      (ring_clk),
     .rst_n    (1'b1),
-    .data_in  (core_rst_n),
+    .data_in  (core_logic_rst_n),
     .data_out (core_up_ring)
   );
 

@@ -105,7 +105,6 @@ module ring_cfg_tb;
   realtime     raised_at;
   int          out_in_reset;
   bit          ring_reset_window;
-  bit          glitch;
 
   function automatic void fail(string text);
     errors++;
@@ -164,6 +163,23 @@ module ring_cfg_tb;
 
   always @(posedge ring_request) begin
     raised_at = $realtime;
+  end
+
+  // Count the resets that each half takes
+  int ring_node_resets;
+  int ring_down_views;
+  int core_logic_resets;
+
+  always @(negedge ring_node_rst_n) begin
+    ring_node_resets++;
+  end
+
+  always @(posedge ring_down_core) begin
+    ring_down_views++;
+  end
+
+  always @(negedge core_logic_rst_n) begin
+    core_logic_resets++;
   end
 
   // Stop a run that hangs
@@ -252,6 +268,34 @@ module ring_cfg_tb;
     core_rst_n = 1'b0;
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  // Pulse core_rst_n for 0.2 ns around a ring edge that lies at least 0.25 ns after a core edge
+  // and 0.25 ns before the next, so that the ring synchroniser samples the pulse and the core's never does.
+  task automatic core_pulse_between_edges();
+    realtime core_edge;
+    realtime ring_edge;
+    forever begin
+      @(posedge core_clk);
+      core_edge = $realtime;
+      ring_edge = 5.0 + 10.0 * $ceil((core_edge - 5.0) / 10.0);
+      if (ring_edge - core_edge >= 0.25 && ring_edge - core_edge <= 0.65) begin
+        break;
+      end
+    end
+    #(ring_edge - core_edge - 0.1);
+    core_rst_n = 1'b0;
+    #0.2;
+    core_rst_n = 1'b1;
+  endtask
+
+  // Check that exactly one answer came back and that it reports the write as done
+  task automatic check_write_answer(input packet_t answers [$], input logic [31:0] data, input string what);
+    if (answers.size() != 1) begin
+      fail($sformatf("%s: %0d answers to the write", what, answers.size()));
+    end else if (answers[0].size() != 8 || answers[0][1] != 8'h81 || answers[0][3] != 8'd0) begin
+      fail($sformatf("%s: write of %h answered %s", what, data, show(answers[0])));
+    end
   endtask
 
   task automatic ring_reset(input int cycles);
@@ -453,11 +497,9 @@ module ring_cfg_tb;
       fail($sformatf("%0d bytes sent during ring resets", out_in_reset));
     end
 
-    // Ring resets held over one ring edge, and with +glitch pulses that fall between two edges, swept
-    // over a write: every request after one must be answered, and the write is done or not
-    glitch = $test$plusargs("glitch");
-    $display("ring_cfg_tb: ring reset %s swept over a write",
-             glitch ? "pulses between two ring edges" : "pulses over one ring edge");
+    // Ring resets held over one ring edge, swept over a write: every request after one must be answered,
+    // and the write is done or not
+    $display("ring_cfg_tb: ring reset pulses over one ring edge swept over a write");
     for (int offset = 0; offset < 24; offset++) begin
       logic [31:0] previous;
       logic [31:0] data;
@@ -466,9 +508,9 @@ module ring_cfg_tb;
       put_packet(cycle + 2, write_packet(8'h1B, data));
       ring_cycles(5 + offset);
       @(posedge ring_clk);
-      #(glitch ? 2.0 : 7.0);
+      #7.0;
       ring_rst_n = 1'b0;
-      #(glitch ? 3.0 : 6.0);
+      #6.0;
       ring_rst_n = 1'b1;
       ring_cycles(40);
       seen.delete();
@@ -480,6 +522,59 @@ module ring_cfg_tb;
       if (value != data) begin
         write_reg(8'h1B, data);
       end
+    end
+
+    // Ring reset pulses between two ring edges, swept over a write
+    // No ring edge samples them, so neither half may see a reset, and the write is answered and done.
+    $display("ring_cfg_tb: ring reset pulses between two ring edges swept over a write");
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [31:0] data;
+      int          node_resets;
+      int          core_views;
+      data = 32'h1C00 + 32'(offset);
+      node_resets = ring_node_resets;
+      core_views  = ring_down_views;
+      seen.delete();
+      current = {};
+      put_packet(cycle + 2, write_packet(8'h1C, data));
+      ring_cycles(5 + offset);
+      @(posedge ring_clk);
+      #2.0;
+      ring_rst_n = 1'b0;
+      #3.0;
+      ring_rst_n = 1'b1;
+      ring_cycles(40);
+      if (ring_node_resets != node_resets || ring_down_views != core_views) begin
+        fail($sformatf("ring reset pulse between edges at offset %0d reached the node %0d times and the core %0d times",
+                       offset, ring_node_resets - node_resets, ring_down_views - core_views));
+      end
+      check_write_answer(seen, data, $sformatf("ring reset pulse between edges at offset %0d", offset));
+      seen.delete();
+      current = {};
+      expect_reg(8'h1C, data);
+    end
+
+    // Core reset pulses between two core edges, each over a ring edge, swept over a write
+    // The ring half samples such a pulse but the core never does, so the ring must not answer status 1.
+    $display("ring_cfg_tb: core reset pulses between two core edges swept over a write");
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [31:0] data;
+      int          core_resets;
+      data = 32'h1D00 + 32'(offset);
+      core_resets = core_logic_resets;
+      seen.delete();
+      current = {};
+      put_packet(cycle + 2, write_packet(8'h1D, data));
+      ring_cycles(offset);
+      core_pulse_between_edges();
+      ring_cycles(40);
+      if (core_logic_resets != core_resets) begin
+        fail($sformatf("core reset pulse between edges at offset %0d reset the core", offset));
+      end
+      check_write_answer(seen, data, $sformatf("core reset pulse between edges at offset %0d", offset));
+      seen.delete();
+      current = {};
+      expect_reg(8'h1D, data);
     end
 
     $display("ring_cfg_tb: %0d errors", errors);
