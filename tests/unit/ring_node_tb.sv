@@ -155,6 +155,37 @@ module ring_node_tb;
     end
   end
 
+  // Count the resets that reach the node
+  int node_resets;
+  int core_down_views;
+
+  always @(negedge ring_node_rst_n) begin
+    node_resets++;
+  end
+
+  always @(posedge core_down_ring) begin
+    core_down_views++;
+  end
+
+  // Pulse core_rst_n for 0.2 ns around a ring edge that lies at least 0.25 ns after a core edge
+  // and 0.25 ns before the next, so that only a synchroniser on the ring clock could sample it.
+  task automatic core_pulse_between_edges();
+    realtime core_edge;
+    realtime ring_edge;
+    forever begin
+      @(posedge core_clk);
+      core_edge = $realtime;
+      ring_edge = 5.0 + 10.0 * $ceil((core_edge - 5.0) / 10.0);
+      if (ring_edge - core_edge >= 0.25 && ring_edge - core_edge <= 0.65) begin
+        break;
+      end
+    end
+    #(ring_edge - core_edge - 0.1);
+    core_rst_n = 1'b0;
+    #0.2;
+    core_rst_n = 1'b1;
+  endtask
+
   // Core half of the handshake, with a register array
   initial begin
     foreach (registers[a]) begin
@@ -374,6 +405,41 @@ module ring_node_tb;
     end
     if (out_during_reset != 0) begin
       fail($sformatf("%0d bytes sent while the ring was in reset", out_during_reset));
+    end
+
+    // Ring reset pulses between two ring edges, at each cycle of a request with a foreign packet behind it
+    // No edge samples them, so the node must carry on as if nothing happened.
+    $display("ring_node_tb: ring reset pulses between two ring edges");
+    node_resets = 0;
+    for (int cut = 0; cut < 18; cut++) begin
+      start = cycle + 3;
+      put_packet(start, read_packet(8'h48));
+      put_packet(start + 9, foreign_packet(8, 6));
+      settle(cut);
+      #2.0;
+      ring_rst_n = 1'b0;
+      #3.0;
+      ring_rst_n = 1'b1;
+      expect_packets($sformatf("ring pulse between edges %0d cycles into a request", cut),
+                     '{answer(8'h82, 8'h48, 2'd0, 32'hA5000048), foreign_packet(8, 6)});
+    end
+    if (node_resets != 0) begin
+      fail($sformatf("ring reset pulses between edges reset the node %0d times", node_resets));
+    end
+
+    // Core reset pulses that fall between two core edges but over a ring edge, at each cycle of a request
+    // The core never takes such a pulse, so the node must not see the core down or answer status 1.
+    $display("ring_node_tb: core reset pulses between two core edges");
+    core_down_views = 0;
+    for (int cut = 0; cut < 14; cut++) begin
+      put_packet(cycle + 3, read_packet(8'h49));
+      settle(cut);
+      core_pulse_between_edges();
+      expect_packets($sformatf("core pulse between edges %0d cycles into a request", cut),
+                     '{answer(8'h82, 8'h49, 2'd0, 32'hA5000049)});
+    end
+    if (core_down_views != 0) begin
+      fail($sformatf("core reset pulses between edges reached the node %0d times", core_down_views));
     end
 
     $display("ring_node_tb: %0d errors", errors);
