@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, and R7 from a unit bench. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
 
 Findings
 --------
@@ -43,7 +43,7 @@ Findings
    * - DR6
      - The toggle handshake between the ring node and the registers replayed or invented a write when one domain was reset alone.
      - serious
-     - Four-phase level handshake, with each domain's reset also seen by the other, whose half returns to idle.
+     - Four-phase level handshake, with each domain's synchronised reset also seen by the other, whose half returns to idle.
      - Unit bench ``ring_cfg``; bench run ``ring_reset`` (after one and after two writes) and ``core_reset``.
    * - DR7
      - A slice with an empty stripe got no beat, never ended the level, and the merger waited for ever.
@@ -128,6 +128,11 @@ Second reading
      - serious
      - Shadow registers, copied to the slices at the next frame header after a ``COMMIT`` write.
      - Bench run ``thresholds``.
+   * - R7
+     - The core half took its view of a ring reset from the ``ring_rst_n`` pin. A pulse between two ``ring_clk`` edges reached the core's synchroniser but not the ring node, so the core half waited for the raised request to fall while the ring half, never reset, waited for an acknowledge. No register access was answered until the next ring reset. A ``core_rst_n`` pulse between two core edges likewise made the ring answer status 1 for a core that was never reset.
+     - serious
+     - Each half takes the other domain's synchronised reset, never its pin, so a pulse that its own domain does not sample reaches neither half.
+     - Unit benches ``ring_cfg`` (ring pulses between two ring edges and core pulses between two core edges, each swept over a write) and ``ring_node`` (both pulses at each cycle of a request).
 
 Mutant survivors
 ----------------

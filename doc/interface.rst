@@ -153,7 +153,7 @@ Thresholds take effect only at a frame boundary. After a write of 1 to ``COMMIT`
 Resets
 ------
 
-Each reset is asynchronous at its port, synchronised by two flip-flops in its own domain and then used synchronously.
+Each reset is asynchronous at its port, synchronised by two flip-flops in its own domain and then used synchronously. The other domain learns of it from that synchronised reset, never from the pin, so both domains always agree on whether a reset took place.
 
 Core reset alone (``core_rst_n`` low, ring running):
 
@@ -167,6 +167,12 @@ Ring reset alone (``ring_rst_n`` low, core running):
 * The ring node stops. It forwards nothing, takes nothing and drives ``ring_out_valid`` low from the first ring cycle in which the synchronised reset is asserted. Queued foreign bytes and any request that has not been answered are lost.
 * Frame processing, loads and the register contents are not affected. A register write that the ring reset interrupted is done completely or not at all.
 * The ring input passes through as many register stages as the ring reset synchroniser, so a byte that arrives in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is taken.
+* The register file stops taking requests two or three core cycles after the ring node's synchronised reset is asserted, which is before the node's own registers are cleared. It takes requests again once it has seen that reset released and the request low.
+
+Short reset pulses:
+
+* A ring reset takes effect only if a rising edge of ``ring_clk`` samples ``ring_rst_n`` low. A pulse shorter than one ``ring_clk`` period that falls between two edges is ignored by the whole engine: the ring node keeps running and a request in flight is answered as if no pulse had occurred. A pulse that one edge samples resets the ring node for at least one ``ring_clk`` cycle, with the effects listed above. A ring reset held for as long as the integration notes require is always taken by both domains.
+* A ``core_rst_n`` pulse that no rising edge of ``core_clk`` samples is likewise ignored, and the ring does not answer status 1 for it. A core reset that the core takes but that ends between two ``ring_clk`` edges can go unseen by the ring node. A request that was still raised when it ended is then answered with status 1 by the register file itself, and is not carried out after the reset.
 
 Neither reset drives a port through a combinational path from the raw reset input.
 

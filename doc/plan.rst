@@ -165,9 +165,11 @@ Clocks and resets
 
 ``core_clk`` enters at the middle of the west edge. A balanced trunk runs along the strip between the slice rows to the eight slice clock gates, one at each slice's clock pin, and to the top's own registers, which are balanced to the trunk plus the gate plus the slice's internal latency. Inside a slice, the SRAM clock pins hang on the register tree. The insertion budget from the port to any flip-flop or SRAM clock pin is 595 ps at SS: about 300 ps of trunk and gate, 220 ps in the slice and 75 ps of margin. Skew across both levels must stay within 100 ps.
 
-``ring_clk`` (10 ns) is asynchronous to ``core_clk``. The ring node and the ring half of the register handshake run on it. The register file runs on ``core_clk`` and talks to the ring node through a four-phase level handshake with two-flip-flop synchronisers. A request is acted on once in the core domain, which then raises its acknowledge. After a core reset, the core half answers a request that is still raised with status 1 without acting on it, and acts again only after it has seen the request fall, so a core reset of any length never replays a write. The raw ring reset is also synchronised into the core domain, and the core half ignores the request from then until the ring has left reset and the request has been seen low, so a ring reset never completes a half-received write.
+``ring_clk`` (10 ns) is asynchronous to ``core_clk``. The ring node and the ring half of the register handshake run on it. The register file runs on ``core_clk`` and talks to the ring node through a four-phase level handshake with two-flip-flop synchronisers. A request is acted on once in the core domain, which then raises its acknowledge. After a core reset, the core half answers a request that is still raised with status 1 without acting on it, and acts again only after it has seen the request fall, so a core reset of any length never replays a write. The ring node's synchronised reset is passed into the core domain through a second synchroniser, and the core half ignores the request from then until the node has left reset and the request has been seen low, so a ring reset never completes a half-received write. In the same way the ring half learns of a core reset from the register file's own synchronised reset.
 
 Resets are synchronised in their own domain. The registered ready and valid outputs at the ports are cleared in the first cycle of the synchronised reset, and the logic behind them is reset one cycle later. The slices get a registered synchronous reset from the top.
+
+A reset takes effect only when its own domain samples it, and neither domain reads the other's reset pin. A ``ring_rst_n`` pulse that no rising ``ring_clk`` edge samples, such as one shorter than a ring cycle that falls between two edges, therefore changes nothing in either domain, and a request in flight is answered as usual. A pulse that an edge does sample resets the ring node for at least one ring cycle, which is more than ten core cycles, so the core half always sees it too. A ``core_rst_n`` pulse between two ``core_clk`` edges is likewise ignored by both halves. A core reset shorter than a ring cycle can still pass unseen by the ring half, and the core half then refuses the raised request on its own, as described above.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains of about 2,100 flip-flops. The top has 33: chain n (0 to 31) passes chain n mod 4 of slice n div 4 and a share of the top's own ``core_clk`` flip-flops, and chain 32 holds the ``ring_clk`` flip-flops. No chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters or leaves a slice, and no chain ends on a synchroniser's first stage. ``scan_en`` drives the test enable of every clock gate.
 
