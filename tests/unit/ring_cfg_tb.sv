@@ -182,6 +182,35 @@ module ring_cfg_tb;
     core_logic_resets++;
   end
 
+  // Count the writes that the core half carries out
+  int writes_done;
+
+  always @(posedge core_clk) begin
+    if (u_cfg_regs.execute_write) begin
+      writes_done++;
+    end
+  end
+
+  // Hold the core's view of a request that a ring reset cut high for two core cycles after the reset ends
+  bit late_request;
+  bit request_cut;
+  int late_requests;
+
+  always @(negedge ring_node_rst_n) begin
+    request_cut = ring_request;
+  end
+
+  always @(negedge ring_down_core) begin
+    if (late_request && request_cut) begin
+      late_requests++;
+      force u_cfg_regs.request_seen = 1'b1;
+      repeat (2) @(posedge core_clk);
+      #0.1;
+      release u_cfg_regs.request_seen;
+    end
+    request_cut = 1'b0;
+  end
+
   // Stop a run that hangs
   initial begin
     #2ms;
@@ -575,6 +604,47 @@ module ring_cfg_tb;
       seen.delete();
       current = {};
       expect_reg(8'h1D, data);
+    end
+
+    // One-cycle ring resets swept over a write, with the cut request seen late in the core
+    // The crossing may deliver the request up to a core period after the reset, on top of one cycle of
+    // synchroniser skew, so hold the core's view of a cut request high for two cycles after the reset ends.
+    // The core half must still carry the write out at most once.
+    $display("ring_cfg_tb: one-cycle ring resets with the cut request seen two core cycles late");
+    late_request = 1'b1;
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] previous;
+      logic [31:0] data;
+      int          done;
+      previous = offset == 0 ? T1_RESET : 32'h1E00 + 32'(offset - 1);
+      data = 32'h1E00 + 32'(offset);
+      done = writes_done;
+      put_packet(cycle + 2, write_packet(8'h1E, data));
+      ring_cycles(8 + offset / 2);
+      @(posedge ring_clk);
+      #(offset % 2 == 0 ? 7.0 : 9.0);
+      ring_rst_n = 1'b0;
+      #6.0;
+      ring_rst_n = 1'b1;
+      ring_cycles(40);
+      if (writes_done - done > 1) begin
+        fail($sformatf("one-cycle ring reset at offset %0d: the write was carried out %0d times", offset,
+                       writes_done - done));
+      end
+      seen.delete();
+      current = {};
+      request(read_packet(8'h1E), status, value);
+      if (status != 2'd0 || (value != previous && value != data)) begin
+        fail($sformatf("one-cycle ring reset at offset %0d: status %0d, register 1e holds %h", offset, status, value));
+      end
+      if (value != data) begin
+        write_reg(8'h1E, data);
+      end
+    end
+    late_request = 1'b0;
+    $display("ring_cfg_tb: %0d cut requests held late", late_requests);
+    if (late_requests == 0) begin
+      fail("no one-cycle ring reset cut a raised request");
     end
 
     $display("ring_cfg_tb: %0d errors", errors);
