@@ -132,7 +132,7 @@ Second reading
      - The core half took its view of a ring reset from the ``ring_rst_n`` pin. A pulse between two ``ring_clk`` edges reached the core's synchroniser but not the ring node, so the core half waited for the raised request to fall while the ring half, never reset, waited for an acknowledge. No register access was answered until the next ring reset. A ``core_rst_n`` pulse between two core edges likewise made the ring answer status 1 for a core that was never reset.
      - serious
      - Each half takes the other domain's synchronised reset, never its pin, so a pulse that its own domain does not sample reaches neither half.
-     - Unit benches ``ring_cfg`` (ring pulses between two ring edges and core pulses between two core edges, each swept over a write) and ``ring_node`` (both pulses at each cycle of a request).
+     - Unit benches ``ring_cfg`` (ring pulses between two ring edges and core pulses between two core edges, each swept over a write, and one-cycle ring resets with the cut request reaching the core two cycles late) and ``ring_node`` (both pulses at each cycle of a request).
 
 Mutant survivors
 ----------------
