@@ -88,8 +88,8 @@ set_multicycle_path 10 -setup -to [get_pins {u_slice*/scan_in[*]}]
 set_multicycle_path 9 -hold -to [get_pins {u_slice*/scan_in[*]}]
 
 # Asynchronous resets
-# Both resets are asynchronous at the ports and reach only synchroniser inputs, one in their own
-# domain and one in the other. Bound those paths to one core period and drop their hold checks.
+# Both resets are asynchronous at the ports and reach only their own domain's synchronisers. Bound
+# those paths to one core period and drop their hold checks.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -83,7 +83,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each synchronised in its own domain and in the other one"
+reason = "asynchronous resets, each synchronised in its own domain; the other domain takes that synchronised reset through a synchroniser of its own"
 
 [[inserted]]
 hold = { scan_en = 0 }
