@@ -57,8 +57,8 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 
 # Asynchronous resets
-# Both resets are asynchronous at the ports and feed synchronisers and the port gating, as in the
-# functional mode, so they keep the same bound without a hold check.
+# Both resets are asynchronous at the ports and feed only their own domain's synchronisers, as in
+# the functional mode, so they keep the same bound without a hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
