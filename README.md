@@ -38,13 +38,13 @@ Closed:
 - The RTL of every unit of both levels, with 19 unit testbenches and a port-level slice bench.
 - The top-level testbench: ten runs, all passing on the RTL in about 35 s together, with coverage above 99% at both levels and the mutant bars met with one equivalent survivor.
 - Constraints by level and mode, with a written proof for the flow's `scan_en` multicycle (`doc/plan.rst`, Clocks and resets).
+- A ring or core reset pulse that falls between two edges of its own clock is now ignored by both halves of the register handshake (review finding R7, `ring_cfg` and `ring_node` unit benches).
 - The slice flow through placement, clock tree and global route; the top flow through placement with 33 scan chains.
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
 - Detailed routing of the slice stops with `DRT-0255` on the pin edges of the SRAMs whose pins face east at x = 46.5 and 78.2 um (`2026-12-21-slice-route`). The cause is being narrowed down before the slice is placed again. Until then there is no GDS, no routed timing and no full sign-off run at either level.
 - The clock across both levels: the stock top tree misses the 595 ps insertion limit by about 250 ps and clocks the slice gates' enable registers 730 ps after the gates (`2026-12-21-top-cts-trial`). The top needs its own trunk and a delayed branch for its registers, and the slice a shallower tree. The slice latency window is not yet stated.
-- A ring reset pulse shorter than one ring clock period leaves `cfg_regs` waiting for a request that the ring half never drops (`signoff/pending`, row `ring_reset_glitch`, found by `tests/unit/run ring_cfg +glitch`).
 - Power, IR drop and flat timing have run only on placed levels (`scripts/metrics/`), not on routed ones.
 - The slice is 2.7 times the estimated cell count. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
 - The RTL is not yet frozen.
