@@ -71,8 +71,13 @@ def read_settings(path):
     settings = {}
     assignment = re.compile(r"^(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(\?=|:=|=|\+=)\s*(.*)$")
     with open(path) as config:
+        joined = ""
         for number, line in enumerate(config, 1):
-            text = line.strip()
+            text = (joined + " " + line.strip()).strip() if joined else line.strip()
+            if text.endswith("\\"):
+                joined = text[:-1].strip()
+                continue
+            joined = ""
             if not text or text.startswith("#"):
                 continue
             match = assignment.match(text)
