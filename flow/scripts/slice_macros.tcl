@@ -48,6 +48,18 @@ proc put {inst x y orient} {
   lassign $::slice_origin core_x core_y dbu
   set master [$inst getMaster]
   set llx [expr {round(($core_x + round($x / 0.054) * 0.054) * $dbu)}]
+
+  # Step MY macros east by whole sites until their pin edge lies 28 to 40 nm past an M5 track
+  # (0.048 pitch, 0.012 offset). Where an M5 track crossed the 24 nm pins of an MY macro, the
+  # detailed router found no path to them (DRT-0255).
+  if {$orient eq "MY"} {
+    set pitch [expr {round(0.048 * $dbu)}]
+    while {1} {
+      set past_track [expr {($llx + [$master getWidth] - round(0.012 * $dbu)) % $pitch}]
+      if {$past_track >= round(0.028 * $dbu) && $past_track <= round(0.040 * $dbu)} break
+      incr llx [expr {round(0.054 * $dbu)}]
+    }
+  }
   set lly [expr {round(($core_y + round($y / 0.27) * 0.27) * $dbu)}]
   $inst setOrient $orient
   $inst setLocation $llx $lly

@@ -17,8 +17,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid: M5 straps across the macros' M4 supply bars
+# The first strap starts 1 um in, because a strap over the pin edge of an MY macro drew the router's
+# vias into VDD (M5 shorts and V4 cut shorts at every pin of that edge).
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeram_256x64 fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
