@@ -23,3 +23,19 @@ Run                                 Setup (ps)    Hold (ps)     GRT overflow    
 The cause is not yet found. What differs between the MY edge at 17.8 um, which routes, and those at 46.5 and 78.2 um, which don't, is being narrowed down on a small reproduction, before the slice is placed a third time.
 
 .. image:: 2026-12-21-slice-grt.png
+
+Cause and fix
+-------------
+
+A reproduction that keeps only the nets of banks 0 and 3 (everything else destroyed on the run-6 global-route database, ``detailed_route -droute_end_iter 1``, 4 threads, about 3 minutes) gave the same DRT-0255 on bank 3 and bank 4. Each fakeram pin is a 24 x 24 nm M4 square on the macro's edge, and the M5 tracks lie at x = 0.012 + 0.048 k um. At the good MY edge (17.8 um) the nearest M5 track is 28 nm inside the edge, outside the pin; at 46.528 um a track runs 4 nm inside the edge and at 78.226 um 22 nm inside, through the pin.
+
+============================================  ==================================  ============
+Reproduction                                  Pin edges (um)                      DRT-0255
+============================================  ==================================  ============
+As placed                                     46.528, 78.226                      8
+Bank 3 one site east, bank 4 three            46.582 (track inside), 78.388       6, on bank 3
+Bank 3 four sites east, bank 4 one            46.744, 78.280 (28 nm past)         0
+SRAM grid straps moved off the pins only      46.528, 78.226                      6
+============================================  ==================================  ============
+
+``slice_macros.tcl`` now steps each MY macro east by whole sites until its pin edge lies 28 to 40 nm past an M5 track (banks 3 and 4, both first-stage weights and line buffers 1 and 2 move by 0.216 or 0.054 um). With the macros moved, a five-iteration reproduction still left about 1,280 violations, most of them M5 shorts and V4 cut shorts to the VDD strap of the SRAM grid that lay over every MY pin edge, the good one included. The SRAM grid's first strap now starts 1 um in (``slice_pdn.tcl``), which leaves no strap within 1.5 um of an MY pin edge; the floorplan keeps every macro's supply connected. Neither change has been through a full detailed route.

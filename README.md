@@ -4,7 +4,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Slice after global routing](runs/2026-12-21-slice-grt.png) ![Placed top](runs/2026-12-21-top-place-33-chains.png)
 
-The design is **not signed off**. The RTL of both levels, the reference model and the testbench are complete, and the RTL is covered and mutation-tested. The slice has been taken through its clock tree and global routing; its detailed routing stops on SRAM pin access, so neither level has a routed database, GDS or a full sign-off run yet. The top is placed and routes globally without overflow, and its clock tree is being designed. Figures come from commits `d46eaad` to `e43d384`, as each run record says.
+The design is **not signed off**. The RTL of both levels, the reference model and the testbench are complete, and the RTL is covered and mutation-tested. The slice has been taken through its clock tree and global routing; its detailed routing stopped on SRAM pin access, whose cause is found and changed in the floorplan but not yet routed, so neither level has a routed database, GDS or a full sign-off run yet. The top is placed and routes globally without overflow, and its clock tree is being designed. Figures come from commits `d46eaad` to `f2120cc`, as each run record says.
 
 ## Targets
 
@@ -43,7 +43,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
-- Detailed routing of the slice stops with `DRT-0255` on the pin edges of the SRAMs whose pins face east at x = 46.5 and 78.2 um (`2026-12-21-slice-route`). The cause is being narrowed down before the slice is placed again. Until then there is no GDS, no routed timing and no full sign-off run at either level.
+- Detailed routing of the slice stopped with `DRT-0255` on the pin edges of the SRAMs whose pins face east at x = 46.5 and 78.2 um (`2026-12-21-slice-route`). On a reproduction with the nets of two columns, an M5 track through the 24 nm pins caused it, and the VDD strap over those pin edges drew the router's vias into VDD. Both are changed in the floorplan (commit `f2120cc`), but the slice has not been routed with them, so there is still no GDS, no routed timing and no full sign-off run at either level.
 - The clock across both levels: the stock top tree misses the 595 ps insertion limit by about 250 ps and clocks the slice gates' enable registers 730 ps after the gates (`2026-12-21-top-cts-trial`). The top needs its own trunk and a delayed branch for its registers, and the slice a shallower tree. The slice latency window is not yet stated.
 - Power, IR drop and flat timing have run only on placed levels (`scripts/metrics/`), not on routed ones.
 - The slice is 2.7 times the estimated cell count. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
@@ -67,7 +67,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. The last CI run on record took 57 minutes (3,444 s) with every step in turn; the flow steps now run beside the others, and the slice's placement (about 27 minutes) is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME` (commit `b32253f`), it took 35 minutes and passed all 15 steps; the slice's placement (30 minutes) runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
