@@ -35,7 +35,7 @@ Reproduction                                  Pin edges (um)                    
 As placed                                     46.528, 78.226                      8
 Bank 3 one site east, bank 4 three            46.582 (track inside), 78.388       6, on bank 3
 Bank 3 four sites east, bank 4 one            46.744, 78.280 (28 nm past)         0
-SRAM grid straps moved off the pins only      46.528, 78.226                      6
+SRAM grid straps moved off the pins only      46.528, 78.226                      8
 ============================================  ==================================  ============
 
 ``slice_macros.tcl`` now steps each MY macro east by whole sites until its pin edge lies 28 to 40 nm past an M5 track (banks 3 and 4, both first-stage weights and line buffers 1 and 2 move by 0.216 or 0.054 um). With the macros moved, a five-iteration reproduction still left about 1,280 violations, most of them M5 shorts and V4 cut shorts to the VDD strap of the SRAM grid that lay over every MY pin edge, the good one included. The SRAM grid's first strap now starts 1 um in (``slice_pdn.tcl``), which leaves no strap within 1.5 um of an MY pin edge; the floorplan keeps every macro's supply connected. Neither change has been through a full detailed route.
