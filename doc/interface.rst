@@ -106,12 +106,12 @@ The ring is byte wide and runs on ``ring_clk``. A packet is a run of bytes with 
 
 Request packets for the engine:
 
-=========  ======================  ==========================================
-Command    Bytes                   Meaning
-=========  ======================  ==========================================
-0x01       node, 0x01, addr, d0, d1, d2, d3   write the 32-bit word d3:d2:d1:d0 to register addr
-0x02       node, 0x02, addr                   read register addr
-=========  ======================  ==========================================
+=======  ================================  ==================================================
+Command  Bytes                             Meaning
+=======  ================================  ==================================================
+0x01     node, 0x01, addr, d0, d1, d2, d3  write the 32-bit word d3:d2:d1:d0 to register addr
+0x02     node, 0x02, addr                  read register addr
+=======  ================================  ==================================================
 
 The first byte is the destination node. The engine's node number is the parameter ``RING_NODE`` of ``pde_top`` (default 0x21). A packet for another node is forwarded unchanged, one ``ring_clk`` cycle later when nothing else is queued. A packet for the engine is taken off the ring and answered by an eight-byte response packet:
 
@@ -179,19 +179,19 @@ Neither reset drives a port through a combinational path from the raw reset inpu
 Meeting requests
 ----------------
 
-=============================  ==============================================================================
-Where requests meet            Outcome
-=============================  ==============================================================================
-Second-stage weight banks      Lanes whose pairs fall in the same bank are served one word a cycle in lane order; lanes that ask for the same word of a bank are served together. The order changes only the cycle count, never a score.
-Detection merge                A FIFO a slice; the merger takes from the slices round-robin, one record a cycle. Order between slices is free, each slice's order is kept.
-Line-buffer credits            A credit tells the distributor that the slot its next word for that slice overwrites is free; credits come back in fill order.
-Level header against scoring   The header waits until every slice has ended the previous level and its records have left (see Levels).
-Loads against scoring          A load header waits until every slice is idle.
-Threshold update               Takes effect at a frame boundary only (see Registers).
-Ring access during core reset  Answered with status 1, nothing written.
-Foreign packet during response Queued (up to eight bytes), forwarded after the response.
-Two requests for the engine    The second is dropped while the first is unanswered.
-=============================  ==============================================================================
+===============================  ==============================================================================
+Where requests meet              Outcome
+===============================  ==============================================================================
+Second-stage weight banks        Lanes whose pairs fall in the same bank are served one word a cycle in lane order; lanes that ask for the same word of a bank are served together. The order changes only the cycle count, never a score.
+Detection merge                  A FIFO a slice; the merger takes from the slices round-robin, one record a cycle. Order between slices is free, each slice's order is kept.
+Line-buffer credits              A credit tells the distributor that the slot its next word for that slice overwrites is free; credits come back in fill order.
+Level header against scoring     The header waits until every slice has ended the previous level and its records have left (see Levels).
+Loads against scoring            A load header waits until every slice is idle.
+Threshold update                 Takes effect at a frame boundary only (see Registers).
+Ring access during core reset    Answered with status 1, nothing written.
+Foreign packet during response   Queued (up to eight bytes), forwarded after the response.
+Two requests for the engine      The second is dropped while the first is unanswered.
+===============================  ==============================================================================
 
 Slice ports
 -----------

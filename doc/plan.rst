@@ -34,7 +34,7 @@ Let p(x, y) be the pixel at local column x (x = 0 is the stripe's first column k
     gx = p(x + 1, y) - p(x - 1, y)
     gy = p(x, y + 1) - p(x, y - 1)
 
-The orientation is unsigned. If gy < 0, or gy = 0 and gx < 0, both are negated. Then ay = gy, ax = |gx|, and the sector is the first that holds of
+The orientation is unsigned. If gy < 0, or gy = 0 and gx < 0, both are negated. Then ay = gy, ax = ``|gx|``, and the sector is the first that holds of
 
 ===========  ==========================  =================
 Sector       Condition                   Angle from the x axis
@@ -89,7 +89,7 @@ The stage-1 weights w1[b][v] are signed 8-bit numbers. For block B at position b
 
     s1[W] = s1[W] + sum over v of h[v] x w1[b][v]
 
-s1 starts at 0 at the window's first block (b = 0). After the block with d = 4, the last block of the window's block row a, the window is dropped for the rest of the frame if s1[W] < T1[a], both taken as signed numbers. |s1| stays below 2^27, and it is kept in 31 bits.
+s1 starts at 0 at the window's first block (b = 0). After the block with d = 4, the last block of the window's block row a, the window is dropped for the rest of the frame if s1[W] < T1[a], both taken as signed numbers. ``|s1|`` stays below 2^27, and it is kept in 31 bits.
 
 Stage 2
 ^^^^^^^
@@ -103,7 +103,7 @@ The selected pairs are those with m[i] = m[j] = 1. A block with n selected value
     S2 = sum over selected pairs of h[i] x h[j] x w2[b][p]
     s2[W] = s2[W] + ((S2 x X) >>> (e + 4))
 
-where >>> is an arithmetic shift to the right, which rounds toward minus infinity. The term is S2 / Q in Q.12 (S2 x 2^12 / Q). s2 starts at 0 at the window's first block and is kept in 32 bits. |S2 / Q| is at most 8 x 31 / 2 = 124, so s2 stays within 2^26 over 75 blocks.
+where >>> is an arithmetic shift to the right, which rounds toward minus infinity. The term is S2 / Q in Q.12 (S2 x 2^12 / Q). s2 starts at 0 at the window's first block and is kept in 32 bits. ``|S2 / Q|`` is at most 8 x 31 / 2 = 124, so s2 stays within 2^26 over 75 blocks.
 
 Decision
 ^^^^^^^^
