@@ -16,7 +16,7 @@ The design is **not signed off**. The RTL of both levels, the reference model an
 | Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.2%, top 99.8% and 98.8% (sign-off's coverage check); 100% and 100% with the unit benches (`make coverage`) | `signoff run --only coverage` on `77c3fdb`, `make coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 on the slice (survivor 100 is equivalent, `doc/design_review.rst`) | `signoff run --only mutants` on `77c3fdb` |
 | Slice starting utilisation | 54% | 52.7% at floorplan (210.6 x 194.4 um) | `scripts/metrics/cells.py` on the floorplan of `2026-12-21-slice-route` |
-| Placed slice timing at SS (trial bar) | WNS at least -47 ps | -0.35 ps with `scan_en` held at 0 | `2026-12-21-slice-route`, run 6 |
+| Placed slice timing at SS (trial bar) | WNS at least -47 ps | -5.1 ps, TNS -5.1 ps with `scan_en` held at 0 on the placement of `f2120cc` (floorplan check PASS, 53.6%); -0.35 ps on run 6 | `make ci-flow` and `make slice-paths` on `f2120cc`; `2026-12-21-slice-route` |
 | Slice timing after its clock tree and global route | no negative slack | setup +3.1 ps at global route, hold +9.8 ps after the tree (estimated parasitics) | `2026-12-21-slice-route` |
 | SLVT share | at most 28% of cells | 0.2% of the slice after its clock tree | `2026-12-21-slice-cts` |
 | Hold buffers | at most 10% of cell area | 1.4% of the slice after its clock tree | `2026-12-21-slice-cts` |
