@@ -25,7 +25,7 @@ The engine is one node of the configuration ring, with the node number of the pa
 Test
 ----
 
-``scan_en`` selects shift. In shift mode both clocks run at 10 ns. There are 33 chains of at most 2,500 flip-flops each. Chain n (0 to 31) passes chain n mod 4 of slice n div 4, with a lockup latch where it enters and leaves the slice, and a share of the top's own core clock flip-flops. Chain 32 holds the ring clock's flip-flops.
+``scan_en`` selects shift. In shift mode both clocks run at 10 ns. There are 33 chains of at most 2,500 flip-flops each. Chain n (0 to 31) passes chain n mod 4 of slice n div 4, with a lockup latch where it enters the slice, and a share of the top's own core clock flip-flops. Each chain ends on the slice's last flip-flop, so ``scan_out`` changes on the rising edge of the shift clock. Chain 32 holds the ring clock's flip-flops.
 
 Change ``scan_en`` only while both clocks are stopped or run at the 10 ns shift period, and at least 10 ns before the next rising edge of either clock. The engine's timing assumes this and does not check it.
 

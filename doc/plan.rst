@@ -175,7 +175,7 @@ Resets are synchronised in their own domain. The registered ready and valid outp
 
 A reset takes effect only when its own domain samples it, and neither domain reads the other's reset pin. A ``ring_rst_n`` pulse that no rising ``ring_clk`` edge samples, such as one shorter than a ring cycle that falls between two edges, therefore changes nothing in either domain, and a request in flight is answered as usual. A pulse that an edge does sample resets the ring node for at least one ring cycle, which is more than ten core cycles, so the core half always sees it too. A ``core_rst_n`` pulse between two ``core_clk`` edges is likewise ignored by both halves. A core reset shorter than a ring cycle can still pass unseen by the ring half, and the core half then refuses the raised request on its own, as described above.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains of about 2,100 flip-flops. The top has 33: chain n (0 to 31) passes chain n mod 4 of slice n div 4 and a share of the top's own ``core_clk`` flip-flops, and chain 32 holds the ``ring_clk`` flip-flops. No chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters or leaves a slice, and no chain ends on a synchroniser's first stage. ``scan_en`` drives the test enable of every clock gate.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Every flip-flop is a scan flip-flop, inserted after synthesis. The slice has four chains of about 2,100 flip-flops. The top has 33: chain n (0 to 31) passes chain n mod 4 of slice n div 4 and a share of the top's own ``core_clk`` flip-flops, and chain 32 holds the ``ring_clk`` flip-flops. No chain is longer than 2,500 flip-flops, chains never mix clock domains, a lockup latch sits where a chain enters a slice, and no chain ends on a synchroniser's first stage. A chain ends on the slice's last flip-flop and not on a lockup latch, which would launch ``scan_out`` half a shift cycle late against its 5 ns output budget. ``scan_en`` drives the test enable of every clock gate.
 
 Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``), so its own transitions are never timed there. The flow leaves it free, so that hold is also repaired on the shift paths, and gives its paths ten core periods (9,410 ps) for setup and nine for hold. The tester changes ``scan_en`` only with the clocks stopped or running at the 10 ns shift period, and at least one shift period before the next rising clock edge, as the integration notes require. Every real transition therefore has at least 10,000 ps to settle, which is more than the flow's ten core periods, and none can be captured in the cycle it is launched, so the multicycle is never optimistic.
 

@@ -156,9 +156,18 @@ top-route: top-grt
 	  --outputs $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final: top-route
+# Repair slew, setup and hold on the extracted routed top, route the touched nets again and fill;
+# the result replaces the route stage's copy of its filled database
+.PHONY: top-eco
+top-eco: top-route
+	$(STAGE) --name top-eco --stamp $(TOP_WORK)/eco.stamp \
+	  --inputs $(TOP_WORK)/route.stamp $(TOP_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl \
+	  --outputs $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+top-final: top-eco
 	$(STAGE) --name top-final --stamp $(TOP_WORK)/final.stamp \
-	  --inputs $(TOP_WORK)/route.stamp $(TOP_CONFIG)::Final $(SCRIPTS)/top_final_pre.tcl \
+	  --inputs $(TOP_WORK)/eco.stamp $(TOP_CONFIG)::Final $(SCRIPTS)/top_final_pre.tcl \
 	    $(SLICE_WORK)/final.stamp \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
 	  $(TOP_ORFS_CORNERS) do-finish do-gds

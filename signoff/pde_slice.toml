@@ -115,3 +115,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["det_data[32]", "det_data[33]", "det_data[43]", "det_data[44]", "det_data[45]", "det_data[52]", "det_data[53]", "det_data[54]", "det_data[55]", "det_data[63]"]
+reason = "windows start on the 4-pixel cell grid, so x and y are multiples of 4; the slice's x counts within its stripe and stays below 256, y below 2048; the record kind is 1 or 2"
+
+[[allow]]
+what = "unread_input"
+names = ["in_last"]
+reason = "the slice counts the beats of a row itself and never relies on the stream's last flag, which the distributor still passes on in the slice's port list"

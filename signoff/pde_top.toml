@@ -91,10 +91,36 @@ modes = ["func"]
 reason = "asynchronous resets, each synchronised in its own domain; the other domain takes that synchronised reset through a synchroniser of its own"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL joins each slice chain to its scan ports and ties scan_out[32] low; the flow adds the top's scan flip-flops and the lockup latches to the chains after synthesis"
+reason = "the RTL joins each slice chain to its scan ports and ties scan_out[32] low; the flow adds the top's scan flip-flops and the lockup latches to the chains after synthesis, so each slice's scan inputs take another driver, and they reach only scan inputs of flip-flops, which scan_en = 0 leaves unread"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.slice_rst_n[0]", "u_reset_sync.u_ring_sync.data_out"]
+modes = ["func"]
+reason = "each domain's synchronised reset, taken into the other domain through a two-stage synchroniser of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.core_ack", "u_cfg_regs.core_refuse", "u_ring_node.ring_request"]
+reason = "four-phase handshake between the ring node and the configuration registers; each level is synchronised by two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write", "u_ring_node.ring_wdata", "u_ring_node.answer_addr"]
+reason = "the ring node holds the access stable while ring_request is raised; the core captures it once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.core_status", "u_cfg_regs.core_rdata"]
+reason = "the core holds its answer stable while core_ack is raised; the ring node captures it once the synchronised acknowledge is seen"
+
+[[allow]]
+what = "constant_output"
+names = ["det_tdata[32]", "det_tdata[33]", "det_tdata[43]", "det_tdata[44]", "det_tdata[45]", "det_tdata[63]"]
+reason = "windows start on the 4-pixel cell grid, so x and y are multiples of 4; y stays below 2048, since a level has at most 1080 rows; the record kind is 1 or 2"
 
 [[allow]]
 what = "latch"

@@ -93,6 +93,7 @@ export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 # the router keeps the wide wire's own spacing from the technology LEF regardless, and with the
 # wide spacing in the rule the global router stopped on a corrupted edge usage (GRT-0228).
 export TOP_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+export TOP_TRUNK_SPAN = 150
 export TOP_TRUNK_NDR_WIDTH = M6 0.16 M7 0.16
 export TOP_TRUNK_NDR_SPACING = M6 0.032 M7 0.032
 export TOP_TRUNK_RES = 0.00237
@@ -124,6 +125,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ECO
+# One round on the routed top, timed with its extracted wires. The flow's own repair sees only
+# estimated wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF).
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Final
 # The slice's own GDS goes into the top's. M8 and M9 carry only the power mesh, and the platform

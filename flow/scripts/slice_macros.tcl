@@ -32,13 +32,14 @@ foreach {group count} {line_buffers 3 score_memories 2 banks 10 first_stage 2} {
   }
 }
 
-# Macro sizes, heights rounded up to whole rows so that stacked macros don't overlap, and the gaps
-# that take their pins
+# Macro sizes, heights rounded up to whole steps of the vertical grid below so that stacked macros
+# don't overlap, and the gaps that take their pins
 set row 0.27
+set ::grid_y 2.16
 set bank_w 16.72
-set bank_h [expr {ceil(42.0 / $row) * $row}]
-set buffer_h [expr {ceil(21.6 / $row) * $row}]
-set score_h [expr {ceil(84.0 / $row) * $row}]
+set bank_h [expr {ceil(42.0 / $::grid_y) * $::grid_y}]
+set buffer_h [expr {ceil(21.6 / $::grid_y) * $::grid_y}]
+set score_h [expr {ceil(84.0 / $::grid_y) * $::grid_y}]
 set channel 12.0
 set street 15.0
 
@@ -64,7 +65,12 @@ proc put {inst x y orient} {
     if {$inside >= round(0.028 * $dbu) && $inside <= round(0.040 * $dbu)} break
     incr llx [expr {$orient eq "MY" ? $site : -$site}]
   }
-  set lly [expr {round(($core_y + round($y / 0.27) * 0.27) * $dbu)}]
+  # The lower edge goes on a multiple of 2.16 um from the die's origin, the least common multiple of
+  # the row height (0.27) and the M4 track pitch (0.048, offset 0.012), so that the pins (24 nm
+  # squares 0.060 + k * 0.288 um above the lower edge) lie on M4 tracks. In run 9, 13 of the 17
+  # macros stood 24 or 36 nm off that grid, and nearly all of the router's 1,479 violations and
+  # all 95 open nets were at their pin edges; the four on the grid had none.
+  set lly [expr {round(ceil(($core_y + $y) / $::grid_y - 1e-9) * $::grid_y * $dbu)}]
   $inst setOrient $orient
   $inst setLocation $llx $lly
   $inst setPlacementStatus FIRM

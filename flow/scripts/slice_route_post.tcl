@@ -13,6 +13,8 @@ log_cmd write_db $pass1_db
 file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_pass1.rpt
 puts "slice_route_post: first pass ended after iteration $::env(DETAILED_ROUTE_END_ITERATION), saved in $pass1_db"
 
+# The router keeps the first call's -droute_end_iter in the session (run 9's second pass also
+# stopped after three iterations), so the whole schedule is asked for here.
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 puts "slice_route_post: second pass done"

@@ -109,13 +109,30 @@ set middle [expr {([lindex $columns 0] + [lindex $columns 3]) / 2.0}]
 set half_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2.0}] \
   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2.0}]]
 
+# Repeat a run of the trunk so that no wire between its buffers is longer than TOP_TRUNK_SPAN um.
+# In top run 1 the wire from the port to the middle alone took 193 ps of the slices' 336 to 342
+# ps, and wire delay is the same at FF, which put the FF latency above its window.
+proc trunk_run {name net from_x to_x y} {
+  set segments [expr {max(1, int(ceil(abs($to_x - $from_x) / double($::env(TOP_TRUNK_SPAN)))))}]
+  for {set r 1} {$r < $segments} {incr r} {
+    set x [expr {$from_x + ($to_x - $from_x) * $r / double($segments)}]
+    set repeater [top_clock_buffer $::env(TOP_TRUNK_CELL) ${name}_repeat$r $net $x $y]
+    set net [[$repeater findITerm Y] getNet]
+    lappend ::top_trunk_nets [$net getName]
+  }
+  return $net
+}
+
 # The trunk: the root drives two buffers at the middle, one for each half, and each of those a
 # buffer at the middle of its half, which drives the half's four slice gates
 set trunk_cell $::env(TOP_TRUNK_CELL)
+set ::top_trunk_nets {}
+set middle_net [trunk_run trunk_run $root_net $port_x $middle $strip_y]
 set halves {}
 foreach k {0 1} {
-  set mid [top_clock_buffer $trunk_cell trunk_mid$k $root_net $middle $strip_y]
-  lappend halves [top_clock_buffer $trunk_cell trunk_half$k [[$mid findITerm Y] getNet] [lindex $half_x $k] $strip_y]
+  set mid [top_clock_buffer $trunk_cell trunk_mid$k $middle_net $middle $strip_y]
+  set half_net [trunk_run trunk_half${k}_run [[$mid findITerm Y] getNet] $middle [lindex $half_x $k] $strip_y]
+  lappend halves [top_clock_buffer $trunk_cell trunk_half$k $half_net [lindex $half_x $k] $strip_y]
 }
 foreach gate $slice_gates {
   set k [expr {[dict get $gate_x [$gate getName]] < $middle ? 0 : 1}]
@@ -123,7 +140,7 @@ foreach gate $slice_gates {
   $iterm disconnect
   $iterm connect [[[lindex $halves $k] findITerm Y] getNet]
 }
-set ::top_trunk_nets [list [$root_net getName] trunk_mid0_out trunk_mid1_out trunk_half0_out trunk_half1_out]
+lappend ::top_trunk_nets [$root_net getName] trunk_mid0_out trunk_mid1_out trunk_half0_out trunk_half1_out
 
 # The top's own registers and gates: each goes to the tap of the nearest column, a buffer on
 # the strip's centre line fed from its half of the trunk
@@ -136,7 +153,7 @@ set tap_sinks {0 0 1 0 2 0 3 0}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  if {[string match trunk_mid* [$inst getName]]} continue
+  if {[string match trunk_* [$inst getName]]} continue
   set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
   set c 3
   for {set k 0} {$k < 3} {incr k} {

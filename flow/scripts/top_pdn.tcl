@@ -14,10 +14,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh over the whole die: M7 down to the strip and the slices, M8 and M9 up to the bumps.
-# M9 straps lie on 10 um centres, VDD at 5 um and VSS at 0 um modulo 10, under the bump columns.
+# M8 and M9 take 60% of their tracks in 1.5 um straps, the widest pair on a 5 um pitch that keeps
+# the 1.0 um spacing of wide wires. With 1.6 um straps on a 10 um pitch, top run 1 read 2.73% of
+# drop on VSS against 1.6%, most of it inside the slices' outlines far from a bump.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.12
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.12
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.5
 
 # Vias. The kit's spacing rules want cut pitches wider than pdngen's default on V6 and V8.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -150,10 +150,8 @@ for {set j 0} {$j < $core_chains} {incr j} {
     set clock $slice_clock
     incr length [dict get $slice_lengths $c]
   }
-  if {$latches > 0} {
-    lassign [strip_point $last_out] x y
-    set net [lockup $block $latch_master "scan_lockup_${j}_$latches" $net $clock $x $y]
-  }
+  # End the chain on the last slice's own flip-flop. A lockup latch there launched scan_out half a
+  # cycle late and missed the 5 ns shift budget by up to 467 ps (top run 1).
   if {$length > $max_length} {
     puts "scan: WARNING chain $j has $length flip-flops, more than $max_length, which the floorplan check fails"
   }

@@ -1,0 +1,125 @@
+# Timing and electrical ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# Extract the routed wires, and time both corners with them
+proc read_extracted {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+  }
+}
+
+proc report_state {label} {
+  puts "routed_eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  set report $::env(REPORTS_DIR)/5_eco_${label}_checks.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set file [open $report]
+  set violations [regexp -all {VIOLATED} [read $file]]
+  close $file
+  puts "routed_eco: $label $violations slew, capacitance and fanout violations"
+}
+
+# Record each net's pins and their cells' places, to find the nets that the repair touches
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+read_extracted 5_eco_start
+report_state before
+
+# Record the cells and nets ahead of the repair
+remove_fillers
+global_route -start_incremental
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Buffer each output port that a tie cell drives, since sign-off wants a buffer at every port
+set tie_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set location [[$iterm getInst] getLocation]
+      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name eco_port_[incr tie_ports]
+    }
+  }
+}
+puts "routed_eco: $tie_ports tied output ports buffered"
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+
+# Legalise with the unchanged cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins or cells changed, and route them again
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "routed_eco: $rerouted nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+log_cmd detailed_route {*}$route_args
+if {![design_is_routed]} { error "routed_eco: the design has unrouted nets" }
+
+# Fill, connect the new cells' supplies and time the result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+read_extracted 5_eco_end
+report_state after
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "routed_eco: wrote 5_route.odb"
