@@ -77,9 +77,17 @@ slice-route-repair: slice-route
 	  --outputs $(SLICE_RESULTS)/5_2_route_repair.odb $(SLICE_RESULTS)/5_route_repair.odb -- \
 	  $(SLICE_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/slice_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair run
 
-slice-final: slice-route
+# Repair slew, setup and hold on the extracted routed slice, as for the top (top-eco)
+.PHONY: slice-eco
+slice-eco: slice-route
+	$(STAGE) --name slice-eco --stamp $(SLICE_WORK)/eco.stamp \
+	  --inputs $(SLICE_WORK)/route.stamp $(SLICE_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl \
+	  --outputs $(SLICE_RESULTS)/5_route.odb -- \
+	  $(SLICE_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+slice-final: slice-eco
 	$(STAGE) --name slice-final --stamp $(SLICE_WORK)/final.stamp \
-	  --inputs $(SLICE_WORK)/route.stamp \
+	  --inputs $(SLICE_WORK)/eco.stamp \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- \
 	  $(SLICE_ORFS_CORNERS) do-finish do-gds
 

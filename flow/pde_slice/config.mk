@@ -91,6 +91,13 @@ export MAX_ROUTING_LAYER = M6
 export DETAILED_ROUTE_END_ITERATION = 3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route_post.tcl
 
+# ECO
+# One round on the routed slice, timed with its extracted wires (routed_eco.tcl). Slice run 9 left
+# 46 pins over the slew limit, setup at -50.9 ps and four scan ports without a buffer.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 # Route repair
 # The router's whole schedule on the route stage's database (slice_route_repair.tcl)
 export SLICE_ROUTE_REPAIR_END_ITERATION = 64

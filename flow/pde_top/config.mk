@@ -88,16 +88,19 @@ export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_SPLIT_SIZE = 8
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 # Trunk cells in SLVT like the root and the slice gates, since trunk and gate take about half of
-# the insertion budget. The trunk's wires are M6 at five times its width (0.0119 / 5 kohm/um and
-# an estimated 0.25 fF/um), and repair leaves them alone. The rule's spacing is the layer's minimum:
-# the router keeps the wide wire's own spacing from the technology LEF regardless, and with the
-# wide spacing in the rule the global router stopped on a corrupted edge usage (GRT-0228).
+# the insertion budget. The trunk's wires carry a rule of five times the M6 width, but sign-off's
+# extraction of top run 1 gave them about the minimum width's resistance (5,387 ohm and 46 fF on
+# the port's run, 3,174 ohm and 25.7 fF on a 222 um half), so the estimate takes 0.0119 kohm/um
+# and 0.11 fF/um, and repeaters keep each run under TOP_TRUNK_SPAN um. The rule's spacing is the
+# layer's minimum: the router keeps the wide wire's own spacing from the technology LEF
+# regardless, and with the wide spacing in the rule the global router stopped on a corrupted edge
+# usage (GRT-0228).
 export TOP_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 export TOP_TRUNK_SPAN = 150
 export TOP_TRUNK_NDR_WIDTH = M6 0.16 M7 0.16
 export TOP_TRUNK_NDR_SPACING = M6 0.032 M7 0.032
-export TOP_TRUNK_RES = 0.00237
-export TOP_TRUNK_CAP = 0.25
+export TOP_TRUNK_RES = 0.0119
+export TOP_TRUNK_CAP = 0.11
 export TOP_CLOCK_MIN_LAYER = M5
 # The top's registers hang on four taps (TOP_TAP_CELL, a cell that the tree builder does not use
 # itself, so that it builds below them), each gate and group buffer (TOP_GROUP_CELL) with up to

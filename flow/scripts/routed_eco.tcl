@@ -58,21 +58,28 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Buffer each output port that a tie cell drives, since sign-off wants a buffer at every port
-set tie_ports 0
+# Buffer each port that meets logic or a tie cell directly, since sign-off wants a buffer at every
+# port; scan stitching after placement joins chains straight to their ports
+set port_buffers 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set direct 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      set location [[$iterm getInst] getLocation]
-      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
-        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-        -buffer_name eco_port_[incr tie_ports]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {($input && [$iterm isInputSignal]) || (!$input && [$iterm isOutputSignal])} {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
     }
   }
+  if {!$direct} continue
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] \
+    -buffer_name eco_port_[incr port_buffers]
+  puts "routed_eco: buffer at port [$bterm getName]"
 }
-puts "routed_eco: $tie_ports tied output ports buffered"
+puts "routed_eco: $port_buffers ports buffered"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
