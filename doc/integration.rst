@@ -32,4 +32,4 @@ Change ``scan_en`` only while both clocks are stopped or run at the 10 ns shift 
 Power
 -----
 
-The power grid of the top runs on M8 and M9 over the whole die and expects a VDD and a VSS bump every 50 um on each rail, staggered. The static IR-drop budget of 2% a rail is split into 0.4% inside a slice and 1.6% in the top.
+The power grid of the top runs on M8 and M9 over the whole die, in 1.5 um straps on a 5 um pitch, and expects a VDD and a VSS bump every 50 um on each rail, staggered. The static IR-drop budget of 2% a rail is split into 0.4% inside a slice and 1.6% in the top.

@@ -165,7 +165,7 @@ Clocks and resets
 
 ``core_clk`` enters at the middle of the west edge. A balanced trunk runs along the strip between the slice rows to the eight slice clock gates, one at each slice's clock pin, and to the top's own registers, which are balanced to the trunk plus the gate plus the slice's internal latency. Inside a slice, the SRAM clock pins hang on the register tree. The insertion budget from the port to any flip-flop or SRAM clock pin is 595 ps at SS: about 300 ps of trunk and gate, 220 ps in the slice and 75 ps of margin. Skew across both levels must stay within 100 ps.
 
-The trunk is built by the flow's own script rather than by the tree builder. A buffer at the clock port drives two buffers at the middle of the slice gates' span, one for each half of the strip, and each of those drives a buffer at the middle of its half, which drives the four slice gates of that half. The trunk runs on M6 at five times the minimum width, which cuts its resistance to a fifth, and its buffers, the root and the slice gates are SLVT cells, because the trunk and gate take half of the insertion budget. Each slice's clock pin must be reached within one latency window, 240 to 300 ps at SS and 140 to 200 ps at FF, so that one slice netlist and one set of views serve all eight instances.
+The trunk is built by the flow's own script rather than by the tree builder. A buffer at the clock port drives two buffers at the middle of the slice gates' span, one for each half of the strip, and each of those drives a buffer at the middle of its half, which drives the four slice gates of that half. The trunk runs on M6 with a rule of five times the minimum width, and its buffers, the root and the slice gates are SLVT cells, because the trunk and gate take half of the insertion budget. Sign-off's extraction of the first routed top gave the trunk's wires about the minimum width's resistance (12 ohm/um and 0.11 fF/um), so the port's 445 um run alone took 193 ps at SS, and wire delay does not shrink at FF. Repeaters therefore keep every run of the trunk under 150 um. Each slice's clock pin must be reached within one latency window, 240 to 300 ps at SS and 140 to 200 ps at FF, so that one slice netlist and one set of views serve all eight instances.
 
 The top's own registers hang on four taps of the trunk, one at each column of slices. Every top clock gate is copied for each group of up to eight nearby registers, and the ungated registers get one buffer a group in the same way, so that every top register is reached through one cell of about a gate's delay. The tree builder builds below the taps, and below the gates and group buffers whose registers spread over more than 30 um. The other gates drive their registers directly, which keeps each gate's clock close to its registers' and leaves its enable path most of the cycle. Each tap is then delayed by a chain of buffers until the mean arrival of its registers equals that of the slices' registers, which is the slice's clock pin plus the middle of the clock-tree path in the slice's timing view.
 

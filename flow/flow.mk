@@ -81,7 +81,7 @@ slice-route-repair: slice-route
 .PHONY: slice-eco
 slice-eco: slice-route
 	$(STAGE) --name slice-eco --stamp $(SLICE_WORK)/eco.stamp \
-	  --inputs $(SLICE_WORK)/route.stamp $(SLICE_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl \
+	  --inputs $(SLICE_WORK)/route.stamp $(SLICE_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl $(SCRIPTS)/routed_extract.tcl \
 	  --outputs $(SLICE_RESULTS)/5_route.odb -- \
 	  $(SLICE_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
@@ -169,7 +169,7 @@ top-route: top-grt
 .PHONY: top-eco
 top-eco: top-route
 	$(STAGE) --name top-eco --stamp $(TOP_WORK)/eco.stamp \
-	  --inputs $(TOP_WORK)/route.stamp $(TOP_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl \
+	  --inputs $(TOP_WORK)/route.stamp $(TOP_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl $(SCRIPTS)/routed_extract.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 

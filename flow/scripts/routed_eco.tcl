@@ -6,13 +6,14 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# Extract the routed wires, and time both corners with them
-proc read_extracted {stem} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
+# Extract the routed wires in a session of its own, since extraction drops the router's patches
+# from the database, and time both corners with them
+proc read_extracted {db stem} {
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(FLOW_SCRIPTS)/routed_extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -46,7 +47,7 @@ proc net_signatures {block} {
   return $signatures
 }
 
-read_extracted 5_eco_start
+read_extracted 5_3_fillcell.odb 5_eco_start
 report_state before
 
 # Record the cells and nets ahead of the repair
@@ -126,7 +127,7 @@ if {![design_is_routed]} { error "routed_eco: the design has unrouted nets" }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-read_extracted 5_eco_end
-report_state after
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "routed_eco: wrote 5_route.odb"
+read_extracted 5_route.odb 5_eco_end
+report_state after
