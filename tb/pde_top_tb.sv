@@ -179,15 +179,30 @@ module pde_top_tb;
   logic [63:0] det_data_s;
   logic        det_last_s;
   logic        pix_ready_s;
+  logic        pix_ready_level;
+  logic        det_valid_level;
+  logic        core_reset_s;
 
-  always @(negedge core_clk) begin
+  task automatic sample_core_ports();
     pix_hs = pix_tvalid && (pix_tready === 1'b1);
     det_valid_s = (det_tvalid === 1'b1);
     det_hs = det_valid_s && det_tready;
     det_data_s = det_tdata;
     det_last_s = det_tlast;
     pix_ready_s = (pix_tready === 1'b1);
+    pix_ready_level = pix_tready;
+    det_valid_level = det_tvalid;
+    core_reset_s = (core_rst_n !== 1'b1);
+  endtask
+
+  // Take the first sample before the first rising edge, which no falling edge precedes
+  initial begin
+    #0.1;
+    sample_core_ports();
   end
+
+  always @(negedge core_clk)
+    sample_core_ports();
 
   // Vectors
   logic [79:0] stim [STIM_DEPTH];
@@ -344,38 +359,73 @@ module pde_top_tb;
       expect_next++;
   endtask
 
-  // Reset windows: no transfer from the fourth rising edge with the core reset low to the second after it rises
-  int  reset_low_edges = 0;
-  int  reset_high_edges = 0;
-  bit  in_core_reset = 1'b0;
-  bit  check_reset_window = 1'b0;
+  // Core reset window
+  // pix_tready and det_tvalid must be low at every rising edge that samples core_rst_n low, from the first one on,
+  // because the ports are gated by the raw reset. They stay low for the two edges after it rises, while the
+  // synchroniser still holds the logic in reset. Nothing is excused at the start of a run.
+  localparam int SYNC_EDGES = 2;
 
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      reset_low_edges++;
-      reset_high_edges = 0;
-    end else if (reset_low_edges > 0) begin
-      reset_high_edges++;
+  bit     in_core_reset = 1'b0;
+  bit     core_quiet = 1'b0;
+  int     core_low_edges = 0;
+  int     core_high_edges = SYNC_EDGES + 1;
+  int     core_resets_seen = 0;
+  int     quiet_ready_edges = 0;
+  int     quiet_valid_edges = 0;
+  bit     ready_flagged = 1'b0;
+  bit     valid_flagged = 1'b0;
+  int     detections_since_reset = 0;
+
+  function automatic string core_edge_text();
+    if (core_high_edges == 0)
+      return $sformatf("edge %0d with core_rst_n low", core_low_edges);
+    return $sformatf("edge %0d after core_rst_n rose", core_high_edges);
+  endfunction
+
+  task automatic check_core_quiet();
+    if (core_reset_s) begin
+      if (core_high_edges > 0) begin
+        core_low_edges = 0;
+        core_resets_seen++;
+        ready_flagged = 1'b0;
+        valid_flagged = 1'b0;
+      end
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_high_edges <= SYNC_EDGES) begin
+      core_high_edges++;
     end
-    check_reset_window = (!core_rst_n && reset_low_edges >= 4) || (core_rst_n && reset_low_edges >= 4 && reset_high_edges <= 2);
-    if (check_reset_window && cycle > 8) begin
-      if (pix_hs)
-        fail("a pixel beat was taken while the core was in reset");
-      if (det_valid_s)
-        fail("det_tvalid high while the core was in reset");
+    core_quiet = core_reset_s || core_high_edges <= SYNC_EDGES;
+    if (!core_quiet)
+      return;
+    detections_since_reset = 0;
+    if (pix_ready_level !== 1'b0) begin
+      quiet_ready_edges++;
+      if (!ready_flagged)
+        fail($sformatf("pix_tready %b at %s (core reset %0d)", pix_ready_level, core_edge_text(), core_resets_seen));
+      ready_flagged = 1'b1;
     end
-    if (core_rst_n && reset_high_edges > 2)
-      reset_low_edges = 0;
-  end
+    if (det_valid_level !== 1'b0) begin
+      quiet_valid_edges++;
+      if (!valid_flagged)
+        fail($sformatf("det_tvalid %b at %s (core reset %0d), record %s", det_valid_level, core_edge_text(),
+                       core_resets_seen, record_text(det_data_s)));
+      valid_flagged = 1'b1;
+    end
+  endtask
 
   // Detection monitor, with AXI4-Stream hold checks
+  // A record offered inside the reset window is reported there and not compared with the model.
   logic        det_held = 1'b0;
   logic [63:0] det_held_data;
   logic        det_held_last;
 
   always @(posedge core_clk) begin
-    if (det_hs) begin
+    check_core_quiet();
+    if (det_hs && !core_quiet) begin
       last_activity = cycle;
+      if (det_data_s[63:61] == 3'd1)
+        detections_since_reset++;
       check_record(det_data_s, det_last_s);
     end
     if (!core_rst_n || in_core_reset) begin
@@ -510,7 +560,11 @@ module pde_top_tb;
   byte unsigned out_packet [$];
   bit out_open = 1'b0;
   bit out_damaged = 1'b0;
-  int ring_reset_edges = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = SYNC_EDGES + 1;
+  int ring_resets_seen = 0;
+  int quiet_ring_edges = 0;
+  bit ring_flagged = 1'b0;
 
   task automatic close_packet();
     byte unsigned expected [$];
@@ -532,17 +586,43 @@ module pde_top_tb;
     end
   endtask
 
-  always @(negedge ring_clk) begin
+  // Check ring_out_valid against the ring reset
+  // A sample at a falling edge stands for the next rising edge. ring_out_valid is gated by the raw reset like the
+  // core ports, and the node stays in reset for the two edges after ring_rst_n rises.
+  task automatic check_ring_quiet();
+    string where;
     if (!ring_rst_n) begin
-      ring_reset_edges++;
-      // The raw reset passes two synchroniser stages before it clears the registered output
-      if (ring_reset_edges >= 4 && ring_out_valid === 1'b1)
-        fail("ring_out_valid high during the ring reset");
-      if (out_open)
-        out_damaged = 1'b1;
-    end else begin
-      ring_reset_edges = 0;
+      if (ring_high_edges > 0) begin
+        ring_low_edges = 0;
+        ring_resets_seen++;
+        ring_flagged = 1'b0;
+      end
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else if (ring_high_edges <= SYNC_EDGES) begin
+      ring_high_edges++;
     end
+    if ((!ring_rst_n || ring_high_edges <= SYNC_EDGES) && ring_out_valid !== 1'b0) begin
+      quiet_ring_edges++;
+      if (ring_high_edges == 0)
+        where = $sformatf("edge %0d with ring_rst_n low", ring_low_edges);
+      else
+        where = $sformatf("edge %0d after ring_rst_n rose", ring_high_edges);
+      if (!ring_flagged)
+        fail($sformatf("ring_out_valid %b at %s (ring reset %0d)", ring_out_valid, where, ring_resets_seen));
+      ring_flagged = 1'b1;
+    end
+  endtask
+
+  initial begin
+    #0.1;
+    check_ring_quiet();
+  end
+
+  always @(negedge ring_clk) begin
+    check_ring_quiet();
+    if (!ring_rst_n && out_open)
+      out_damaged = 1'b1;
     if (ring_out_valid === 1'b1) begin
       last_activity = cycle;
       if (ring_out_sop === 1'b1) begin
@@ -641,6 +721,34 @@ module pde_top_tb;
       fail($sformatf("write of register %02h: status %0d, expected %0d", address, got_status, status));
     else if (got_status >= 0 && value != 0)
       fail($sformatf("write of register %02h: response data %08h, expected 0", address, value));
+  endtask
+
+  // Read back every register with a reset value
+  // A register that the core reset does not clear shows up here on runs from random initial states.
+  task automatic check_reset_values(input string after);
+    $display("bench: %0d ns reading the registers after %s", $time, after);
+    read_expect(REG_STATUS, 0, 32'h0, 32'hFFFF_FFFF);
+    read_expect(REG_DETECTIONS, 0, 32'h0, 32'hFFFF_FFFF);
+    read_expect(REG_ID, 0, ID_VALUE, 32'hFFFF_FFFF);
+    for (int r = 0; r < 15; r++) begin
+      read_expect(REG_T1 + 8'(r), 0, 32'h8000_0000, 32'hFFFF_FFFF);
+      read_expect(REG_T1_NEXT + 8'(r), 0, 32'h8000_0000, 32'hFFFF_FFFF);
+    end
+    read_expect(REG_T2, 0, 32'h0, 32'hFFFF_FFFF);
+    read_expect(REG_T2_NEXT, 0, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // DETECTIONS must count exactly the detections since the last core reset
+  // Records can leave while the read is on its way, so the value may lie between the counts at request and response.
+  task automatic check_detection_count();
+    int status;
+    int low;
+    logic [31:0] value;
+    low = detections_since_reset;
+    register_access(1'b0, REG_DETECTIONS, 0, status, value);
+    if (status == 0 && (value < low || value > detections_since_reset))
+      fail($sformatf("DETECTIONS reads %0d after the core reset, while %0d to %0d detections have left since", value,
+                     low, detections_since_reset));
   endtask
 
   // Background foreign traffic
@@ -1015,7 +1123,10 @@ module pde_top_tb;
     end
     if (!read_during)
       fork
-        read_expect(REG_ID, 0, ID_VALUE, 32'hFFFF_FFFF);
+        begin
+          read_expect(REG_ID, 0, ID_VALUE, 32'hFFFF_FFFF);
+          check_detection_count();
+        end
       join_none
   endtask
 
@@ -1104,11 +1215,12 @@ module pde_top_tb;
       end
     end
 
-    // Return to the reset value before the next pulse
+    // Return to the reset value before the next pulse, and read the idle engine's counts right after release
     core_reset_assert();
     repeat (20) core_step();
     core_reset_release();
-    repeat (20) core_step();
+    read_expect(REG_STATUS, 0, 32'h0, 32'hFFFF_FFFF);
+    read_expect(REG_DETECTIONS, 0, 32'h0, 32'hFFFF_FFFF);
 
     if (last) begin
       if (!sweep_status_one)
@@ -1239,7 +1351,7 @@ module pde_top_tb;
     core_rst_n = 1'b1;
     ring_step();
     ring_rst_n = 1'b1;
-    repeat (4) ring_step();
+    check_reset_values("the first reset");
 
     sp = 0;
     forever begin
@@ -1276,6 +1388,8 @@ module pde_top_tb;
       fail($sformatf("%0d of %0d expected records checked", expect_next, expect_count));
     if (foreign_expected.size() != 0)
       fail($sformatf("%0d foreign packets never came out", foreign_expected.size()));
+    $display("bench: %0d core resets and %0d ring resets; %0d edges with pix_tready, %0d with det_tvalid and %0d with ring_out_valid high in a reset window",
+             core_resets_seen, ring_resets_seen, quiet_ready_edges, quiet_valid_edges, quiet_ring_edges);
     $display("bench: %s done: %0d beats, %0d levels, %0d detections, %0d responses, %0d foreign packets, %0d errors",
              test_name, beats_taken, levels_done, detections_seen, responses_seen, foreign_seen, errors);
     if (errors == 0)
