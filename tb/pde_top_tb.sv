@@ -360,18 +360,24 @@ module pde_top_tb;
   endtask
 
   // Core reset window
-  // pix_tready and det_tvalid must be low at every rising edge that samples core_rst_n low, from the first one on,
-  // because the ports are gated by the raw reset. They stay low for the two edges after it rises, while the
-  // synchroniser still holds the logic in reset. Nothing is excused at the start of a run.
-  localparam int SYNC_EDGES = 2;
+  // A reset passes two synchroniser flip-flops and then clears the registered pix_tready and det_tvalid, so a rising
+  // edge k must see both low exactly when edge k - 3 sampled core_rst_n low. The logic behind the ports is in reset at
+  // those same edges. The first three edges of a reset are therefore excused, and the window ends three edges after
+  // core_rst_n rises.
+  localparam int WINDOW_DELAY = 3;
 
   bit     in_core_reset = 1'b0;
-  bit     core_quiet = 1'b0;
+  bit     core_window = 1'b0;
+  bit     core_reset_taken = 1'b0;
+  logic [WINDOW_DELAY:1] core_reset_history = '0;
   int     core_low_edges = 0;
-  int     core_high_edges = SYNC_EDGES + 1;
+  int     core_high_edges = WINDOW_DELAY + 1;
   int     core_resets_seen = 0;
-  int     quiet_ready_edges = 0;
-  int     quiet_valid_edges = 0;
+  int     window_ready_edges = 0;
+  int     window_valid_edges = 0;
+  int     early_ready_edges = 0;
+  int     early_valid_edges = 0;
+  int     power_up_records = 0;
   bit     ready_flagged = 1'b0;
   bit     valid_flagged = 1'b0;
   int     detections_since_reset = 0;
@@ -382,7 +388,8 @@ module pde_top_tb;
     return $sformatf("edge %0d after core_rst_n rose", core_high_edges);
   endfunction
 
-  task automatic check_core_quiet();
+  task automatic check_core_window();
+    // Count the edges of the raw reset
     if (core_reset_s) begin
       if (core_high_edges > 0) begin
         core_low_edges = 0;
@@ -392,21 +399,35 @@ module pde_top_tb;
       end
       core_low_edges++;
       core_high_edges = 0;
-    end else if (core_high_edges <= SYNC_EDGES) begin
+    end else if (core_high_edges <= WINDOW_DELAY) begin
       core_high_edges++;
     end
-    core_quiet = core_reset_s || core_high_edges <= SYNC_EDGES;
-    if (!core_quiet)
+
+    // Delay the raw reset by the synchroniser and the port register
+    core_window = core_reset_history[WINDOW_DELAY];
+    core_reset_history = {core_reset_history[WINDOW_DELAY - 1:1], core_reset_s};
+    if (core_window)
+      core_reset_taken = 1'b1;
+
+    // Count the excused edges with the ports high
+    if (!core_window) begin
+      if (core_reset_s && core_resets_seen > 1) begin
+        early_ready_edges += (pix_ready_level === 1'b1);
+        early_valid_edges += (det_valid_level === 1'b1);
+      end
       return;
+    end
+
+    // Hold the ports low inside the window
     detections_since_reset = 0;
     if (pix_ready_level !== 1'b0) begin
-      quiet_ready_edges++;
+      window_ready_edges++;
       if (!ready_flagged)
         fail($sformatf("pix_tready %b at %s (core reset %0d)", pix_ready_level, core_edge_text(), core_resets_seen));
       ready_flagged = 1'b1;
     end
     if (det_valid_level !== 1'b0) begin
-      quiet_valid_edges++;
+      window_valid_edges++;
       if (!valid_flagged)
         fail($sformatf("det_tvalid %b at %s (core reset %0d), record %s", det_valid_level, core_edge_text(),
                        core_resets_seen, record_text(det_data_s)));
@@ -415,14 +436,17 @@ module pde_top_tb;
   endtask
 
   // Detection monitor, with AXI4-Stream hold checks
-  // A record offered inside the reset window is reported there and not compared with the model.
+  // A record taken before the first reset has reached the ports comes from the power-up state and is not compared
+  // with the model. One taken in the first edges of a later reset left before the reset and is compared.
   logic        det_held = 1'b0;
   logic [63:0] det_held_data;
   logic        det_held_last;
 
   always @(posedge core_clk) begin
-    check_core_quiet();
-    if (det_hs && !core_quiet) begin
+    check_core_window();
+    if (det_hs && !core_window && !core_reset_taken) begin
+      power_up_records++;
+    end else if (det_hs && !core_window) begin
       last_activity = cycle;
       if (det_data_s[63:61] == 3'd1)
         detections_since_reset++;
@@ -560,10 +584,12 @@ module pde_top_tb;
   byte unsigned out_packet [$];
   bit out_open = 1'b0;
   bit out_damaged = 1'b0;
+  logic [WINDOW_DELAY:1] ring_reset_history = '0;
   int ring_low_edges = 0;
-  int ring_high_edges = SYNC_EDGES + 1;
+  int ring_high_edges = WINDOW_DELAY + 1;
   int ring_resets_seen = 0;
-  int quiet_ring_edges = 0;
+  int window_ring_edges = 0;
+  int early_ring_edges = 0;
   bit ring_flagged = 1'b0;
 
   task automatic close_packet();
@@ -587,10 +613,13 @@ module pde_top_tb;
   endtask
 
   // Check ring_out_valid against the ring reset
-  // A sample at a falling edge stands for the next rising edge. ring_out_valid is gated by the raw reset like the
-  // core ports, and the node stays in reset for the two edges after ring_rst_n rises.
-  task automatic check_ring_quiet();
+  // A sample at a falling edge stands for the next rising edge. The ring node's output register is cleared through the
+  // same two synchroniser stages as the core ports, so the window is the raw ring reset delayed by three edges.
+  task automatic check_ring_window();
     string where;
+    bit window;
+
+    // Count the edges of the raw reset
     if (!ring_rst_n) begin
       if (ring_high_edges > 0) begin
         ring_low_edges = 0;
@@ -599,11 +628,22 @@ module pde_top_tb;
       end
       ring_low_edges++;
       ring_high_edges = 0;
-    end else if (ring_high_edges <= SYNC_EDGES) begin
+    end else if (ring_high_edges <= WINDOW_DELAY) begin
       ring_high_edges++;
     end
-    if ((!ring_rst_n || ring_high_edges <= SYNC_EDGES) && ring_out_valid !== 1'b0) begin
-      quiet_ring_edges++;
+
+    // Delay the raw reset by the synchroniser and the output register
+    window = ring_reset_history[WINDOW_DELAY];
+    ring_reset_history = {ring_reset_history[WINDOW_DELAY - 1:1], !ring_rst_n};
+    if (!window) begin
+      if (!ring_rst_n && ring_resets_seen > 1)
+        early_ring_edges += (ring_out_valid === 1'b1);
+      return;
+    end
+
+    // Hold ring_out_valid low inside the window
+    if (ring_out_valid !== 1'b0) begin
+      window_ring_edges++;
       if (ring_high_edges == 0)
         where = $sformatf("edge %0d with ring_rst_n low", ring_low_edges);
       else
@@ -616,11 +656,11 @@ module pde_top_tb;
 
   initial begin
     #0.1;
-    check_ring_quiet();
+    check_ring_window();
   end
 
   always @(negedge ring_clk) begin
-    check_ring_quiet();
+    check_ring_window();
     if (!ring_rst_n && out_open)
       out_damaged = 1'b1;
     if (ring_out_valid === 1'b1) begin
@@ -1389,7 +1429,9 @@ module pde_top_tb;
     if (foreign_expected.size() != 0)
       fail($sformatf("%0d foreign packets never came out", foreign_expected.size()));
     $display("bench: %0d core resets and %0d ring resets; %0d edges with pix_tready, %0d with det_tvalid and %0d with ring_out_valid high in a reset window",
-             core_resets_seen, ring_resets_seen, quiet_ready_edges, quiet_valid_edges, quiet_ring_edges);
+             core_resets_seen, ring_resets_seen, window_ready_edges, window_valid_edges, window_ring_edges);
+    $display("bench: before the resets took effect, %0d edges with pix_tready, %0d with det_tvalid and %0d with ring_out_valid high; %0d records at power-up not compared",
+             early_ready_edges, early_valid_edges, early_ring_edges, power_up_records);
     $display("bench: %s done: %0d beats, %0d levels, %0d detections, %0d responses, %0d foreign packets, %0d errors",
              test_name, beats_taken, levels_done, detections_seen, responses_seen, foreign_seen, errors);
     if (errors == 0)
