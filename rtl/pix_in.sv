@@ -9,16 +9,13 @@ module pix_in (
   input  logic        pix_tlast,
   input  logic        pix_tvalid,
   output logic        pix_tready,
-  output logic [8:0]  route_word,
-  input  logic [7:0]  route_targets,
-  input  logic [7:0]  route_last,
   output logic        beat_valid,
   output logic [1:0]  beat_kind,
   output logic [63:0] beat_data,
   output logic        beat_last,
-  output logic [7:0]  beat_targets,
-  output logic [7:0]  beat_slice_last,
-  input  logic        beat_take,
+  input  logic        beat_ready,
+  input  logic        header_leaves,
+  input  logic        load_open,
   output logic        framing_error
 );
 
@@ -27,36 +24,18 @@ module pix_in (
   localparam logic [1:0] KIND_LOAD  = 2'd2;
   localparam logic [1:0] KIND_DATA  = 2'd3;
 
-  localparam logic [2:0] SEEK  = 3'd0;
-  localparam logic [2:0] IDLE  = 3'd1;
-  localparam logic [2:0] LEVEL = 3'd2;
-  localparam logic [2:0] LOAD  = 3'd3;
-  localparam logic [2:0] HOLD  = 3'd4;
+  localparam logic [1:0] SEEK  = 2'd0;
+  localparam logic [1:0] IDLE  = 2'd1;
+  localparam logic [1:0] LEVEL = 2'd2;
+  localparam logic [1:0] LOAD  = 2'd3;
 
-  // A beat with the tags that it got on entry
-  typedef struct packed {
-    logic [63:0] data;
-    logic [1:0]  kind;
-    logic        drop;
-    logic        last;
-    logic [7:0]  targets;
-    logic [7:0]  slice_last;
-  } beat_t;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic [1:0]  port_kind;
+  logic        port_last;
 
-  beat_t       entry;
-  beat_t       head;
-  beat_t       skid;
-  logic        head_valid;
-  logic        skid_valid;
-  logic        accept;
-  logic        pop;
-  logic        head_load;
-  logic        skid_next;
-  logic        header_next;
-  logic        entry_bad;
-  logic        header_leaves;
-
-  logic [2:0]  state;
+  logic [1:0]  state;
+  logic [1:0]  state_next;
   logic [8:0]  word;
   logic [8:0]  word_max;
   logic [10:0] rows_left;
@@ -67,106 +46,90 @@ module pix_in (
   logic [10:0] level_rows;
   logic [15:0] load_words;
 
-  // Tag each beat as it enters, by the count and never by its own kind inside a level or load
-  assign row_end    = word == word_max;
-  assign load_end   = words_left == 16'd1;
-  assign route_word = word;
+  logic        keep;
+  logic        bad;
+  logic        header;
+  logic        hold;
+  logic        hold_next;
+  logic        header_wanted;
+
+  // Port register
+  // Ready is a flip-flop, so the data enable is too. Nothing but the skid condition sits between
+  // the pins and these registers, because the input delay leaves about half the cycle.
+  always_ff @(posedge clk) begin
+    port_valid <= pix_tvalid && pix_tready;
+    if (pix_tready) begin
+      port_data <= pix_tdata;
+      port_kind <= pix_tuser;
+      port_last <= pix_tlast;
+    end
+  end
+
+  // Tag each beat by the count, never by its own kind inside a level or load
+  assign row_end  = word == word_max;
+  assign load_end = words_left == 16'd1;
 
   always_comb begin
-    entry.data       = pix_tdata;
-    entry.kind       = pix_tuser;
-    entry.drop       = 1'b0;
-    entry.last       = 1'b0;
-    entry.targets    = 8'd0;
-    entry.slice_last = 8'd0;
-    entry_bad        = 1'b0;
+    keep      = 1'b1;
+    bad       = 1'b0;
+    beat_kind = port_kind;
+    beat_last = 1'b0;
     case (state)
       SEEK: begin
-        entry.drop = !((pix_tuser == KIND_LEVEL && pix_tdata[40]) || pix_tuser == KIND_LOAD);
+        keep = (port_kind == KIND_LEVEL && port_data[40]) || port_kind == KIND_LOAD;
       end
       LEVEL: begin
-        entry.kind       = KIND_PIXEL;
-        entry.last       = row_end;
-        entry.targets    = route_targets;
-        entry.slice_last = route_last;
-        entry_bad        = pix_tuser != KIND_PIXEL || pix_tlast != row_end;
+        beat_kind = KIND_PIXEL;
+        beat_last = row_end;
+        bad       = port_kind != KIND_PIXEL || port_last != row_end;
       end
       LOAD: begin
-        entry.kind = KIND_DATA;
-        entry.last = load_end;
-        entry_bad  = pix_tuser != KIND_DATA || pix_tlast != load_end;
+        beat_kind = KIND_DATA;
+        beat_last = load_end;
+        bad       = port_kind != KIND_DATA || port_last != load_end;
       end
       default: begin
-        entry.drop = pix_tuser == KIND_PIXEL || pix_tuser == KIND_DATA;
-        entry_bad  = entry.drop;
+        keep = port_kind == KIND_LEVEL || port_kind == KIND_LOAD;
+        bad  = !keep;
       end
     endcase
   end
 
-  // Port register and skid register
-  assign accept    = pix_tvalid && pix_tready;
-  assign pop       = head_valid && (head.drop || beat_take);
-  assign head_load = !head_valid || pop;
-  assign skid_next = head_load ? 1'b0 : (skid_valid || accept);
+  assign beat_valid = port_valid && keep;
+  assign beat_data  = port_data;
+  assign header     = beat_valid && (state == SEEK || state == IDLE);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (head_load) begin
-        head_valid <= skid_valid || accept;
-      end
-      skid_valid <= skid_next;
-    end
-  end
+  // Level and load sizes from a header
+  assign level_words = 9'((12'(port_data[10:0]) + 12'd7) >> 3);
+  assign level_rows  = port_data[26:16];
+  assign load_words  = port_data[47:32];
 
-  always_ff @(posedge clk) begin
-    if (head_load && skid_valid) begin
-      head <= skid;
-    end else if (head_load && accept) begin
-      head <= entry;
-    end
-    if (!head_load && accept) begin
-      skid <= entry;
-    end
-  end
-
-  // Hold the beat behind a header at the port
-  // A header waits for the slices, and a beat parked behind it would miss the five-cycle path.
   always_comb begin
-    if (!head_load) begin
-      header_next = head_valid && !head.drop && head.kind[1] != head.kind[0];
-    end else if (skid_valid) begin
-      header_next = !skid.drop && skid.kind[1] != skid.kind[0];
-    end else begin
-      header_next = accept && !entry.drop && entry.kind[1] != entry.kind[0];
+    state_next = state;
+    if (port_valid) begin
+      case (state)
+        LEVEL: begin
+          if (row_end && rows_left == 11'd1) begin
+            state_next = IDLE;
+          end
+        end
+        LOAD: begin
+          if (load_end) begin
+            state_next = IDLE;
+          end
+        end
+        default: begin
+          if (header && port_kind == KIND_LEVEL) begin
+            state_next = (level_words == 9'd0 || level_rows == 11'd0) ? IDLE : LEVEL;
+          end else if (header) begin
+            state_next = load_words == 16'd0 ? IDLE : LOAD;
+          end
+        end
+      endcase
     end
   end
 
-  // Ready is registered and falls with the synchronised reset, one cycle ahead of the logic
-  always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      pix_tready <= 1'b0;
-    end else begin
-      pix_tready <= rst_n && !skid_next && !header_next;
-    end
-  end
-
-  assign beat_valid      = head_valid && !head.drop;
-  assign beat_kind       = head.kind;
-  assign beat_data       = head.data;
-  assign beat_last       = head.last;
-  assign beat_targets    = head.targets;
-  assign beat_slice_last = head.slice_last;
-
-  // Level and load sizes from the header waiting at the head
-  assign header_leaves = pop && !head.drop && head.kind[1] != head.kind[0];
-  assign level_words = 9'((12'(head.data[10:0]) + 12'd7) >> 3);
-  assign level_rows  = head.data[26:16];
-  assign load_words  = head.data[47:32];
-
-  // Count words, rows and load words on entry; start them when a header leaves
+  // Count words, rows and load words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= SEEK;
@@ -174,41 +137,49 @@ module pix_in (
       word_max   <= 9'd0;
       rows_left  <= 11'd0;
       words_left <= 16'd0;
-    end else if (state == HOLD) begin
-      if (header_leaves && head.kind == KIND_LEVEL) begin
-        state     <= (level_words == 9'd0 || level_rows == 11'd0) ? IDLE : LEVEL;
-        word      <= 9'd0;
-        word_max  <= level_words - 9'd1;
-        rows_left <= level_rows;
-      end else if (header_leaves) begin
-        state      <= load_words == 16'd0 ? IDLE : LOAD;
+    end else begin
+      state <= state_next;
+      if (header) begin
+        word       <= 9'd0;
+        word_max   <= level_words - 9'd1;
+        rows_left  <= level_rows;
         words_left <= load_words;
+      end else if (port_valid && state == LEVEL) begin
+        if (row_end) begin
+          word      <= 9'd0;
+          rows_left <= rows_left - 11'd1;
+        end else begin
+          word <= word + 9'd1;
+        end
+      end else if (port_valid && state == LOAD) begin
+        words_left <= words_left - 16'd1;
       end
-    end else if (accept) begin
-      case (state)
-        LEVEL: begin
-          if (row_end) begin
-            word      <= 9'd0;
-            rows_left <= rows_left - 11'd1;
-            if (rows_left == 11'd1) begin
-              state <= IDLE;
-            end
-          end else begin
-            word <= word + 9'd1;
-          end
-        end
-        LOAD: begin
-          words_left <= words_left - 16'd1;
-          if (load_end) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          if (!entry.drop) begin
-            state <= HOLD;
-          end
-        end
-      endcase
+    end
+  end
+
+  // Hold the port while a header waits in the distributor
+  // A load header that the distributor takes at once is released by its registered look-ahead.
+  assign hold_next = (hold || header) && !(header_leaves || (header && port_kind == KIND_LOAD && load_open));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+  // Take one beat at a time while a header is due
+  // Ready can't see the kind of the beat that it takes, so a second beat behind a header would
+  // wait in the distributor and miss the five-cycle path.
+  assign header_wanted = state_next == SEEK || state_next == IDLE;
+
+  // Ready is registered and falls with the synchronised reset, one cycle ahead of the logic
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      pix_tready <= 1'b0;
+    end else begin
+      pix_tready <= rst_n && beat_ready && !hold_next && !(pix_tvalid && pix_tready && header_wanted);
     end
   end
 
@@ -217,7 +188,7 @@ module pix_in (
     if (!rst_n) begin
       framing_error <= 1'b0;
     end else begin
-      framing_error <= accept && entry_bad;
+      framing_error <= port_valid && bad;
     end
   end
 

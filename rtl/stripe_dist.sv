@@ -8,13 +8,10 @@ module stripe_dist (
   input  logic [1:0]  beat_kind,
   input  logic [63:0] beat_data,
   input  logic        beat_last,
-  input  logic [7:0]  beat_targets,
-  input  logic [7:0]  beat_slice_last,
-  output logic        beat_take,
-
-  input  logic [8:0]  route_word,
-  output logic [7:0]  route_targets,
-  output logic [7:0]  route_last,
+  input  logic        port_ready,
+  output logic        beat_ready,
+  output logic        header_leaves,
+  output logic        load_open,
 
   input  logic [7:0]  slice_idle,
   input  logic [7:0]  in_credit,
@@ -53,6 +50,8 @@ module stripe_dist (
   localparam logic [2:0] GEOM   = 3'd3;
   localparam logic [2:0] PREP   = 3'd4;
   localparam logic [2:0] HEADER = 3'd5;
+
+  localparam int QUEUE_DEPTH = 3;
 
   logic [2:0]  state;
   logic [3:0]  index;
@@ -93,6 +92,28 @@ module stripe_dist (
   logic        all_idle;
   logic [7:0]  spend;
   logic [7:0]  word_now;
+  logic        beat_take;
+
+  // Input queue and the beat at its front
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
+  logic [QUEUE_DEPTH-1:0][1:0]  queue_kind;
+  logic [QUEUE_DEPTH-1:0]       queue_last;
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        current_valid;
+  logic [1:0]  current_kind;
+  logic [63:0] current_data;
+  logic        current_last;
+
+  // Route of the next pixel word
+  logic [8:0]  route_word;
+  logic [8:0]  route_word_next;
+  logic [7:0]  route_targets;
+  logic [7:0]  route_last;
 
   // Distributor and mid-strip registers
   logic [7:0]  dist_valid;
@@ -107,43 +128,119 @@ module stripe_dist (
   logic [7:0]  send_last;
   logic        cfg_now;
 
-  // Route a pixel word to every slice whose columns hold it, as the word enters the port register
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      route_targets[k] = owns[k] && route_word >= 9'(first_word[k]) && route_word <= last_word[k];
-      route_last[k]    = route_word == last_word[k];
-      has_credit[k]    = credit[k] != 8'd0;
+  assign all_idle = &slice_idle;
+
+  // Take each beat into the queue unless it goes straight on
+  // The data registers load every valid beat at the write slot and only the pointers depend on the
+  // decision, so the enables from the west edge stay short.
+  assign current_valid = queue_count != 2'd0 || beat_valid;
+  assign current_kind  = queue_count != 2'd0 ? queue_kind[queue_read] : beat_kind;
+  assign current_data  = queue_count != 2'd0 ? queue_data[queue_read] : beat_data;
+  assign current_last  = queue_count != 2'd0 ? queue_last[queue_read] : beat_last;
+
+  assign queue_pop        = beat_take && queue_count != 2'd0;
+  assign queue_push       = beat_valid && (queue_count != 2'd0 || !beat_take);
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (beat_valid && queue_write == 2'(i)) begin
+        queue_data[i] <= beat_data;
+        queue_kind[i] <= beat_kind;
+        queue_last[i] <= beat_last;
+      end
     end
   end
 
-  assign all_idle = &slice_idle;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read  <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (queue_pop) begin
+        queue_read <= queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+      end
+      if (queue_push) begin
+        queue_write <= queue_write == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
+      end
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // Ready for a beat that the port takes two cycles from now
+  // Count the port's own ready and this register as beats already on their way, since both were
+  // granted before this cycle's decision reaches the west edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_ready <= 1'b1;
+    end else begin
+      beat_ready <= 3'(queue_count_next) + 3'(port_ready) + 3'(beat_ready) + 3'd1 <= 3'(QUEUE_DEPTH);
+    end
+  end
+
+  // Tell the port when its header leaves, from registers only
+  assign header_leaves = (state == HEADER && index == 4'd7) ||
+                         (state == STREAM && all_idle && queue_count != 2'd0 && queue_kind[queue_read] == KIND_LOAD);
+  assign load_open     = state == STREAM && all_idle && queue_count == 2'd0;
+
+  // Route the next pixel word to every slice whose columns hold it
+  always_comb begin
+    if (state == HEADER) begin
+      route_word_next = 9'd0;
+    end else if (beat_take && state == STREAM && current_kind == KIND_PIXEL) begin
+      route_word_next = current_last ? 9'd0 : route_word + 9'd1;
+    end else begin
+      route_word_next = route_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_word    <= 9'd0;
+      route_targets <= 8'd0;
+      route_last    <= 8'd0;
+    end else begin
+      route_word <= route_word_next;
+      for (int k = 0; k < 8; k++) begin
+        route_targets[k] <= owns[k] && route_word_next >= 9'(first_word[k]) && route_word_next <= last_word[k];
+        route_last[k]    <= route_word_next == last_word[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      has_credit[k] = credit[k] != 8'd0;
+    end
+  end
 
   // Decide what enters the distributor register
   always_comb begin
     beat_take = 1'b0;
     word_now  = 8'd0;
-    send_kind = beat_kind;
-    send_data = beat_data;
+    send_kind = current_kind;
+    send_data = current_data;
     send_last = 8'd0;
     cfg_now   = 1'b0;
     case (state)
       STREAM: begin
-        case (beat_kind)
+        case (current_kind)
           KIND_PIXEL: begin
-            if (beat_valid && (beat_targets & ~has_credit) == 8'd0) begin
+            if (current_valid && (route_targets & ~has_credit) == 8'd0) begin
               beat_take = 1'b1;
-              word_now  = beat_targets;
-              send_last = beat_slice_last;
+              word_now  = route_targets;
+              send_last = route_last;
             end
           end
           KIND_DATA: begin
-            beat_take = beat_valid;
-            word_now  = {8{beat_valid}};
-            send_last = {8{beat_last}};
+            beat_take = current_valid;
+            word_now  = {8{current_valid}};
+            send_last = {8{current_last}};
           end
           KIND_LOAD: begin
-            beat_take = beat_valid && all_idle;
-            word_now  = {8{beat_valid && all_idle}};
+            beat_take = current_valid && all_idle;
+            word_now  = {8{current_valid && all_idle}};
           end
           default: begin
           end
@@ -163,7 +260,7 @@ module stripe_dist (
     endcase
   end
 
-  assign spend = beat_kind == KIND_PIXEL && state == STREAM ? word_now : 8'd0;
+  assign spend = current_kind == KIND_PIXEL && state == STREAM ? word_now : 8'd0;
 
   // Sequence thresholds and slice headers ahead of a level
   always_ff @(posedge clk) begin
@@ -175,8 +272,8 @@ module stripe_dist (
     end else begin
       case (state)
         STREAM: begin
-          if (beat_valid && beat_kind == KIND_LEVEL && all_idle && !level_open) begin
-            if (beat_data[40] && (commit_pending || thresholds_stale)) begin
+          if (current_valid && current_kind == KIND_LEVEL && all_idle && !level_open) begin
+            if (current_data[40] && (commit_pending || thresholds_stale)) begin
               state <= COPY;
             end else begin
               state <= GEOM;
@@ -234,17 +331,17 @@ module stripe_dist (
       tall         <= 1'b0;
       start        <= 9'd0;
     end else if (state == GEOM) begin
-      width        <= beat_data[10:0];
-      height       <= beat_data[26:16];
-      level_number <= beat_data[36:32];
-      level_first  <= beat_data[40];
-      level_final  <= beat_data[41];
-      quarter      <= 6'((12'(beat_data[10:0]) + 12'd63) >> 6);
-      row_words    <= 9'((12'(beat_data[10:0]) + 12'd7) >> 3);
-      span         <= 7'((12'(beat_data[10:0]) + 12'd63) >> 6) + 7'd3;
-      reach        <= beat_data[10:0] - 11'd24;
-      wide         <= beat_data[10:0] >= 11'd24;
-      tall         <= beat_data[26:16] >= 11'd64;
+      width        <= current_data[10:0];
+      height       <= current_data[26:16];
+      level_number <= current_data[36:32];
+      level_first  <= current_data[40];
+      level_final  <= current_data[41];
+      quarter      <= 6'((12'(current_data[10:0]) + 12'd63) >> 6);
+      row_words    <= 9'((12'(current_data[10:0]) + 12'd7) >> 3);
+      span         <= 7'((12'(current_data[10:0]) + 12'd63) >> 6) + 7'd3;
+      reach        <= current_data[10:0] - 11'd24;
+      wide         <= current_data[10:0] >= 11'd24;
+      tall         <= current_data[26:16] >= 11'd64;
       start        <= 9'd0;
     end else if (state == PREP || state == HEADER) begin
       start <= start + 9'(quarter);

@@ -24,12 +24,9 @@ module stripe_dist_tb;
   logic [1:0]  beat_kind;
   logic [63:0] beat_data;
   logic        beat_last;
-  logic [7:0]  beat_targets;
-  logic [7:0]  beat_slice_last;
-  logic [8:0]  route_word;
-  logic [7:0]  route_targets;
-  logic [7:0]  route_last;
-  logic        beat_take;
+  logic        beat_ready;
+  logic        header_leaves;
+  logic        load_open;
   logic        framing_error;
   logic [7:0]  slice_idle;
   logic [7:0]  in_credit = 8'd0;
@@ -63,16 +60,13 @@ module stripe_dist_tb;
     .pix_tlast       (pix_tlast),
     .pix_tvalid      (pix_tvalid),
     .pix_tready      (pix_tready),
-    .route_word      (route_word),
-    .route_targets   (route_targets),
-    .route_last      (route_last),
     .beat_valid      (beat_valid),
     .beat_kind       (beat_kind),
     .beat_data       (beat_data),
     .beat_last       (beat_last),
-    .beat_targets    (beat_targets),
-    .beat_slice_last (beat_slice_last),
-    .beat_take       (beat_take),
+    .beat_ready      (beat_ready),
+    .header_leaves   (header_leaves),
+    .load_open       (load_open),
     .framing_error   (framing_error)
   );
 
@@ -83,12 +77,10 @@ module stripe_dist_tb;
     .beat_kind       (beat_kind),
     .beat_data       (beat_data),
     .beat_last       (beat_last),
-    .beat_targets    (beat_targets),
-    .beat_slice_last (beat_slice_last),
-    .beat_take       (beat_take),
-    .route_word      (route_word),
-    .route_targets   (route_targets),
-    .route_last      (route_last),
+    .port_ready      (pix_tready),
+    .beat_ready      (beat_ready),
+    .header_leaves   (header_leaves),
+    .load_open       (load_open),
     .slice_idle      (slice_idle),
     .in_credit       (in_credit),
     .level_done      (level_done),
