@@ -35,7 +35,6 @@ module pix_in (
   logic        port_last;
 
   logic [1:0]  state;
-  logic [1:0]  state_next;
   logic [8:0]  word;
   logic [8:0]  word_max;
   logic [10:0] rows_left;
@@ -104,31 +103,6 @@ module pix_in (
   assign level_rows  = port_data[26:16];
   assign load_words  = port_data[47:32];
 
-  always_comb begin
-    state_next = state;
-    if (port_valid) begin
-      case (state)
-        LEVEL: begin
-          if (row_end && rows_left == 11'd1) begin
-            state_next = IDLE;
-          end
-        end
-        LOAD: begin
-          if (load_end) begin
-            state_next = IDLE;
-          end
-        end
-        default: begin
-          if (header && port_kind == KIND_LEVEL) begin
-            state_next = (level_words == 9'd0 || level_rows == 11'd0) ? IDLE : LEVEL;
-          end else if (header) begin
-            state_next = load_words == 16'd0 ? IDLE : LOAD;
-          end
-        end
-      endcase
-    end
-  end
-
   // Count words, rows and load words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,23 +111,37 @@ module pix_in (
       word_max   <= 9'd0;
       rows_left  <= 11'd0;
       words_left <= 16'd0;
-    end else begin
-      state <= state_next;
-      if (header) begin
-        word       <= 9'd0;
-        word_max   <= level_words - 9'd1;
-        rows_left  <= level_rows;
-        words_left <= load_words;
-      end else if (port_valid && state == LEVEL) begin
-        if (row_end) begin
-          word      <= 9'd0;
-          rows_left <= rows_left - 11'd1;
-        end else begin
-          word <= word + 9'd1;
+    end else if (port_valid) begin
+      case (state)
+        LEVEL: begin
+          if (row_end) begin
+            word      <= 9'd0;
+            rows_left <= rows_left - 11'd1;
+            if (rows_left == 11'd1) begin
+              state <= IDLE;
+            end
+          end else begin
+            word <= word + 9'd1;
+          end
         end
-      end else if (port_valid && state == LOAD) begin
-        words_left <= words_left - 16'd1;
-      end
+        LOAD: begin
+          words_left <= words_left - 16'd1;
+          if (load_end) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          if (header && port_kind == KIND_LEVEL) begin
+            state     <= (level_words == 9'd0 || level_rows == 11'd0) ? IDLE : LEVEL;
+            word      <= 9'd0;
+            word_max  <= level_words - 9'd1;
+            rows_left <= level_rows;
+          end else if (header) begin
+            state      <= load_words == 16'd0 ? IDLE : LOAD;
+            words_left <= load_words;
+          end
+        end
+      endcase
     end
   end
 
@@ -171,8 +159,11 @@ module pix_in (
 
   // Take one beat at a time while a header is due
   // Ready can't see the kind of the beat that it takes, so a second beat behind a header would
-  // wait in the distributor and miss the five-cycle path.
-  assign header_wanted = state_next == SEEK || state_next == IDLE;
+  // wait in the distributor and miss the five-cycle path. Ready is already low while a header
+  // sits in the port register, so the state that it leaves for need not be known here.
+  assign header_wanted = state == SEEK || state == IDLE ||
+                         (port_valid && state == LEVEL && row_end && rows_left == 11'd1) ||
+                         (port_valid && state == LOAD && load_end);
 
   // Ready is registered and falls with the synchronised reset, one cycle ahead of the logic
   always_ff @(posedge clk) begin

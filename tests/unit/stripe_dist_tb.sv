@@ -103,6 +103,39 @@ module stripe_dist_tb;
     .cfg_data        (cfg_data)
   );
 
+  stripe_dist u_shadow (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .beat_valid      (beat_valid ^ shake_queue),
+    .beat_kind       (beat_kind ^ {2{shake_queue}}),
+    .beat_data       (beat_data ^ {64{shake_queue}}),
+    .beat_last       (beat_last ^ shake_queue),
+    .port_ready      (pix_tready),
+    .beat_ready      (shadow_ready),
+    .header_leaves   (shadow_leaves),
+    .load_open       (shadow_open),
+    .slice_idle      (slice_idle),
+    .in_credit       (in_credit),
+    .level_done      (level_done),
+    .level_number    (),
+    .level_final     (),
+    .stripe_words    (),
+    .commit_pending  (commit_pending),
+    .commit_take     (),
+    .threshold_index (),
+    .threshold_value (threshold_value),
+    .send_now        (),
+    .send_dist       (),
+    .send_mid        (),
+    .in_valid        (),
+    .in_kind         (),
+    .in_data         (),
+    .in_last         (),
+    .cfg_valid       (),
+    .cfg_addr        (),
+    .cfg_data        ()
+  );
+
   slice_clock u_slice_clock (
     .clk        (clk),
     .port_rst_n (port_rst_n),
@@ -136,6 +169,7 @@ module stripe_dist_tb;
   int          held [8];
   int          words_left [8];
   bit          active [8];
+  bit          slow [8];
   int          end_wait [8];
   int unsigned release_at [8][$];
   int          ended;
@@ -144,6 +178,19 @@ module stripe_dist_tb;
   int          commits;
   int          words_total;
   int          headers_total;
+
+  // Handshake checks
+  int unsigned header_taken_at [$];
+  int          behind_header;
+  int          full_arrivals;
+  int          full_cycles;
+  int          shakes;
+  int          moved_at_port;
+  int          moved_at_queue;
+  bit          shake_queue;
+  logic        shadow_ready;
+  logic        shadow_leaves;
+  logic        shadow_open;
 
   function automatic void fail(string text);
     errors++;
@@ -239,6 +286,65 @@ module stripe_dist_tb;
     end
   end
 
+  // Check that no beat follows a header into the distributor
+  // The port takes the beat after a header no earlier than the edge after the header leaves for the
+  // last slice, or the beat would wait in the distributor and miss the five-cycle path.
+  always @(posedge clk) begin
+    if (u_stripe_dist.dist_valid[7] && u_stripe_dist.dist_kind[1] != u_stripe_dist.dist_kind[0] &&
+        header_taken_at.size() != 0) begin
+      void'(header_taken_at.pop_front());
+    end
+    if (pix_tvalid && pix_tready) begin
+      if (header_taken_at.size() != 0) begin
+        behind_header++;
+        fail($sformatf("beat taken at the port while the header taken at cycle %0d waits", header_taken_at[0]));
+      end
+      if (pix_tuser == 2'd1 || pix_tuser == 2'd2) begin
+        header_taken_at.push_back(cycle);
+      end
+    end
+  end
+
+  // Check that the queue's registered ready never lets a beat reach a full queue
+  // Slices return credits late in the pyramid's smallest levels, so the queue does fill there.
+  always @(posedge clk) begin
+    if (rst_n && u_stripe_dist.queue_count == 2'd3) begin
+      full_cycles++;
+      if (u_stripe_dist.beat_valid) begin
+        full_arrivals++;
+        fail("beat reached the distributor with its queue full");
+      end
+    end
+  end
+
+  // Shake the port pins, then the beat inputs of a second distributor, in the middle of a cycle
+  // Every handshake signal between the units and at the port comes from a register, so none may move.
+  // The second distributor sees the same beats at every edge, so its registers follow the first's.
+  always @(negedge clk) begin
+    logic [68:0] pins;
+    logic [69:0] port_side;
+    if (rst_n && $urandom_range(7) == 0) begin
+      shakes++;
+      pins      = {pix_tvalid, pix_tuser, pix_tlast, pix_tdata};
+      port_side = {pix_tready, beat_valid, beat_kind, beat_data, beat_last};
+      #0.05;
+      {pix_tvalid, pix_tuser, pix_tlast, pix_tdata} = ~pins;
+      #0.05;
+      if ({pix_tready, beat_valid, beat_kind, beat_data, beat_last} != port_side) begin
+        moved_at_port++;
+        fail("pix_in's ready or beat moved with the port pins inside a cycle");
+      end
+      {pix_tvalid, pix_tuser, pix_tlast, pix_tdata} = pins;
+      shake_queue = 1'b1;
+      #0.05;
+      if ({shadow_ready, shadow_leaves, shadow_open} != {beat_ready, header_leaves, load_open}) begin
+        moved_at_queue++;
+        fail("the distributor's ready or header release moved with its beat inputs inside a cycle");
+      end
+      shake_queue = 1'b0;
+    end
+  end
+
   // Slices: check every word, return credits in fill order, end each level
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -270,6 +376,7 @@ module stripe_dist_tb;
           held[k]       = 0;
           active[k]     = 1'b1;
           end_wait[k]   = 4 + k;
+          slow[k]       = in_data[36:32] >= 5'd18;
         end else if (in_kind == 2'd0) begin
           words_total++;
           held[k]++;
@@ -277,7 +384,7 @@ module stripe_dist_tb;
           if (held[k] > slots[k]) begin
             fail($sformatf("slice %0d line buffer overrun", k));
           end
-          release_at[k].push_back(cycle + 3 + $urandom_range(k * 3));
+          release_at[k].push_back(cycle + 3 + $urandom_range(k * 3) + (slow[k] ? $urandom_range(400) : 0));
         end
       end
       if (cfg_valid) begin
@@ -370,6 +477,12 @@ module stripe_dist_tb;
     end
     $display("stripe_dist_tb: %0d pixel words delivered, %0d headers, %0d cycles", words_total, headers_total,
              cycle - levels_start);
+    $display("stripe_dist_tb: %0d beats behind a header, %0d at a full queue, %0d of %0d shakes moved the port side, %0d the queue side",
+             behind_header, full_arrivals, moved_at_port, shakes, moved_at_queue);
+    $display("stripe_dist_tb: queue full in %0d cycles", full_cycles);
+    if (shakes == 0 || full_cycles == 0) begin
+      fail("the handshake checks never met a shake or a full queue");
+    end
     $display("stripe_dist_tb: %0d errors", errors);
     $finish(0);
   end
