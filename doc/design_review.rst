@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, and R7 from a unit bench. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, R7 from a unit bench and R8 from the top's first layout. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
 
 Findings
 --------
@@ -133,6 +133,11 @@ Second reading
      - serious
      - Each half takes the other domain's synchronised reset, never its pin, so a pulse that its own domain does not sample reaches neither half.
      - Unit benches ``ring_cfg`` (ring pulses between two ring edges and core pulses between two core edges, each swept over a write, and one-cycle ring resets with the cut request reaching the core two cycles late) and ``ring_node`` (both pulses at each cycle of a request).
+   * - R8
+     - On the routed top (flow of ``cbc4421``), setup missed by up to 59.9 ps at SS from ``pix_tvalid`` to the enables of ``pix_in``'s clock gates. The decode of ``pix_tuser`` lay ahead of ``pix_in``'s port register, and the distributor's take went back to the enables of ``pix_in``'s skid register in the same cycle, so no placement could keep ``pix_in`` at its west-edge pins and beside the distributor in the middle of the strip.
+     - serious
+     - The port register takes the pins unchanged, with the registered ``pix_tready`` as its enable, and the beat is decoded after it. ``stripe_dist`` takes beats into a three-entry queue, bypassed while empty, whose ready and header release come from its own registers. The input path keeps its five register stages (design plan, Sizes and margins).
+     - Unit bench ``stripe_dist`` (no beat taken behind a header, no beat into a full queue, port pins and the distributor's beat inputs shaken inside a cycle without moving a handshake signal) and ``pde_top_stub`` (every word written four cycles after the port took it); bench run ``schedule`` (level cycle counts unchanged). The top's timing after this change is not yet measured.
 
 Mutant survivors
 ----------------

@@ -190,8 +190,37 @@ Slice macro area                       3 x 361 + 12 x 702 + 2 x 1,404 = 12,318 u
 Slice starting utilisation             52.7%: (12,319 + 8,780) / 40,070 um2 of core
 Top outline                            890 x 440 um, frozen with the RTL (below)
 Setup and hold uncertainty             28 ps and 8 ps at both levels
-Stream input path                      5 cycles from the port to the slice's line buffer: port register, distributor, mid-strip register, slice input register, SRAM write
+Stream input path                      5 register stages from the port to the slice's line buffer (below)
 =====================================  ===============================================
+
+Stream input path
+^^^^^^^^^^^^^^^^^
+
+A pixel word that the port takes at edge t is written into its slice's line buffer at edge t + 4 whenever the slice has a credit, so the path has five register stages. The distributor's credits are sized for this count, and the level schedules that the bench records depend on it.
+
+====  =======================================  ======================================
+Edge  Register                                 Where it is placed
+====  =======================================  ======================================
+t     Port register in ``pix_in``              at the ``pix_*`` pins on the west edge
+t+1   Distributor register in ``stripe_dist``  middle of the strip
+t+2   Mid-strip register in ``stripe_dist``    middle of the strip
+t+3   Slice input register                     each slice's north edge
+t+4   SRAM write in ``line_buf``               inside the slice
+====  =======================================  ======================================
+
+The port register takes ``pix_*`` as they arrive. Its enable is the registered ``pix_tready``, and the only logic between the pins and a register is the valid bit of the port register and the next value of ``pix_tready``. The input delay of 380 ps leaves 941 - 380 - 28 = 533 ps for that wire and gate.
+
+The cycle from t to t + 1 holds all the decisions. ``pix_in`` tags the beat from its counts (kind, last word of a row, dropped after a reset), and ``stripe_dist`` sends it on if the beat's slices have credit, using the route that it registered for the next pixel word. A beat that can't go on waits in a three-entry queue in ``stripe_dist``, which is bypassed while it is empty, so the count stays at five. This cycle carries one wire from the west edge to the middle of the strip, about 445 um, and nothing returns in it. Every signal from ``stripe_dist`` back to ``pix_in`` (the queue's ready, the release of a waiting header and the look-ahead for a load header) comes from its registers alone. A take that went back to the enables of ``pix_in``'s registers in the same cycle would cross the strip twice, and each crossing cost about 208 ps of wire at 300 um in the top's placement trials. The 913 ps of the cycle hold one crossing and the logic at each end.
+
+Note that the same cycle also reaches the enable registers of the slice clock gates, which must open one cycle ahead of a word. These sit at each slice's clock pin, so the longest such path runs from the port register past the distributor to the clock pins of the east column of slices, about 760 um.
+
+The queue's ready is registered in ``stripe_dist`` and again as ``pix_tready``, so a beat granted by it reaches the queue three edges after the ready was formed. The ready therefore counts as already on its way one beat for the current ``pix_tready`` and one for its own current value:
+
+    ready(t + 1) = (queue entries after edge t) + pix_tready + ready + 1 <= 3
+
+With an empty queue the ready stays high and the stream runs at one beat a cycle. After a credit stall the three entries cover the three-edge round trip, so words leave again in every cycle once credits return.
+
+A header waits in the queue until the slices are ready for it, and no beat may wait behind it, because that beat would miss the five-stage path. Since ``pix_tready`` can't depend on the kind of the beat that it takes, ``pix_in`` takes one beat at a time wherever a header is due (after a reset, after the last word of a level and after the last word of a load) and holds ``pix_tready`` low while a header waits. ``stripe_dist`` flags the edge at which the header leaves, from its own state, and ``pix_tready`` rises on that edge, so the first word of a level is taken in the next cycle, as before. Outside levels and loads the port therefore takes at most one beat every two cycles.
 
 RTL freeze
 ^^^^^^^^^^
