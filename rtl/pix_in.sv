@@ -53,8 +53,8 @@ module pix_in (
   logic        header_wanted;
 
   // Port register
-  // Ready is a flip-flop, so the data enable is too. Nothing but the skid condition sits between
-  // the pins and these registers, because the input delay leaves about half the cycle.
+  // Only the valid bit has a gate between the pins and its register, and the data enable is the
+  // registered ready, because the input delay leaves about half the cycle.
   always_ff @(posedge clk) begin
     port_valid <= pix_tvalid && pix_tready;
     if (pix_tready) begin
