@@ -38,7 +38,7 @@ The stream port delays count from the mean clock arrival at the port registers, 
 Pixel and weight stream
 -----------------------
 
-A beat is transferred when ``pix_tvalid`` and ``pix_tready`` are both high at a rising edge of ``core_clk``. ``pix_tuser`` gives the kind of the beat.
+A beat is transferred when ``pix_tvalid`` and ``pix_tready`` are both high at a rising edge of ``core_clk``. ``pix_tuser`` gives the kind of the beat. Inside a level or a load the engine can take a beat in every cycle. Wherever a header is due (after a reset and after the last beat of a level or a load) it takes at most one beat every two cycles, and it holds ``pix_tready`` low while a header waits for the slices.
 
 ==============  ================  ===========================================================
 ``pix_tuser``   Kind              ``pix_tdata``
@@ -175,6 +175,8 @@ Short reset pulses:
 * A ``core_rst_n`` pulse that no rising edge of ``core_clk`` samples is likewise ignored, and the ring does not answer status 1 for it. A core reset that the core takes but that ends between two ``ring_clk`` edges can go unseen by the ring node. A request that was still raised when it ended is then answered with status 1 by the register file itself, and is not carried out after the reset.
 
 Neither reset drives a port through a combinational path from the raw reset input.
+
+At power-up, ``pix_tready``, ``det_tvalid``, ``det_tdata``, ``det_tlast`` and the ring outputs are undefined until the first core or ring reset has been synchronised, that is for the first three edges of each clock with its reset low. You must hold both resets low from power-up for longer than that and ignore the outputs until then.
 
 Meeting requests
 ----------------
