@@ -97,6 +97,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route_post.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_NEIGHBOUR_REACH = 1.0
+export ECO_ROUTE_ATTEMPTS = 4
 
 # Route repair
 # The router's whole schedule on the route stage's database (slice_route_repair.tcl)

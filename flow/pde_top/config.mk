@@ -135,6 +135,8 @@ export MAX_ROUTING_LAYER = M7
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_NEIGHBOUR_REACH = 1.0
+export ECO_ROUTE_ATTEMPTS = 4
 
 # Final
 # The slice's own GDS goes into the top's. M8 and M9 carry only the power mesh, and the platform

@@ -102,25 +102,80 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins or cells changed, and route them again
+# Take the wires off every net whose pins or cells changed, and off the nets of the cells beside
+# a new, resized or moved cell, whose pins the new neighbour can cut off. In the first trial on
+# top run 1, an untouched flip-flop's scan enable beside a hold buffer lost its access point in
+# the router's third iteration (DRT-1231).
+proc destroy_wire {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return 0 }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
 set after [net_signatures $block]
-set rerouted 0
+set changed_nets {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  lappend changed_nets $name
 }
-puts "routed_eco: $rerouted nets to route again"
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+}
+set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REACH)]
+set neighbour_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $rows $r]} continue
+    foreach other [dict get $rows $r] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { lappend neighbour_nets [$net getName] }
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique [concat $changed_nets $neighbour_nets]] {
+  incr rerouted [destroy_wire [$block findNet $name]]
+}
+puts "routed_eco: [llength $changed_nets] changed nets, wires taken off $rerouted nets"
 global_route -end_incremental
 
+# Route, and where the router still finds a pin without an access point, take the wires off that
+# pin's net as well and route again
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-log_cmd detailed_route {*}$route_args
+set log_file $::env(LOG_DIR)/5_4_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {log_cmd detailed_route {*}$route_args} message]} break
+  set pins {}
+  if {[file exists $log_file]} {
+    set file [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+  }
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "routed_eco: detailed route failed: $message"
+  }
+  set pin [string map {\\ {}} [lindex $pins end]]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { error "routed_eco: no pin $pin to free" }
+  puts "routed_eco: attempt $attempt stopped at $pin without an access point; its net is routed again"
+  destroy_wire [$iterm getNet]
+}
 if {![design_is_routed]} { error "routed_eco: the design has unrouted nets" }
 
 # Fill, connect the new cells' supplies and time the result
