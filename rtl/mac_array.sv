@@ -325,9 +325,27 @@ module mac_array #(
     end
   end
 
+  // Enable the checks once the reset has been seen
+  // From a random initial state rst_n itself is random until the reset synchroniser has been flushed.
+  // Synthesis keeps the plain rst_n, so that its netlist does not change.
+  logic check_enable;
+
+`ifdef SYNTHESIS
+  assign check_enable = rst_n;
+`else
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign check_enable = reset_seen && rst_n;
+`endif
+
   // Check that stage-1 chunks and stage-2 passes never meet
   always_ff @(posedge clk) begin
-    assert (!(rst_n && stage2_active && (|chunk_active)));
+    assert (!(check_enable && stage2_active && (|chunk_active)));
   end
 
 endmodule

@@ -591,9 +591,27 @@ module win_score #(
                 (queue2_count == 3'd0) & !scale_input_valid & !scale_valid & !read2_valid & !merge2_valid & !write2_valid &
                 !record_valid;
 
+  // Enable the checks once the reset has been seen
+  // From a random initial state rst_n itself is random until the reset synchroniser has been flushed.
+  // Synthesis keeps the plain rst_n, so that its netlist does not change.
+  logic check_enable;
+
+`ifdef SYNTHESIS
+  assign check_enable = rst_n;
+`else
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign check_enable = reset_seen && rst_n;
+`endif
+
   // Check the port rules of the score macros
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(stage1_pop && store1_valid));
       assert (!(probe_valid && (stage1_pop || store1_valid)));
       assert (!(stage1_pop && queue1_count == 4'd0));
