@@ -327,13 +327,9 @@ module mac_array #(
 
   // Enable the checks once the reset has been seen
   // From a random initial state rst_n itself is random until the reset synchroniser has been flushed.
-  // Synthesis keeps the plain rst_n, so that its netlist does not change.
-  logic check_enable;
-
-`ifdef SYNTHESIS
-  assign check_enable = rst_n;
-`else
+  // The register feeds the assertions alone, so synthesis drops it and the netlist does not change.
   logic reset_seen = 1'b0;
+  logic check_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -341,7 +337,6 @@ module mac_array #(
   end
 
   assign check_enable = reset_seen && rst_n;
-`endif
 
   // Check that stage-1 chunks and stage-2 passes never meet
   always_ff @(posedge clk) begin
