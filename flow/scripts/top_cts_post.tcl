@@ -3,17 +3,38 @@
 source $::env(FLOW_SCRIPTS)/clock_common.tcl
 set block [ord::get_db_block]
 
-# Connect the clock gates that the tree builder copied without their clock pin to their original's
-# clock net. The builder copies a listed gate (clone_N_NAME); some copies came out with the pin
-# unconnected, which left their registers unclocked.
-foreach inst [$block getInsts] {
-  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} continue
-  set clock [$inst findITerm CLK]
-  set original [$block findInst $original_name]
-  if {$clock eq "NULL" || [$clock getNet] ne "NULL" || $original eq "NULL"} continue
-  $clock connect [[$original findITerm CLK] getNet]
-  puts "top_cts_post: [$inst getName] clocked like $original_name"
+# Connect clock gates that have lost their clock pin to the clock net of a gate of the same origin.
+# The tree builder copies a listed gate (clone_N_NAME), and some copies came out with the pin
+# unconnected, which left their registers unclocked. In the trial with the stream's port cells
+# moved (2026-12-22-top-port-cells), a copy that top_cts_pre had made (NAME_splitK) came out of the
+# tree and repair stage with its clock pin unconnected too.
+proc reconnect_gate_clocks {block} {
+  set by_origin [dict create]
+  set open {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set origin [$inst getName]
+    regexp {^clone_[0-9]+_(.*)$} $origin -> origin
+    regexp {^(.*)_split[0-9]+$} $origin -> origin
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+      lappend open [list $inst $origin]
+    } elseif {![dict exists $by_origin $origin]} {
+      dict set by_origin $origin [list [$clock getNet] [$inst getName]]
+    }
+  }
+  foreach item $open {
+    lassign $item inst origin
+    if {![dict exists $by_origin $origin]} {
+      puts "top_cts_post: [$inst getName] has no clock and no gate of its origin $origin has one"
+      continue
+    }
+    lassign [dict get $by_origin $origin] net like
+    [$inst findITerm CLK] connect $net
+    puts "top_cts_post: [$inst getName] clocked like $like"
+  }
 }
+reconnect_gate_clocks $block
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -114,6 +135,8 @@ foreach name $::top_trunk_nets { set_dont_touch [get_nets $name] }
 # legalisation. The taps stay locked: freed, the legaliser moved some and left cells over 30 um
 # from any tap.
 repair_after_tree $block $::top_locked
+
+reconnect_gate_clocks $block
 
 # Fail on any unconnected cell input
 set open_inputs 0
