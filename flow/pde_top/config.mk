@@ -68,6 +68,7 @@ export TOP_PORT_STAGE_REGISTERS = u_det_merge/east_* u_det_merge/out_record* u_d
 export TOP_PORT_CONE_INPUTS = det_tready
 export TOP_PORT_CONE_DEPTH = 5
 export TOP_PORT_CONE_FANOUT = 64
+export TOP_PORT_STAGE_DEPTH = 6
 export SCAN_CHAINS = 33
 export SCAN_MAX_LENGTH = 2500
 export SLICE_CHAINS = 4

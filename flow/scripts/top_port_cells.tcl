@@ -10,7 +10,9 @@
 # - the registers named by TOP_PORT_STAGE_REGISTERS, whose enables det_tready decides (det_merge's
 #   east queue and output register), to the pin TOP_PORT_STAGE_PIN;
 # - the gates within TOP_PORT_CONE_DEPTH levels of each input in TOP_PORT_CONE_INPUTS, to that pin,
-#   through nets of at most TOP_PORT_CONE_FANOUT loads.
+#   through nets of at most TOP_PORT_CONE_FANOUT loads;
+# - then, for up to TOP_PORT_STAGE_DEPTH levels, each gate whose loads are all moved cells, beside
+#   the moved cell that it was found from.
 # Registers, clock gates and macros behind an input stay where the placer put them. Detailed
 # placement then legalises the moved cells.
 
@@ -71,6 +73,7 @@ proc port_cells_move {inst point rows} {
 
 set block [ord::get_db_block]
 set rows [port_cells_row_box $block]
+set moved [dict create]
 set moved_registers 0
 set moved_gates 0
 
@@ -94,7 +97,10 @@ foreach pattern $::env(TOP_PORT_REGISTER_OUTPUTS) {
     }
     if {$driver ne "" && [port_cells_is_register $driver]} {
       foreach inst [concat $between [list $driver]] {
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { port_cells_move $inst $point $rows }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+          port_cells_move $inst $point $rows
+          dict set moved [$inst getName] 1
+        }
       }
       incr moved_registers
     } else {
@@ -114,6 +120,7 @@ foreach pattern $::env(TOP_PORT_STAGE_REGISTERS) {
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]] || ![port_cells_is_register $inst]} continue
     port_cells_move $inst $stage_point $rows
+    dict set moved [$inst getName] 1
     incr matched
   }
   if {$matched == 0} { error "top_port_cells: no register matches $pattern" }
@@ -146,6 +153,7 @@ foreach name $::env(TOP_PORT_CONE_INPUTS) {
         if {[dict exists $seen [$inst getName]] || ![port_cells_is_gate $inst]} continue
         dict set seen [$inst getName] 1
         port_cells_move $inst $point $rows
+        dict set moved [$inst getName] 1
         incr count
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
@@ -157,4 +165,52 @@ foreach name $::env(TOP_PORT_CONE_INPUTS) {
   puts "top_port_cells: $count gates within $::env(TOP_PORT_CONE_DEPTH) levels of $name moved to its pin"
   incr moved_gates $count
 }
+# Gates that serve only moved cells, found back from the moved cells' inputs, level by level. The
+# global placer put them beside the logic that it had placed the moved cells with; left there, every
+# path through them would run out to the middle of the strip and back in one cycle (-574 ps after
+# the tree in the first run with the stage moved). Scan and clock inputs are not followed.
+# Clock gates whose registers have all moved go with them, so that their enables count as moved loads
+set moved_clock_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set all 1
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal] && ![dict exists $moved [[$load getInst] getName]]} { set all 0; break }
+  }
+  if {!$all} continue
+  port_cells_move $inst $stage_point $rows
+  dict set moved [$inst getName] 1
+  incr moved_clock_gates
+}
+puts "top_port_cells: $moved_clock_gates clock gates of moved registers moved to $::env(TOP_PORT_STAGE_PIN)"
+
+set fanin_gates 0
+for {set level 1} {$level <= $::env(TOP_PORT_STAGE_DEPTH)} {incr level} {
+  set added 0
+  foreach name [dict keys $moved] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+      set driver [port_cells_driver [$iterm getNet]]
+      if {$driver eq "" || [dict exists $moved [$driver getName]] || ![port_cells_is_gate $driver]} continue
+      set exclusive 1
+      foreach out [$driver getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $moved [[$load getInst] getName]]} { set exclusive 0 }
+        }
+      }
+      if {!$exclusive} continue
+      set box [$inst getBBox]
+      port_cells_move $driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $rows
+      dict set moved [$driver getName] 1
+      incr added
+    }
+  }
+  incr fanin_gates $added
+  if {$added == 0} break
+}
+puts "top_port_cells: $fanin_gates gates that serve only moved cells moved beside the cells they serve"
 puts "top_port_cells: $moved_registers output registers and $moved_gates input gates moved beside their pins"

@@ -1,7 +1,5 @@
 # Top scan chains through the slices
 
-# Port cells go beside their pins first, so that the chains are stitched where they will lie
-source $::env(FLOW_SCRIPTS)/top_port_cells.tcl
 source $::env(FLOW_SCRIPTS)/scan_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
