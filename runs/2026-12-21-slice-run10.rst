@@ -34,3 +34,38 @@ The slice's clock tree with estimated parasitics after the tree (``make metrics-
 .. image:: 2026-12-21-slice-run10.png
 
 The picture is ``make slice-final-image`` of run 10's routed slice.
+
+Sign-off
+--------
+
+``signoff run signoff/pde_slice.toml -j 6 --record`` on run 10 (GDS from ``make slice-final``) ran twice. The first run (28 minutes) failed only on pending rows of run 9 under which nothing failed any more (routing, LVS, parasitics, DRC and the gate-level runs); with ``signoff/pending`` brought up to date (``bc46a6f``), the second (35 minutes) gave **SIGNOFF OPEN**: 23 checks passed, 4 are open and 7 had nothing to judge. Both wrote the same 20 figures to ``runs/signoff.csv``.
+
+==============  ======  ===========================================================================
+Check           Result  What it found
+==============  ======  ===========================================================================
+routing         PASS    no open, no short, the LEF's rules hold
+lvs             PASS    metal traced to the cells' pins (the kit has no LVS deck)
+drc             PASS    88 of 440 windows; 54,179 markers in 16 rules that stock blocks break too
+parasitics      PASS
+gatesim         PASS    20 of 20: both netlists from three random starts and from all ones
+slack           OPEN    setup -66.4 ps at SS on 23 of 19,077 endpoints (``bank_arb``, ``data_nibble_hot`` to ``lane_weight``); hold +9.6 ps
+electrical      OPEN    slew over 320 ps on 21 pins at SS (worst 349.8 ps), 11 at TT, 14 at FF, on ``bank_arb``'s rerouted nets
+clocks          OPEN    clock slew 71.9 ps at TT against 60 ps on 2 of 8,635 pins; port skew passes (run 9: 70.4 ps)
+rtl             OPEN    2,552 of 8,132 registers and 282 of 1,400 macro inputs differ from the RTL; equiv passes
+power           PASS    115.8 mW over the load window (14,314 to 84,809 ns), mode func, TT
+ir              PASS    0.28% on VDD (1.98 mV), 0.28% on VSS (1.93 mV), against 0.4%, supplies ideal at the M6 pins
+coverage        PASS    lines 99.7%, branches 99.3% by the bench alone
+mutants         PASS    30 of 30 and 19 of 20 caught (one proved equivalent); by the bench alone 93.3% and 95.0%
+others          PASS    lock, placement, size, structure, grid, design, equiv, corners, bench, crossings, macros, exceptions, constrained, sdc
+==============  ======  ===========================================================================
+
+The project's scripts on the same netlist and parasitics:
+
+- ``make scan-sim-slice``: 4 chains of 2,159, 2,159, 2,159 and 2,158 flip-flops shift through the final netlist, PASS, 94 s.
+- ``make metrics-slice``: SLVT 0.59% of cells; hold buffers 1.45% of cell area (1,787 BUFx2 and 91 HB4xp67); utilisation 54.70% routed, 52.61% at the floorplan (target 54% within 2 points), PASS. The slice's clock reaches its flip-flops and SRAMs from 243.5 to 332.6 ps at SS (89.1 ps of skew inside the slice) and from 149.6 to 204.3 ps at FF (54.8 ps), PASS.
+
+Weaknesses found: the ECO stage's hold repair used 91 ``HB4xp67`` cells, which the flow's ``DONT_USE_CELLS`` bars (``*xp*``), because ``routed_eco.tcl`` does not set the flow's don't-use list in its session; the ECO's repair left setup at +6.9 ps on the route stage's parasitics, and its route of ``bank_arb``'s ripped-up nets took it to -66.4 ps, so one round on the routed result is not enough.
+
+The ``rtl`` check's ``points.txt`` lists 1,894 unpaired registers, and the names show why: the elements of unpacked register arrays (``pair_gen``'s ``list``, ``cell_hist``'s ``histogram``, ``mac_array``'s ``products``, ``bank_arb``'s ``data_nibble_hot`` and others) are named ``[0][l*W+x]`` in the synthesised netlist where the RTL names them ``[l][x]`` (``data_nibble_hot[1][0]`` is ``data_nibble_hot[0][16]`` in ``1_2_yosys.v``, 16 bits to a lane). Unpaired, they enter the registers and macro inputs that they feed as free inputs, which then differ. Whether anything beyond the names differs can't be told until they agree.
+
+Next: a second ECO round on the routed slice for ``bank_arb``'s 23 setup endpoints and 21 slew pins, with the don't-use list set; synthesis that keeps the RTL's element names of unpacked arrays (or packed arrays in the RTL, a change of form only), so that ``rtl`` can pair the registers.
