@@ -13,10 +13,10 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Throughput (bench workload, cycles a block) | at most 400 | 276 | bench `workload`, LANES 12 |
 | Selected pairs a block (bench workload) | at least 64 | 67 | bench `workload` |
 | Windows alive when a block is scored | at least 25% | 87% (19.3 windows of about 22) | bench `workload` |
-| Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.1% by the bench alone (sign-off's coverage check on slice run 9), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 9, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`) | `signoff run` on slice run 9 |
+| Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.3% by the bench alone (slice run 10), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 10, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`) | `signoff run` on slice run 10 |
 | Slice starting utilisation | 54% | 52.7% at floorplan (210.6 x 194.4 um, frozen) | `scripts/metrics/cells.py`, slice run 8 (`094a15c`) |
-| Slice timing | no negative slack | missed on the routed slice: setup -50.9 ps at SS (16 endpoints in `bank_arb`), hold -6.8 ps at FF (3 endpoints over open nets), with 1,479 router violations left; +5.4 and +10.0 ps at global route (run 8) | `signoff run` on slice run 9 (`3b61243`), `2026-12-21-slice-signoff` |
+| Slice timing | no negative slack | missed: setup -66.4 ps at SS on 23 of 19,077 endpoints in `bank_arb`; hold +9.6 ps; +5.1 ps of setup at global route | `signoff run` on slice run 10 (`a263961`), `2026-12-21-slice-run10` |
 | Top timing | no negative slack | missed on the routed top: setup -59.9 ps at SS on 11 endpoints (`pix_tvalid` to `pix_in`'s gate enables), hold -21.1 ps at FF on 49 endpoints in `det_merge`; flat timing of both levels: setup -85.9 ps at SS, hold -21.1 ps at FF | `signoff run` and `make metrics-flat` on top run 1 (`cbc4421`), `2026-12-21-top-signoff` |
 | SLVT share | at most 28% of cells | slice 0.39% (run 9), top 3.73% (run 1; the trunk, root and slice gates are SLVT) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Hold buffers | at most 10% of cell area | slice 1.91% (2,539 BUFx2, run 9), top 3.95% (1,704 cells, run 1) | `make metrics-slice`, `make metrics-top` on the routed levels |
