@@ -1,0 +1,68 @@
+Top run 2: the engine on slice run 10, to GDS and its full sign-off
+===================================================================
+
+``make top-final`` (flow of ``83e0e35`` with the port-cell moves not sourced, ``bc46a6f``; 8 threads) built the top on the views of slice run 10 (``2026-12-21-slice-run10``), written one corner a session from the routed slice. Against top run 1 it has the trunk repeaters (``TOP_TRUNK_SPAN`` 150 um) and the trunk's wire estimate from run 1's extraction, M8 and M9 straps of 1.5 um at a 5 um pitch, ``pix_in``'s port register and registered handshake (``765649d``), no exit lockup latch, the reconnection of clock gates that lose their clock pin in the tree stage, and the ECO stage on the routed top.
+
+======================  =====  =====================================================================
+Stage                   Min.   Result
+======================  =====  =====================================================================
+synthesis, floorplan    1.0
+placement               11.5   setup -2.4 ps at SS with ideal clocks
+tree                    6.0    slice clock pins at 300.1 ps (estimate), taps' registers at 546.6 to 567.1 ps mean; setup -172.5 ps on 96 endpoints (``det_merge``'s gate enables), hold +9.8 ps after 1,349 hold buffers
+global route            14.0   no overflow (6.32% of M2 to M7, 435,752 um); setup -253.9 ps on 141 endpoints, hold -127.1 ps at ``scan_lockup_13_0`` after 399 hold buffers
+detailed route          41.2   7,232, 1,056, 553, 3, 2, 2 and 0 violations
+ECO                     44.0   on the route's extraction setup -422.3 ps, hold -15.3 ps, 39 slew, capacitance and fanout violations; 6 ports buffered, 213 cells resized, 162 hold buffers; 909 nets changed and 4,445 freed; the router went 8,336, 991, 639, 7, 2 and 0; after it setup -191.3 ps, hold +8.4 ps, 78 slew, capacitance and fanout violations
+final                   8.5    GDS
+======================  =====  =====================================================================
+
+The hold miss at global route came from a lockup latch clocked through a copy of a ``cfg_regs`` clock gate that the tree builder had made (``clone_1_u_cfg_regs/_10135__split69``): the latch stands at x = 826 um beside the slice's scan input, the copy's output wire reached it 477 ps after the copy's clock at FF, and the latch's clock arrived 555 ps after that of the ``cfg_regs`` register that feeds it. On the routed top's own extraction the worst hold before the ECO was -15.3 ps, so global route's estimate of that wire was far off; sign-off's figures follow.
+
+.. image:: 2026-12-21-top-run2.png
+
+The picture is ``make top-final-image`` of run 2.
+
+Sign-off
+--------
+
+``signoff run signoff/pde_top.toml -j 10 --record`` (with ``patience = 3``) ran 48 minutes and was then stopped, before the session's end, with ``mutants`` still running (two Yosys runs on the whole engine, 18 GB each, with 32 GB of swap in use on the 47 GB machine) and ``drc`` at 210 of its 784 windows, about two hours short of the end at that rate. So the run has no verdict and wrote no row to ``runs/signoff.csv``; ``mutants``, ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` were not judged. The checks that finished:
+
+==============  ======  ===========================================================================
+Check           Result  What it found
+==============  ======  ===========================================================================
+gatesim         FAIL    only on the stale pending row of top run 1: all 20 gate-level runs passed (both netlists, three random starts and all ones)
+routing         FAIL    3 shorts on M6 between the trunk's ``trunk_mid0_out`` and three nets near x = 374 and 409 um
+lvs             FAIL    the same short (metal traced to the cells' and slices' pins; the kit has no LVS deck)
+slack           OPEN    setup -160.7 ps at SS on 81 endpoints (``stripe_dist`` to ``u_slice7``'s inputs, ``det_tready`` to ``det_merge``'s gate enables); hold -504.9 ps at FF on 41 endpoints at lockup latches
+electrical      OPEN    slew over 320 ps on 79 pins at SS, worst 2,132 ps at a copied clock gate's clock pin; capacitance on 5 repair wires
+clocks          OPEN    port skew 86.8 ps at SS (70 of 168 port registers); clock slew 60.5 ps at TT at a lockup latch
+ir              OPEN    VSS not judged (a source point on no VSS wire) and VDD 1.666% against 1.6%: ``flow/pde_top/bumps.toml`` was still that of top run 1's grid (see below)
+rtl             OPEN    2,305 of 3,836 registers and 7 of 952 macro inputs differ; the unpacked arrays' names, as in the slice
+crossings       PASS    all crossings between ``core_clk`` and ``ring_clk`` and the resets match their entries
+equiv           PASS    with ``scan_en`` and the slices' scan inputs held at 0
+structure       PASS    6 constant bits of ``det_tdata`` listed under [[allow]]
+coverage        PASS
+power, grid     PASS    each slice counted with the 115.8 mW of its own run
+others          PASS    lock, placement, size, design, parasitics, corners, constrained, exceptions, sdc, bench, macros
+==============  ======  ===========================================================================
+
+The copies of clock gates
+-------------------------
+
+Most of the timing and clock misses come from one cause. Placement's timing repair (``place_repair.tcl``, ``repair_timing -setup``, 5 cells cloned) and the repair after the tree copy clock gates as it copies any driver of a large load (``clone_1_u_cfg_regs/_10135__split69`` and 19 more). A copy comes out with its clock pin unconnected; ``top_cts_post.tcl`` connects it to the clock net of a gate of the same origin, which is by then a leaf of the tree, so the copy's clock arrives over a long unbuffered wire (2.1 ns of slew) and its registers and lockup latches are clocked up to 1,115.6 ps after the port at SS. That makes the insertion and skew figures, the electrical worst and the hold misses at ``scan_lockup_13_0`` and ``_14_0``. Next: keep the clock gates out of timing repair's cloning (``-skip_gate_cloning``, or ``dont_touch`` on the gates while it runs), so that no gate needs reconnecting.
+
+The project's own scripts on the routed engine
+----------------------------------------------
+
+- ``make scan-sim-top``: 33 chains (32 through the slices, 2,250 to 2,280 flip-flops, and one of 269 in the ring domain), 73,199 flip-flops, all shift through the final netlists with the slice's netlist in every slice, PASS, 344 s.
+- ``make reset-sim``: no control output unknown after reset, at both levels and with the top's resets released in both orders, PASS.
+- ``make metrics-top`` (sign-off's netlist and extracted parasitics of this run): SLVT 8.91% of the top's cells, hold buffers 4.41% of its cell area, channels at most 10.824 um, all PASS. The slices' clock pins at 337.8 to 352.1 ps at SS and 259.8 to 273.1 ps at FF, all eight outside the window; the top's own 3,850 registers from 539.5 to 1,115.6 ps at SS (2,151 over 600 ps, 12 over 700 ps behind the copied gates); insertion 1,115.6 ps at SS and 852.4 ps at FF against 595, skew 576.1 ps and 469.6 ps against 100, FAIL.
+- ``make metrics-flat``: setup -885.8 ps at SS (242 endpoints) and -657.4 ps at FF; hold -449.7 ps at SS and -504.9 ps at FF; 2,959 drivers without full parasitics, FAIL.
+
+IR drop with the run's own bump points
+--------------------------------------
+
+``flow/pde_top/bumps.toml`` is written by ``bump_sources.py`` from the top's floorplan, but no stage of ``make top-final`` asks for it, so the full run read the feed points of top run 1's grid. Written again from run 2's floorplan (``make flow/pde_top/bumps.toml``: 162 VDD bumps with 1,944 feed points, 136 VSS bumps with 1,632), ``signoff run signoff/pde_top.toml --only ir -j 6 --out build/signoff-ir/pde_top`` (16 minutes) read 1.56% on VDD (10.9 mV at ``u_slice6``, passes 1.6%) and 1.72% on VSS (12 mV at ``u_slice3``, misses), against 2.43% and 2.73% in top run 1. Next: make the bump file a prerequisite of the top's final stage, and feed VSS as densely as VDD.
+
+``make metrics-power`` could not build its SAIF-traced copy of the bench: Verilator 5.046 stopped with an internal error in ``V3Localize`` (``AstVarRef not under function``), and with ``-fno-localize`` with an internal fault, so the idle power ratio was not measured on this run (4.52% on top run 1, whose bench built).
+
+After the full run was stopped, ``signoff run --only drc`` was started on its own and stopped again while it was still writing its 784 window files, since it could not end within the session; ``signoff run --only mutants -j 4 --out build/signoff-mutants/pde_top`` ran on (see below if it ended).
