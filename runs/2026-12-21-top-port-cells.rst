@@ -38,7 +38,7 @@ as above, and 455 gates that serve only moved cells                     setup -5
                                                                         where ``pix_tready``'s gates had gone east
 ======================================================================  ==========================================
 
-Moved after global placement, the registers leave behind the logic that the placer had put beside them, and each path then runs to the middle of the strip and back in one cycle; the gates that serve only the moved cells are few, because most of the east stage's logic also feeds the merge register or the queues' credits. So top run 2 places as trial 1 did (the moves are not sourced), and ``top_cts_post.tcl`` keeps the reconnection of clock gates that come out of the tree without their clock pin.
+Moved after global placement, the registers leave behind the logic that the placer had put beside them, and each path then runs to the middle of the strip and back in one cycle; the gates that serve only the moved cells are few, because most of the east stage's logic also feeds the merge register or the queues' credits. So top run 2 places as trial 1 did (the moves are not sourced; the script stands in ``bc46a6f`` and was taken out of the flow after run 2), and ``top_cts_post.tcl`` keeps the reconnection of clock gates that come out of the tree without their clock pin.
 
 Registers held at their pins during global placement
 ----------------------------------------------------

@@ -65,4 +65,4 @@ IR drop with the run's own bump points
 
 ``make metrics-power`` could not build its SAIF-traced copy of the bench: Verilator 5.046 stopped with an internal error in ``V3Localize`` (``AstVarRef not under function``), and with ``-fno-localize`` with an internal fault, so the idle power ratio was not measured on this run (4.52% on top run 1, whose bench built).
 
-After the full run was stopped, ``signoff run --only drc`` was started on its own and stopped again while it was still writing its 784 window files, since it could not end within the session; ``signoff run --only mutants -j 4 --out build/signoff-mutants/pde_top`` ran on (see below if it ended).
+After the full run was stopped, ``signoff run --only drc`` was started on its own twice (``-j 8``, then ``-j 12``) and stopped both times while it still prepared its 784 windows, since at the full run's rate it could not end within the session. ``signoff run --only mutants -j 4 --out build/signoff-mutants/pde_top`` wrote its mutated netlist and started its bench runs, but its two proofs on the whole engine (Yosys, about 20 GB each, 28 GB of swap in use) wrote nothing for 20 minutes and were stopped too. So ``drc`` and ``mutants`` are still to be judged at the top. Next: run them alone, each with the machine to itself, before the next full run.

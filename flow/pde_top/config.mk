@@ -59,16 +59,6 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
-# Registers of the stream outputs, det_merge's east queue and output register, whose enables follow
-# det_tready (470 ps of input delay), and the gates behind det_tready beside their pins
-# (top_port_cells.tcl, sourced by the scan stitching)
-export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast pix_tready
-export TOP_PORT_STAGE_PIN = det_tready
-export TOP_PORT_STAGE_REGISTERS = u_det_merge/east_* u_det_merge/out_record* u_det_merge/det_t* u_det_merge/freed*
-export TOP_PORT_CONE_INPUTS = det_tready
-export TOP_PORT_CONE_DEPTH = 5
-export TOP_PORT_CONE_FANOUT = 64
-export TOP_PORT_STAGE_DEPTH = 6
 export SCAN_CHAINS = 33
 export SCAN_MAX_LENGTH = 2500
 export SLICE_CHAINS = 4
