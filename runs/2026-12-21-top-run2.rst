@@ -48,7 +48,9 @@ others          PASS    lock, placement, size, design, parasitics, corners, cons
 The copies of clock gates
 -------------------------
 
-Most of the timing and clock misses come from one cause. Placement's timing repair (``place_repair.tcl``, ``repair_timing -setup``, 5 cells cloned) and the repair after the tree copy clock gates as it copies any driver of a large load (``clone_1_u_cfg_regs/_10135__split69`` and 19 more). A copy comes out with its clock pin unconnected; ``top_cts_post.tcl`` connects it to the clock net of a gate of the same origin, which is by then a leaf of the tree, so the copy's clock arrives over a long unbuffered wire (2.1 ns of slew) and its registers and lockup latches are clocked up to 1,115.6 ps after the port at SS. That makes the insertion and skew figures, the electrical worst and the hold misses at ``scan_lockup_13_0`` and ``_14_0``. Next: keep the clock gates out of timing repair's cloning (``-skip_gate_cloning``, or ``dont_touch`` on the gates while it runs), so that no gate needs reconnecting.
+Most of the timing and clock misses come from one cause. The tree stage copies clock gates (``clone_1_u_cfg_regs/_10135__split69`` and 19 more; ``top_cts_post.tcl`` finds them before its repair). A copy comes out with its clock pin unconnected; ``top_cts_post.tcl`` connects it to the clock net of a gate of the same origin, which is by then a leaf of the tree, and the tree builder leaves the copy's output net unbuffered (``CTS-0041``, one sink), so the copy's clock arrives over a long wire (2.1 ns of slew) and its registers and lockup latches are clocked up to 1,115.6 ps after the port at SS. That makes the insertion and skew figures, the electrical worst and the hold misses at ``scan_lockup_13_0`` and ``_14_0``.
+
+A trial after the run (run 2's floorplan, 8 threads, its own work folder) held the 82 clock gates ``dont_touch`` through placement's repair: placement came out as before (setup -2.4 ps, 2 cells cloned, no copy of a gate), but the tree stage made the same copies, and with the gates also held through the repair after the tree that repair stopped at once (``ODB-0370``: it would disconnect the enable of the ``dont_touch`` copy ``clone_2_u_cfg_regs/_10135__split69``). So the copies come from the tree stage itself, as ``2026-12-21-top-clock-tree`` had found, and the change was not kept. Next: find which step of the tree stage copies the gates and turn it off there, or give each copy a leaf of its own before the repair.
 
 The project's own scripts on the routed engine
 ----------------------------------------------

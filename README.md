@@ -46,7 +46,7 @@ Closed:
 
 Open:
 - Top run 2's full sign-off has no verdict: it was stopped after 48 minutes with `mutants` (two Yosys runs of 18 GB) and `drc` (210 of 784 windows) unfinished, about two hours short; `drc`, `mutants`, `levels` and the record are not judged at the top, and `runs/signoff.csv` has no row for it (`2026-12-21-top-run2`).
-- Clock: copies of clock gates that timing repair makes in placement and after the tree come out without their clock pin and are hung on a leaf net, which clocks 12 of the top's registers and two lockup latches up to 1,115.6 ps after the port (2.1 ns of slew); that is the insertion, skew, electrical and hold miss. Without them the top's registers reach about 700 ps and the slices' pins 338 to 352 ps at SS, so insertion, skew and the window are missed as well; the slice's own tree adds up to 332.6 ps.
+- Clock: copies of clock gates that the tree stage makes (they exist before its repair, and holding the gates out of placement's repair does not stop them) come out without their clock pin and are hung on a leaf net, which clocks 12 of the top's registers and two lockup latches up to 1,115.6 ps after the port (2.1 ns of slew); that is the insertion, skew, electrical and hold miss. Without them the top's registers reach about 700 ps and the slices' pins 338 to 352 ps at SS, so insertion, skew and the window are missed as well; the slice's own tree adds up to 332.6 ps.
 - Top timing: `det_tready` (470 ps of input delay) reaches `det_merge`'s clock gate enables across the strip, and the distributor's path to a slice's inputs misses too (-160.7 ps at SS). Moving the port cells after global placement, and holding them at the pins through it, did not help (`2026-12-21-top-port-cells`); a skid register at the port or ungated enables are the next fixes.
 - Top routing: three M6 shorts at the clock trunk's middle buffer net, not reported by the router after the ECO's route.
 - Slice timing: setup -66.4 ps at SS on 23 `bank_arb` endpoints and slew on 21 pins, after the ECO's route of the congested nets; a second ECO round is next.
@@ -73,7 +73,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `ae42c26` in 19 minutes with its default threads and nothing else running, and on `a263961` and `8470d1f` in 20 and 18 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `ae42c26` in 18 minutes with its default threads and nothing else running, and on `a263961` and `8470d1f` in 20 and 18 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
