@@ -52,6 +52,40 @@ Most of the timing and clock misses come from one cause. The tree stage copies c
 
 A trial after the run (run 2's floorplan, 8 threads, its own work folder) held the 82 clock gates ``dont_touch`` through placement's repair: placement came out as before (setup -2.4 ps, 2 cells cloned, no copy of a gate), but the tree stage made the same copies, and with the gates also held through the repair after the tree that repair stopped at once (``ODB-0370``: it would disconnect the enable of the ``dont_touch`` copy ``clone_2_u_cfg_regs/_10135__split69``). So the copies come from the tree stage itself, as ``2026-12-21-top-clock-tree`` had found, and the change was not kept. Next: find which step of the tree stage copies the gates and turn it off there, or give each copy a leaf of its own before the repair.
 
+Full sign-off, second run
+-------------------------
+
+``signoff run signoff/pde_top.toml -j 14 --record`` ran again on the same layout from 04:54 to 06:11 the next morning (77 minutes), with 64 GB of swap and then 24 GB more. Its two Yosys runs for the mutants' proofs on the whole engine grew to 33 and 27 GB while the flow's slice ECO ran beside them, and swap reached 61 of 64 GB. The spread run was stopped by signal for 26 minutes, and the slice ECO for 24, so that the proof run could finish; the spread run then hit its time-out (45 minutes at ``patience = 3``), so the survivors were not tried for changes that no output uses. The verdict is **SIGNOFF FAIL**, from one item: ``drc`` passed under its pending row, which sign-off reports as a stale row. The run wrote its 22 figures to ``runs/signoff.csv``.
+
+==============  ======  ===========================================================================
+Check           Result  What it found
+==============  ======  ===========================================================================
+drc             PASS    258 rules on 784 of the die's 3,916 windows; 1,125,430 markers in 17 rules that stock blocks break too, not judged; GDS and database agree (failed only on the stale row)
+mutants         OPEN    all modules: 18 of 30 caught (60%, bar 85%); control logic: 16 of 20 (80%, bar 70%); survivors 0, 3, 5, 10, 16, 22, 23, 24, 25, 27 and 29 sit in slice instances (mostly ``u_slice1`` to ``u_slice7``), 13 in ``pix_in``'s level header word
+routing, lvs    OPEN    the same 3 M6 shorts at ``trunk_mid0_out``; the check's note: nets with a non-default rule are held to the LEF's spacing
+slack           OPEN    setup -160.7 ps at SS (81 endpoints), hold -504.9 ps at FF (41 endpoints), as in the first run
+clocks          OPEN    port skew 86.8 ps at SS (``cfg_regs``'s ``thresholds_next``), clock slew 60.5 ps at TT at ``scan_lockup_14_0``
+electrical      OPEN    79 slew pins at SS (worst 2,132 ps at a copied gate's clock pin), 5 capacitance pins at ``wire11943`` and ``wire11985``
+ir              OPEN    VSS 1.72% (12 mV at ``u_slice3``), VDD 1.56%, from the 1,632 and 1,944 bump points of run 2's grid
+rtl             OPEN    2,305 of 3,836 registers and the 7 slices' ``rst_n`` differ (unpacked array names)
+levels          OPEN    the slice's own report says OPEN
+others          PASS    lock, size, placement, structure, design, crossings, equiv, parasitics, corners, bench, coverage, constrained, exceptions, sdc, gatesim, power, grid, macros, goals
+==============  ======  ===========================================================================
+
+The shorts are the ECO's. The route stage's database has none there: the ECO took the wires off the nets beside its new cells and routed them again, and the router read the trunk's remaining wires at the layer's 32 nm width, not at their rule's 160 nm, so it put ``clknet_leaf_40_top_tap1_out``, ``u_cfg_regs/net6307`` and ``u_stripe_dist/_1369_`` 64 nm from the trunk's centre line.
+
+The worst setup path also shows an ECO fault. A wire repeater that the ECO's ``repair_design`` put on ``u_stripe_dist/in_data[11]``'s way to ``u_slice7`` is an ``HB1xp67`` (298 ps, 0.64 ns of slew into 27.5 fF), a cell that the flow bars, because the ECO script never set the flow's don't-use list. The slice ECO of run 10 used barred ``HB4xp67`` cells for hold in the same way. The 81 setup endpoints are of two kinds:
+
+=====================================================  ========  ================================================================
+Path                                                   Slack     Cause
+=====================================================  ========  ================================================================
+``u_stripe_dist/in_data[11]`` to ``u_slice7``           -160.7    one mid-strip register drives all eight slices; 946 ps of data path, with the barred repeater
+``det_tready`` to ``u_det_merge/_7680__split4/ENA``     -152.3    the gate is clocked at 441 ps, 161 ps before the port register from which the input's 470 ps count
+=====================================================  ========  ================================================================
+
+With the bump array a quarter pitch further in (the first VDD bump 12.5 um from the die's corner, so that both rails get 162 bumps, with 1,944 VDD and 1,820 VSS points), ``signoff run signoff/pde_top.toml --only ir`` read VDD 0.73% and VSS 0.67% on the same layout, worst at ``clkbuf_leaf_0_top_tap1_out``. Why the phase halves the drop was not worked out. The slices' own drop (0.28%) comes on top in both cases.
+
+
 The project's own scripts on the routed engine
 ----------------------------------------------
 
