@@ -99,6 +99,6 @@ IR drop with the run's own bump points
 
 ``flow/pde_top/bumps.toml`` is written by ``bump_sources.py`` from the top's floorplan, but no stage of ``make top-final`` asks for it, so the full run read the feed points of top run 1's grid. Written again from run 2's floorplan (``make flow/pde_top/bumps.toml``: 162 VDD bumps with 1,944 feed points, 136 VSS bumps with 1,632), ``signoff run signoff/pde_top.toml --only ir -j 6 --out build/signoff-ir/pde_top`` (16 minutes) read 1.56% on VDD (10.9 mV at ``u_slice6``, passes 1.6%) and 1.72% on VSS (12 mV at ``u_slice3``, misses), against 2.43% and 2.73% in top run 1. Next: make the bump file a prerequisite of the top's final stage, and feed VSS as densely as VDD.
 
-``make metrics-power`` could not build its SAIF-traced copy of the bench: Verilator 5.046 stopped with an internal error in ``V3Localize`` (``AstVarRef not under function``), and with ``-fno-localize`` with an internal fault, so the idle power ratio was not measured on this run (4.52% on top run 1, whose bench built).
+``make metrics-power`` could not build its SAIF-traced copy of the bench at first: Verilator 5.046 stopped with an internal error in ``V3Localize`` (``AstVarRef not under function``), and with ``-fno-localize`` with an internal fault. With tracing off in the bench file (``scripts/metrics/power_trace.vlt``) it built, but the top's units, inlined into the bench's dut, lost their traces too, so the slice clock gates went unannotated and idle read 72.2% of load (121.1 of 167.7 mW). With no module inlined as well, ``make metrics-power`` on run 2 gave 13.10 mW idle against 96.97 mW at full load for the standard cells at TT, **13.51%** (PASS against 15%), with 94.1% of the flip-flops annotated in both windows. Top run 1 had read 4.52%.
 
 After the full run was stopped, ``signoff run --only drc`` was started on its own twice (``-j 8``, then ``-j 12``) and stopped both times while it still prepared its 784 windows, since at the full run's rate it could not end within the session. ``signoff run --only mutants -j 4 --out build/signoff-mutants/pde_top`` wrote its mutated netlist and started its bench runs, but its two proofs on the whole engine (Yosys, about 20 GB each, 28 GB of swap in use) wrote nothing for 20 minutes and were stopped too. So ``drc`` and ``mutants`` are still to be judged at the top. Next: run them alone, each with the machine to itself, before the next full run.
