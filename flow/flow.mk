@@ -173,7 +173,8 @@ top-eco: top-route
 	  --outputs $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
-top-final: top-eco
+# The bump feed points are written again whenever the floorplan changes, for sign-off's drop analysis
+top-final: top-eco flow/pde_top/bumps.toml
 	$(STAGE) --name top-final --stamp $(TOP_WORK)/final.stamp \
 	  --inputs $(TOP_WORK)/eco.stamp $(TOP_CONFIG)::Final $(SCRIPTS)/top_final_pre.tcl \
 	    $(SLICE_WORK)/final.stamp \

@@ -146,8 +146,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# And off every net whose rule widens its wires. The router reads the wires that stay at the
+# layer's width whatever their rule: in top run 2 it put three rerouted nets 64 nm from the
+# centre of the trunk's 160 nm wide M6 wires, which sign-off found shorted.
+proc has_wide_rule {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} { return 0 }
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { return 1 }
+  }
+  return 0
+}
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[has_wide_rule $net]} { lappend wide_nets [$net getName] }
+}
+puts "routed_eco: [llength $wide_nets] nets with a widening rule are routed again"
+
 set rerouted 0
-foreach name [lsort -unique [concat $changed_nets $neighbour_nets]] {
+foreach name [lsort -unique [concat $changed_nets $neighbour_nets $wide_nets]] {
   incr rerouted [destroy_wire [$block findNet $name]]
 }
 puts "routed_eco: [llength $changed_nets] changed nets, wires taken off $rerouted nets"

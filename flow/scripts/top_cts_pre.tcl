@@ -199,6 +199,26 @@ foreach tap $taps {
 }
 puts "top_cts_pre: [llength $groups] buffers on $::env(TOP_GROUP_CELL) drive the top's ungated registers"
 
+# Legalise the gates, their copies and the group buffers where they stand, and lock them through
+# the tree builder. The builder moves a movable gate to the middle of its registers and copies
+# one whose registers lie in clusters apart (clone_N_NAME); in top run 2 it made 17 copies, whose
+# clock pins it left unconnected and whose outputs it did not buffer (CTS-0041), which put 1.1 ns
+# of insertion and -505 ps of hold behind them. It leaves a fixed driver alone. top_cts_post.tcl
+# frees them again for the repair's legalisation.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match top_tap*_group* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend ::top_locked $inst
+    incr held
+  }
+}
+puts "top_cts_pre: $held clock gates and group buffers legalised and locked through the tree builder"
+
 # The tree builder builds below the taps, the ring clock and those gates and group buffers whose
 # registers spread over more than TOP_DIRECT_SPAN um (half the bounding box's perimeter). The
 # others drive their few registers directly, so that they stay about one cell ahead of them, which
