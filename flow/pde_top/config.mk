@@ -36,9 +36,11 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
-# Every unit's enabled registers are gated (CLOCK_GATE_UNGATED empty). Leaving pix_in's port
-# registers ungated made the top's placement worse, not better (runs/2026-12-21-top-pix-in.rst).
-export CLOCK_GATE_UNGATED =
+# det_merge's registers are not gated: in top run 2 its gates' enables, which follow det_tready,
+# missed setup by up to 152 ps at SS, since a gate's clock arrives about 160 ps before that of the
+# port registers from which the input's budget counts. Leaving pix_in's port registers ungated
+# made the top's placement worse, not better (runs/2026-12-21-top-pix-in.rst).
+export CLOCK_GATE_UNGATED = det_merge
 export UNIT_REPORT = $(PROJECT_ROOT)/build/flow/pde_top/cells_by_unit.txt
 export SYNC_STAGES = $(OBJECTS_DIR)/sync_stages.txt
 

@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
+# The flow's barred cells stay barred here too: without this, the repairs of slice run 10 and top
+# run 2 used HB1xp67 and HB4xp67 cells, one of them a 298 ps wire repeater on top run 2's worst path
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Extract the routed wires in a session of its own, since extraction drops the router's patches
