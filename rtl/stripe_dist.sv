@@ -30,13 +30,15 @@ module stripe_dist (
   output logic [7:0]  send_dist,
   output logic [7:0]  send_mid,
 
-  output logic [7:0]  in_valid,
-  output logic [1:0]  in_kind,
-  output logic [63:0] in_data,
-  output logic [7:0]  in_last,
-  output logic        cfg_valid,
-  output logic [7:0]  cfg_addr,
-  output logic [31:0] cfg_data
+  // The mid-strip register stands twice, once in each half of the strip: [0] feeds slices 0, 1,
+  // 4 and 5, [1] slices 2, 3, 6 and 7
+  output logic [7:0]       in_valid,
+  output logic [1:0][1:0]  in_kind,
+  output logic [1:0][63:0] in_data,
+  output logic [7:0]       in_last,
+  output logic [1:0]       cfg_valid,
+  output logic [1:0][7:0]  cfg_addr,
+  output logic [1:0][31:0] cfg_data
 );
 
   localparam logic [1:0] KIND_PIXEL = 2'd0;
@@ -442,32 +444,100 @@ module stripe_dist (
     end
   end
 
-  // Mid-strip register
+  // Mid-strip register: a valid and a last bit for each slice, and the shared fields once for each
+  // half of the strip, so that each copy stands among its four slices. With one copy for all eight,
+  // top run 2 missed setup by up to 161 ps at the slices farthest from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid  <= 8'd0;
-      cfg_valid <= 1'b0;
+      in_valid <= 8'd0;
     end else begin
-      in_valid  <= dist_valid;
-      cfg_valid <= dist_cfg_valid;
+      in_valid <= dist_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (dist_valid != 8'd0) begin
+      in_last <= dist_last;
+    end
+  end
+
+  strip_stage #(.SLICES(8'b0011_0011)) u_west (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dist_valid     (dist_valid),
+    .dist_kind      (dist_kind),
+    .dist_data      (dist_data),
+    .dist_cfg_valid (dist_cfg_valid),
+    .dist_cfg_addr  (dist_cfg_addr),
+    .dist_cfg_data  (dist_cfg_data),
+    .in_kind        (in_kind[0]),
+    .in_data        (in_data[0]),
+    .cfg_valid      (cfg_valid[0]),
+    .cfg_addr       (cfg_addr[0]),
+    .cfg_data       (cfg_data[0])
+  );
+
+  strip_stage #(.SLICES(8'b1100_1100)) u_east (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dist_valid     (dist_valid),
+    .dist_kind      (dist_kind),
+    .dist_data      (dist_data),
+    .dist_cfg_valid (dist_cfg_valid),
+    .dist_cfg_addr  (dist_cfg_addr),
+    .dist_cfg_data  (dist_cfg_data),
+    .in_kind        (in_kind[1]),
+    .in_data        (in_data[1]),
+    .cfg_valid      (cfg_valid[1]),
+    .cfg_addr       (cfg_addr[1]),
+    .cfg_data       (cfg_data[1])
+  );
+
+  // Words and writes on their way to each slice, for its clock gate
+  assign send_now  = word_now | {8{cfg_now}};
+  assign send_dist = dist_valid | {8{dist_cfg_valid}};
+  assign send_mid  = in_valid | {{2{cfg_valid[1]}}, {2{cfg_valid[0]}}, {2{cfg_valid[1]}}, {2{cfg_valid[0]}}};
+
+endmodule
+
+// One half's copy of the mid-strip register's shared fields: the kind and data of the words for
+// the slices that SLICES marks, and every threshold write. A module of its own, so that synthesis
+// keeps both copies.
+module strip_stage #(
+  parameter logic [7:0] SLICES = 8'hFF
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  dist_valid,
+  input  logic [1:0]  dist_kind,
+  input  logic [63:0] dist_data,
+  input  logic        dist_cfg_valid,
+  input  logic [7:0]  dist_cfg_addr,
+  input  logic [31:0] dist_cfg_data,
+  output logic [1:0]  in_kind,
+  output logic [63:0] in_data,
+  output logic        cfg_valid,
+  output logic [7:0]  cfg_addr,
+  output logic [31:0] cfg_data
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+    end else begin
+      cfg_valid <= dist_cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((dist_valid & SLICES) != 8'd0) begin
       in_kind <= dist_kind;
       in_data <= dist_data;
-      in_last <= dist_last;
     end
     if (dist_cfg_valid) begin
       cfg_addr <= dist_cfg_addr;
       cfg_data <= dist_cfg_data;
     end
   end
-
-  // Words and writes on their way to each slice, for its clock gate
-  assign send_now  = word_now | {8{cfg_now}};
-  assign send_dist = dist_valid | {8{dist_cfg_valid}};
-  assign send_mid  = in_valid | {8{cfg_valid}};
 
 endmodule

@@ -41,13 +41,13 @@ module stripe_dist_tb;
   logic [7:0]  send_now;
   logic [7:0]  send_dist;
   logic [7:0]  send_mid;
-  logic [7:0]  in_valid;
-  logic [1:0]  in_kind;
-  logic [63:0] in_data;
-  logic [7:0]  in_last;
-  logic        cfg_valid;
-  logic [7:0]  cfg_addr;
-  logic [31:0] cfg_data;
+  logic [7:0]       in_valid;
+  logic [1:0][1:0]  in_kind;
+  logic [1:0][63:0] in_data;
+  logic [7:0]       in_last;
+  logic [1:0]       cfg_valid;
+  logic [1:0][7:0]  cfg_addr;
+  logic [1:0][31:0] cfg_data;
   logic [7:0]  busy = 8'd0;
   logic [7:0]  busy_q;
 
@@ -350,18 +350,21 @@ module stripe_dist_tb;
     cycle <= cycle + 1;
     in_credit <= 8'd0;
     for (int k = 0; k < 8; k++) begin
+      // Each slice reads the copy of the mid-strip register in its half of the strip
+      int h;
+      h = (k % 4) / 2;
       if (in_valid[k]) begin
         if (expected[k].size() == 0) begin
-          fail($sformatf("slice %0d got an extra word %h", k, in_data));
+          fail($sformatf("slice %0d got an extra word %h", k, in_data[h]));
         end else begin
           word_t want;
           want = expected[k].pop_front();
-          if (in_kind != want.kind || in_data != want.data || in_last[k] != want.last) begin
+          if (in_kind[h] != want.kind || in_data[h] != want.data || in_last[k] != want.last) begin
             fail($sformatf("slice %0d got kind %0d data %h last %0d, expected kind %0d data %h last %0d",
-                           k, in_kind, in_data, in_last[k], want.kind, want.data, want.last));
+                           k, in_kind[h], in_data[h], in_last[k], want.kind, want.data, want.last));
           end
         end
-        if (in_kind == 2'd1) begin
+        if (in_kind[h] == 2'd1) begin
           bit owns;
           int first;
           int stop;
@@ -369,15 +372,15 @@ module stripe_dist_tb;
           if (busy[k]) begin
             fail($sformatf("slice %0d got a header while busy", k));
           end
-          stripe(int'(in_data[10:0]), int'(in_data[26:16]), k, owns, first, stop);
+          stripe(int'(in_data[h][10:0]), int'(in_data[h][26:16]), k, owns, first, stop);
           row_words[k]  = owns ? stop - first : 0;
-          words_left[k] = owns ? row_words[k] * int'(in_data[26:16]) : 0;
+          words_left[k] = owns ? row_words[k] * int'(in_data[h][26:16]) : 0;
           slots[k]      = 6 * row_words[k];
           held[k]       = 0;
           active[k]     = 1'b1;
           end_wait[k]   = 4 + k;
-          slow[k]       = in_data[36:32] >= 5'd18;
-        end else if (in_kind == 2'd0) begin
+          slow[k]       = in_data[h][36:32] >= 5'd18;
+        end else if (in_kind[h] == 2'd0) begin
           words_total++;
           held[k]++;
           words_left[k]--;
@@ -387,13 +390,13 @@ module stripe_dist_tb;
           release_at[k].push_back(cycle + 3 + $urandom_range(k * 3) + (slow[k] ? $urandom_range(400) : 0));
         end
       end
-      if (cfg_valid) begin
+      if (cfg_valid[h]) begin
         cfg_writes++;
         if (active[k] || release_at[k].size() != 0) begin
           fail($sformatf("slice %0d got a threshold write while busy", k));
         end
-        if (cfg_data != (32'hC0DE0000 | 32'(cfg_addr))) begin
-          fail($sformatf("threshold write %h to %h", cfg_data, cfg_addr));
+        if (cfg_data[h] != (32'hC0DE0000 | 32'(cfg_addr[h]))) begin
+          fail($sformatf("threshold write %h to %h", cfg_data[h], cfg_addr[h]));
         end
       end
       if (release_at[k].size() != 0 && release_at[k][0] <= cycle) begin
@@ -409,7 +412,7 @@ module stripe_dist_tb;
           end_wait[k]--;
         end
       end
-      busy[k] <= in_valid[k] || cfg_valid || active[k] || release_at[k].size() != 0;
+      busy[k] <= in_valid[k] || cfg_valid[h] || active[k] || release_at[k].size() != 0;
     end
 
     // The merger reports the level once every slice has ended it
