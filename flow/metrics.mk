@@ -106,12 +106,14 @@ metrics-flat: $(METRICS_NEEDS_VIEWS)
 METRICS_BENCH = $(METRICS_OUT)/bench
 METRICS_TRACED_BENCH = $(METRICS_BENCH)/traced/Vpower_window
 
-$(METRICS_TRACED_BENCH): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) $(METRICS_SCRIPTS)/power_window.sv
+$(METRICS_TRACED_BENCH): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) $(METRICS_SCRIPTS)/power_window.sv \
+  $(METRICS_SCRIPTS)/power_trace.vlt
 	@mkdir -p $(METRICS_BENCH)/traced
 	@echo "metrics-power: building the bench with SAIF tracing"
 	@$(VERILATOR) --binary --timing --trace-saif -j $(METRICS_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module power_window --Mdir $(METRICS_BENCH)/traced -o Vpower_window \
 	  -Irtl $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) $(METRICS_SCRIPTS)/power_window.sv \
+	  $(METRICS_SCRIPTS)/power_trace.vlt \
 	  > $(METRICS_BENCH)/traced.log 2>&1 || { tail -20 $(METRICS_BENCH)/traced.log; echo "metrics-power: build failed"; exit 1; }
 
 metrics-power: $(METRICS_TRACED_BENCH) $(METRICS_NEEDS_VIEWS)
