@@ -230,8 +230,10 @@ module det_merge (
     end
   end
 
+  // Write every merged record into the free slot, even one that goes straight out, so that the
+  // slot enables don't wait for det_tready; only the pointers follow the handshake
   always_ff @(posedge clk) begin
-    if (east_push) begin
+    if (merge_valid) begin
       east_data[east_write] <= merge_data;
       east_last[east_write] <= merge_last;
     end
@@ -252,6 +254,21 @@ module det_merge (
     if (out_free && (east_count != 2'd0 || merge_valid)) begin
       out_record <= east_count != 2'd0 ? east_data[east_read] : merge_data;
     end
+  end
+
+  // Enable the check once the reset has been seen
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // Check that a merged record always finds a free slot
+  // The credits hold merge, queue and output register to EAST_SLOTS records, and the output
+  // register is empty only with the queue empty.
+  always_ff @(posedge clk) begin
+    assert (!(reset_seen && rst_n && merge_valid && east_count == 2'd3));
   end
 
   // Put back the record bits that are always zero
