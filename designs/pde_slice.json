@@ -58,7 +58,7 @@
       "+test=ring",
       "+test=reload",
       "+test=pyramid",
-      "+test=thresholds", "+test=schedule"
+      "+test=thresholds", "+test=schedule", "+test=slices"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,8 +49,104 @@ def case_schedule(folder):
     return case
 
 
+# Slices: a frame that all eight slices score, then one that slice 4 ends behind a full merger.
+# Stage-1 weights of at most 6 keep every stage-1 sum below T2, so a slice that compared a stage-1
+# sum with T2 in place of its own T1[r] would drop every window. The strong noise makes a wrong
+# pixel, bin or neighbour move the block values.
+SLICES_WIDE = (256, 68)
+SLICES_FULL = (192, 64)
+SLICES_STAGE1_WEIGHT = 6
+SLICES_NOISE = 20.0
+SLICES_SURVIVAL = 0.98
+SLICES_ATTEMPTS = 40
+SLICES_SLICE7_DETECTIONS = 3
+SLICES_FULL_SLICE = 4
+SLICES_FULL_OTHERS = 6
+
+
+def slice_scores(image, w1, w2, t1):
+    level = model.score_level(image, 0, True, w1, w2, t1, -(1 << 31))
+    return [[(model.unpack_record(r)["x"], model.unpack_record(r)["score"]) for r in s.records] for s in level.slices]
+
+
+def wide_threshold(scores, stage1_max):
+    """T2 above every stage-1 sum at which every slice reports and slice 7 reports three windows, or None."""
+    if not all(scores) or len(scores[7]) < SLICES_SLICE7_DETECTIONS:
+        return None
+    seventh = sorted((score for _, score in scores[7]), reverse=True)
+    high = min(min(max(score for _, score in own) for own in scores), seventh[SLICES_SLICE7_DETECTIONS - 1])
+    return (stage1_max + 1 + high) // 2 if stage1_max < high else None
+
+
+def full_threshold(scores):
+    """T2 at which slice 4's last window is its third and last detection, behind enough records of the
+    other slices to fill the merger, or None."""
+    first, owned = model.owned_windows(SLICES_FULL[0], SLICES_FULL_SLICE)
+    last_x = 4 * (first + owned - 1)
+    ranked = sorted((score for _, score in scores[SLICES_FULL_SLICE]), reverse=True)
+    last = [score for x, score in scores[SLICES_FULL_SLICE] if x == last_x]
+    if len(ranked) < 3 or not last or last[0] < ranked[2]:
+        return None
+    t2 = ranked[3] + 1 if len(ranked) > 3 else ranked[2]
+
+    # Count the other slices' detections left of slice 4's first one, which reach the merger first
+    stripe = model.stripe_width(SLICES_FULL[0])
+    start = min((x - stripe * SLICES_FULL_SLICE) // 4 for x, score in scores[SLICES_FULL_SLICE] if score >= t2)
+    others = sum(1 for k, own in enumerate(scores) if k != SLICES_FULL_SLICE
+                 for x, score in own if score >= t2 and (x - stripe * k) // 4 < start)
+    return t2 if others >= SLICES_FULL_OTHERS else None
+
+
+def case_slices(folder):
+    case = gen_cases.Case("slices", 1111)
+    rng = case.rng
+
+    # Draw weights and a wide level until every slice reports in it
+    for attempt in range(SLICES_ATTEMPTS):
+        w1 = rng.integers(-SLICES_STAGE1_WEIGHT, SLICES_STAGE1_WEIGHT + 1, (model.BLOCK_POSITIONS, model.VALUES))
+        w2 = rng.integers(-7, 8, (model.BLOCK_POSITIONS, model.PAIRS))
+        w1 = w1.astype(np.int64)
+        w2 = w2.astype(np.int64)
+        wide = gen_cases.synthetic_image(rng, *SLICES_WIDE, noise=SLICES_NOISE)
+        s1, _ = gen_cases.window_scores([wide], w1, w2)
+        t1 = gen_cases.spread_thresholds(s1, SLICES_SURVIVAL)
+        wide_t2 = wide_threshold(slice_scores(wide, w1, w2, t1), int(s1.max()))
+        if wide_t2 is not None:
+            break
+    else:
+        raise AssertionError(f"no weights in {SLICES_ATTEMPTS} attempts let every slice report")
+    case.notes.append(f"T2 {wide_t2} above every stage-1 sum (at most {int(s1.max())}) at draw {attempt + 1}")
+
+    # Draw the full level until slice 4 ends it behind a full merger
+    for attempt in range(SLICES_ATTEMPTS):
+        full = gen_cases.synthetic_image(rng, *SLICES_FULL, noise=SLICES_NOISE)
+        full_t2 = full_threshold(slice_scores(full, w1, w2, t1))
+        if full_t2 is not None:
+            break
+    else:
+        raise AssertionError(f"no full level in {SLICES_ATTEMPTS} attempts")
+    case.notes.append(f"full level at draw {attempt + 1}")
+
+    # Send the wide frame as level 21 and the full one as level 10, which set each bit of the level field once
+    case.load_weights(w1, w2)
+    case.thresholds(t1, wide_t2)
+    case.frame([wide], first_level=21)
+    case.drain()
+
+    # Hold det_tready from the last row, so that slice 4's last record waits at its port when it ends the level
+    case.write(model.REG_T2_NEXT, full_t2)
+    case.write(model.REG_COMMIT, 1)
+    hold = {gen_cases.last_row_beat(full): lambda: case.mark(gen_cases.MARK_HOLD_READY)}
+    case.frame([full], first_level=10, inserts={0: hold})
+    case.mark(gen_cases.MARK_RELEASE_READY)
+    case.drain()
+    case.read(model.REG_DETECTIONS)
+    return case
+
+
 CASES = {
     "schedule": case_schedule,
+    "slices": case_slices,
 }
 
 

@@ -6,7 +6,7 @@ BENCH_OUT ?= build/bench
 BENCH_RTL ?= $(filter-out %_tb.sv,$(wildcard rtl/*.sv))
 BENCH_MACROS ?= $(wildcard tb/macros/*.sv)
 BENCH_SOURCES ?= tb/pde_top_tb.sv
-BENCH_RUNS := smoke workload backpressure core_reset ring_reset ring reload pyramid thresholds schedule
+BENCH_RUNS := smoke workload backpressure core_reset ring_reset ring reload pyramid thresholds schedule slices
 BENCH_PERIOD_NS ?= 0.941
 RUN ?= all
 
