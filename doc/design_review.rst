@@ -174,3 +174,61 @@ The slice's mutant check drew seven mutants that the first nine bench runs did n
      - Every block outside column 0 is mispredicted. Caught by ``schedule`` and ``slice_ports``.
 
 Mutants 17, 20, 21, 95 and 108 move only the cycles in which records leave and credits return. ``schedule`` and ``slice_ports`` therefore compare the cycles of each level, from its header or the end of the previous level to its end-of-level record, with the counts that the RTL gives at 12 lanes. The counts are kept in ``tb/bench_cases.py`` and ``tests/unit/gen_slice_cases.py``, and a change of the slice's block schedule must update them together with the RTL.
+
+The top's mutant check on the RTL of ``3b5e69f``, before the mid-strip register was split, caught 18 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic. Most survivors lie in slices other than ``u_slice0``, and no bench run had given slice 7 a window. The bench run ``slices`` was added for them. Its first frame is 256 pixels wide, so slice 7 owns three window columns, and every slice reports detections. Its stage-1 weights are small enough that T2 lies above every stage-1 sum, so a slice that compares a stage-1 sum with T2 drops every window. Its second frame holds ``det_tready`` low from the last row, and slice 4's last window is its third detection, so that record waits at the slice's port while the slice ends the level. Run on the check's own mutated netlist in every bench run, the bench with ``slices`` catches 21 of the 30 and 17 of the 20. Eight of the nine left over all modules change no output, so no test can bring this draw above 22 of 30 against sign-off's bar of 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome and test
+   * - 0
+     - ``pair_gen`` of ``u_slice0``: bit 3 of ``sequence_length`` reads 1 where lane 8 is flagged for row segment 4.
+     - Equivalent. The flag changes only where a pass starts in a row of at most four pairs. At most ten pairs are then left, and lane 8 holds one of them only where row segment 4 starts beyond it, so the flag changes only on lanes without a pair.
+   * - 3
+     - ``line_buf`` of ``u_slice7``: a read of macro 1 that an input word displaces is dropped instead of repeated.
+     - The cell takes the bytes of the macro's previous read. Caught by ``slices`` (slice 7's window at x 224 of level 21 reports a wrong score).
+   * - 5
+     - ``bank_arb`` of ``u_slice5``: bit 0 of one bank's row map reads 1.
+     - Equivalent. The word rows of a pass never fall with the lane, and the pass's first row is read in its first cycle with every bank enabled, so row 0 is never the row of a later cycle.
+   * - 10
+     - ``win_score`` of ``u_slice1``: the stage-1 score macro is enabled in every cycle.
+     - Equivalent. Write enable and address are unchanged, and the read data is used only in the cycle after a read that the original also makes.
+   * - 13
+     - ``pix_in``: bit 2 of the word count reads 0 while no level is open.
+     - Equivalent. The count is 0 whenever no level is open, since reset and the end of a level clear it.
+   * - 16
+     - ``grad_bin`` of ``u_slice7``: one lane folds with gy > 1 in place of gy > 0.
+     - A pixel with gy = 1 and gx < 0 falls into the mirrored bin. Caught by ``slices`` (slice 7's window at x 224 of level 21 reports a wrong score).
+   * - 22
+     - ``mac_array`` of ``u_slice6``: stage-1 weight macro 0 is enabled in every cycle.
+     - Equivalent, as mutant 10. The read data is registered only in the two cycles after a window's reads.
+   * - 23
+     - ``line_buf`` of ``u_slice5``: ``word_small`` loads in every cycle except READ_SETUP instead of in READ_SETUP alone.
+     - Equivalent. ``next_column`` does not change from the cycle before READ_SETUP to the end of the cell's reads, so the register holds the same word whenever it is read.
+   * - 24
+     - ``slice_ctrl`` of ``u_slice0``: bit 5 of ``current_column`` reads 0 where the next block's column is formed.
+     - From block column 32 on, the prefetch predicts the wrong block, and stage 1 runs on every valid window of the next block. Only the time changes, and only in a level at least 897 pixels wide. Not caught. In a trial level of 897 x 64 with every window dropped at row 3, each of the two mispredicted blocks of a row lies in at most two windows, and the level took 29,068 cycles with and without the mutant. At 897 x 124 the mutant adds 116 cycles to 99,734, but that level alone takes 9.4 s of the 40 s that all runs may take, so the mutant stays a survivor.
+   * - 25
+     - ``slice_ctrl`` of ``u_slice1``: ``load_remaining`` never counts down.
+     - Equivalent. ``pix_in`` counts the load's words, so a slice gets exactly the header's length of data words, and the count matters only after the last of them, until the next load header sets it again.
+   * - 27
+     - ``slice_ctrl`` of ``u_slice5``: bit 3 of ``load_remaining`` reads 1 except at a load header.
+     - Equivalent, as mutant 25. The count can't reach 0 before the load's last word.
+   * - 29
+     - ``slice_ctrl`` of ``u_slice4``: the end-of-level request no longer waits for the record register to empty.
+     - The end-of-level record overwrites a detection that waits at the port. Caught by ``slices`` (level 10, the detection at x 116 is missing).
+   * - 91
+     - ``pair_gen`` of ``u_slice6``: ``reach[4]`` no longer compares the row length.
+     - Equivalent, as mutant 0. It moves the next pass's start only for a pass that starts in a row of at most four pairs, which is the window's last pass.
+   * - 99
+     - ``mac_array`` of ``u_slice7``: the window sum accumulates in every cycle.
+     - Equivalent. Outside the tokens every lane's operands are zero, so the tree adds zero, and each window starts again at its first token.
+   * - 102
+     - ``slice_ctrl`` of ``u_slice6``: the address compare of T1[7] is inverted.
+     - T1[7] takes every other threshold write and ends as T2. In ``pyramid``, the only earlier run that gives slice 6 windows, T2 lay below T1[7], and none of the windows that were kept then became a detection. Caught by ``slices`` (slice 6 drops every window at row 7, and its six detections of level 21 are missing).
+   * - 103
+     - ``cell_hist`` of ``u_slice2``: ``phase`` resets to another value.
+     - Equivalent. ``phase`` is read only in CELL_BUSY, which is reached only after a level start, and a level start sets it.
