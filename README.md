@@ -35,7 +35,7 @@ Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the integration notes.
 - The bit-exact reference model, which counts 88,244 scored blocks a frame for the busiest slice.
 - The RTL of every unit of both levels, with 19 unit testbenches and a port-level slice bench, frozen at `7a0073a` with the outline derived in `doc/plan.rst` (RTL freeze).
-- The top-level testbench: ten runs, all passing on the RTL in about 35 s together, with coverage above 99% at both levels and the mutant bars met at the slice with one equivalent survivor.
+- The top-level testbench: eleven runs, all passing on the RTL in 30.7 s together (`make sim`; 19.4 s in sign-off's bench check), with the top's coverage at 99.8% of lines and 98.9% of branches and the mutant bars met at the slice with one equivalent survivor.
 - Constraints by level and mode, with written proofs for the flow's `scan_en` bounds (`doc/plan.rst`, Clocks and resets).
 - A ring or core reset pulse that falls between two edges of its own clock is ignored by both halves of the register handshake (review finding R7).
 - The slice's detailed route: with the SRAMs on the M4 track grid (lower edges on multiples of 2.16 um), slice run 10 routed to 475 violations in `bank_arb`'s logic, and the ECO stage's route took it to none; sign-off's routing, lvs, drc (88 of 440 windows), parasitics and gate-level checks pass on it (`2026-12-21-slice-run10`).
@@ -45,6 +45,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
+- The top's mutant check on the RTL of `3b5e69f` caught 18 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic. The bench run `slices` catches four of the survivors (21 of 30 and 17 of 20 on that draw); eight of the nine left over all modules change no output, and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`). The run `slices` has not yet run at gate level.
 - Top run 2's full sign-off has no verdict: it was stopped after 48 minutes with `mutants` (two Yosys runs of 18 GB) and `drc` (210 of 784 windows) unfinished, about two hours short; `drc`, `mutants`, `levels` and the record are not judged at the top, and `runs/signoff.csv` has no row for it (`2026-12-21-top-run2`).
 - Clock: copies of clock gates that the tree stage makes (they exist before its repair, and holding the gates out of placement's repair does not stop them) come out without their clock pin and are hung on a leaf net, which clocks 12 of the top's registers and two lockup latches up to 1,115.6 ps after the port (2.1 ns of slew); that is the insertion, skew, electrical and hold miss. Without them the top's registers reach about 700 ps and the slices' pins 338 to 352 ps at SS, so insertion, skew and the window are missed as well; the slice's own tree adds up to 332.6 ps.
 - Top timing: `det_tready` (470 ps of input delay) reaches `det_merge`'s clock gate enables across the strip, and the distributor's path to a slice's inputs misses too (-160.7 ps at SS). Moving the port cells after global placement, and holding them at the pins through it, did not help (`2026-12-21-top-port-cells`); a skid register at the port or ungated enables are the next fixes.
