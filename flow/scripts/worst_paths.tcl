@@ -5,7 +5,7 @@ set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "3_pla
 load_design $stage.odb $stage.sdc
 # Functional mode as sign-off times it: scan enable held low, whatever the flow's SDC leaves free
 set_case_analysis 0 [get_ports scan_en]
-if {$stage eq "3_place"} { estimate_parasitics -placement } else { estimate_parasitics -global_routing }
+if {$stage in {3_place 4_cts}} { estimate_parasitics -placement } else { estimate_parasitics -global_routing }
 
 # The unit of a pin is the first level of its instance's hierarchical name; ports and the
 # level's own cells belong to (top).
@@ -32,3 +32,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_p
 close $report
 report_worst_slack -max
 report_tns
+
+# Write out the worst path in full
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/worst_path.txt
