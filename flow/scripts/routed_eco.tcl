@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
+# The flow's barred cells stay barred here too: without this, the repairs of slice run 10 and top
+# run 2 used HB1xp67 and HB4xp67 cells, one of them a 298 ps wire repeater on top run 2's worst path
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Extract the routed wires in a session of its own, since extraction drops the router's patches
@@ -146,8 +149,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# And off every net whose rule widens its wires. The router reads the wires that stay at the
+# layer's width whatever their rule: in top run 2 it put three rerouted nets 64 nm from the
+# centre of the trunk's 160 nm wide M6 wires, which sign-off found shorted.
+proc has_wide_rule {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} { return 0 }
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { return 1 }
+  }
+  return 0
+}
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[has_wide_rule $net]} { lappend wide_nets [$net getName] }
+}
+puts "routed_eco: [llength $wide_nets] nets with a widening rule are routed again"
+
 set rerouted 0
-foreach name [lsort -unique [concat $changed_nets $neighbour_nets]] {
+foreach name [lsort -unique [concat $changed_nets $neighbour_nets $wide_nets]] {
   incr rerouted [destroy_wire [$block findNet $name]]
 }
 puts "routed_eco: [llength $changed_nets] changed nets, wires taken off $rerouted nets"
