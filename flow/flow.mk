@@ -137,7 +137,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(STAGE) --name top-place --stamp $(TOP_WORK)/place.stamp \
-	  --inputs $(TOP_WORK)/floorplan.stamp $(TOP_CONFIG)::Placement $(SCRIPTS)/top_scan_stitch.tcl \
+	  --inputs $(TOP_WORK)/floorplan.stamp $(TOP_CONFIG)::Placement $(SCRIPTS)/top_port_cells.tcl $(SCRIPTS)/top_scan_stitch.tcl \
 	    $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/place_checks.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place

@@ -61,6 +61,14 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+# Registers of the stream outputs, and det_merge's output stage, whose enables follow det_tready
+# (470 ps of input delay), held beside their pins for global placement (top_port_cells.tcl) and
+# freed after it (top_scan_stitch.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_cells.tcl
+export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast pix_tready
+export TOP_PORT_STAGE_PIN = det_tready
+export TOP_PORT_STAGE_REGISTERS = u_det_merge/east_read* u_det_merge/east_count* u_det_merge/out_record* u_det_merge/det_t* u_det_merge/freed*
+export TOP_PORT_ANCHOR_WIDTH = 12
 export SCAN_CHAINS = 33
 export SCAN_MAX_LENGTH = 2500
 export SLICE_CHAINS = 4

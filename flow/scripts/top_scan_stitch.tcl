@@ -2,6 +2,11 @@
 
 source $::env(FLOW_SCRIPTS)/scan_common.tcl
 set block [ord::get_db_block]
+
+# Free the port registers that top_port_cells.tcl held beside their pins for global placement
+if {![info exists ::top_port_anchored]} { error "scan: top_port_cells.tcl held no port registers" }
+foreach name $::top_port_anchored { [$block findInst $name] setPlacementStatus PLACED }
+puts "scan: [llength $::top_port_anchored] port registers freed for legalisation"
 set dbu [$block getDbUnitsPerMicron]
 
 # Check the RTL's scan ports against the chain count
