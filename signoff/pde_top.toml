@@ -3,8 +3,8 @@
 include = ["signoff/pde_top.limits.toml", "flow/pde_top/bumps.toml"]
 design = "designs/pde_top.json"
 # The engine is eight slices of 70,000 cells under a top with its own 20,000: every tool's time-out
-# three times the default
-patience = 3
+# five times the default (at three, the mutants' spread run on top run 2 timed out after 45 minutes)
+patience = 5
 
 [files]
 synth = "build/flow/pde_top/results/asap7/pde_top/base/1_2_yosys.v"

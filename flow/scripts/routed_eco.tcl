@@ -79,8 +79,16 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] \
-    -buffer_name eco_port_[incr port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] \
+      -buffer_name eco_port_[incr port_buffers]
+  } else {
+    # An output's buffer drives the port alone: insert_buffer -net would put it ahead of the
+    # driver's other loads too (slice run 11: a BUFx2 ahead of 27 fF on the det_data register's
+    # internal fanout, setup -42.6 ps to slice_ctrl)
+    insert_buffer -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] -buffer_name eco_port_[incr port_buffers]
+  }
   puts "routed_eco: buffer at port [$bterm getName]"
 }
 puts "routed_eco: $port_buffers ports buffered"
