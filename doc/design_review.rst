@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, R7 from a unit bench and R8 from the top's first layout. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
+The plan's review before any design work read only the requirements and the plan. Each finding below is a failing case worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, R7 from a unit bench, R8 from the top's first layout, and R9 and R10, the RTL changes after the freeze, from the top's later runs. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
 
 Findings
 --------
@@ -138,6 +138,16 @@ Second reading
      - serious
      - The port register takes the pins unchanged, with the registered ``pix_tready`` as its enable, and the beat is decoded after it. ``stripe_dist`` takes beats into a three-entry queue, bypassed while empty, whose ready and header release come from its own registers. The input path keeps its five register stages (design plan, Sizes and margins).
      - Unit bench ``stripe_dist`` (no beat taken behind a header, no beat into a full queue, port pins and the distributor's beat inputs shaken inside a cycle without moving a handshake signal) and ``pde_top_stub`` (every word written four cycles after the port took it); bench run ``schedule`` (level cycle counts unchanged). The top's timing after this change is not yet measured.
+   * - R9
+     - Top run 2's sign-off missed setup by 160.7 ps at SS from ``stripe_dist``'s mid-strip register to ``u_slice7``'s inputs: one copy of the register's shared fields (word, kind, last) fed all eight slices, from the middle of the strip to both ends of it.
+     - serious
+     - The shared fields stand once in each half of the strip (module ``strip_stage``, kept by synthesis): the west copy feeds slices 0, 1, 4 and 5, the east copy slices 2, 3, 6 and 7. The register stages and cycle counts are unchanged (``4895929``).
+     - Unit bench ``stripe_dist`` (each slice's word checked against its half's copy; it fails with slice 7 left out of the east copy's mask); the top bench, the slice bench and the top's coverage.
+   * - R10
+     - Top run 3's placement (``a212765``'s parent, ``det_merge`` ungated) missed setup by 98 ps from ``det_tready`` (470 ps of input delay) to the enables of ``det_merge``'s east queue: a merged record that left at once was not written into the queue, so each slot's write enable waited for ``det_tready``.
+     - serious
+     - Every merged record is written into the queue's free slot, also one that goes straight out, so the slot enables come from registers only (``a212765``).
+     - Assertion in ``det_merge`` that a written slot is free (seen to fail with one credit too many); the top bench's eleven runs.
 
 Mutant survivors
 ----------------

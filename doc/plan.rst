@@ -227,6 +227,8 @@ RTL freeze
 
 The RTL of both levels is frozen at commit ``7a0073a`` with ``LANES`` = 12. A later change to it needs a reason from a report, a review finding or a failing test, and is recorded in the design review.
 
+The RTL has changed three times since the freeze, each for a reason recorded in the design review: the assertions' enable (``a263961``, which synthesis drops, so the netlist is unchanged), the mid-strip register of ``stripe_dist`` split into one copy for each half of the strip (``4895929``, R9, from top run 2's sign-off) and ``det_merge``'s queue written on every merge (``a212765``, R10, from top run 3's placement). None of them changes a port, a cycle count or the slice, so the outlines below stand.
+
 The slice outline follows from the starting utilisation. It was set from the first synthesis at 12 lanes, about 9,000 um2 of cells after scan, which with the 12,319 um2 of the 17 macros asks for about 39,500 um2 of core at 54%. At the aspect of about 1.08, with some room, on whole sites (0.054 um) and rows (0.27 um), the core was made 208.44 x 192.24 um (40,070 um2). The frozen RTL has 8,780 um2 of standard cells at the floorplan (``scripts/metrics/cells.py`` on the floorplan of ``094a15c``), which is 52.7%, within the two points that the floorplan check allows, so the outline is kept. A 1.08 um margin on every side gives the outline of 210.6 x 194.4 um.
 
 The channels follow from the top's power grid. The grid's straps repeat every 5.4 um, and a channel of two strap pitches (10.8 um) is the widest whole number of pitches under the 12 um limit. Each slice's x is then rounded to the M5 pitch (0.048 um), so that the slice's pins lie on the top's tracks, which makes the channels 10.776 to 10.824 um. They hold no logic, only the wires from the north pins down the middle channel. The strip between the rows is 40.5 um (150 rows), enough for the top's logic at the top's placement density.
