@@ -12,13 +12,13 @@ pde_slice,core_area_um2,40070.5
 pde_slice,die_area_um2,40940.6
 pde_slice,excepted_endpoints,0
 pde_slice,exceptions,2
-pde_slice,hold_slack_ns,0.00935
+pde_slice,hold_slack_ns,0.009521
 pde_slice,period_ns,0.941
 pde_slice,power_mw,115.81
-pde_slice,setup_slack_ns,-0.042634
+pde_slice,setup_slack_ns,-0.012456
 pde_slice,synth_cells,70074
 pde_slice,timed_endpoints,38276
-pde_slice,wire_length_um,555353
+pde_slice,wire_length_um,555194
 pde_top,bench_alive_pct,87
 pde_top,bench_alive_windows,19
 pde_top,bench_block_cycles,276

@@ -19,4 +19,5 @@ Run                                         Level      Stage reached        WNS 
 2026-12-21-top-signoff (run 1)              pde_top    GDS                  -59.9     -354.5      -21.1   0 (6.1%)             0       3,141
 2026-12-21-slice-run10 (run 10)             pde_slice  GDS, sign-off OPEN   -66.4     -619.7      +9.6    0 (24.8%)            0       9,598
 2026-12-21-top-run2 (run 2)                 pde_top    GDS, sign-off FAIL   -160.7    -7,045      -504.9  0 (6.3%)             0       n/a
+2026-12-22-slice-run12-top-run3 (run 12)    pde_slice  GDS, sign-off OPEN   -12.5     -12.5       +9.5    0 (24.8%)            0       9,596
 ==========================================  =========  ===================  ========  ==========  ======  ===================  ======  ==============
