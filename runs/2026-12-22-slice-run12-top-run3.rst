@@ -54,10 +54,13 @@ placement               8.5    68 port registers held beside their pins for glob
 tree                    2.9    setup +2.1 ps, hold +9.6 ps after 681 hold buffers, TNS 0
 global route            17.7   no overflow (6.27% of M2 to M7, 448,212 um); repair ended at -111.0 ps on one endpoint, ``u_pix_in``'s ``pix_tready`` register, after 180 hold buffers
 detailed route          106.0  7,997, 1,224, 831, 40, 16, 10, 9, 9 and 0 violations; 403,566 um
-ECO                     n/a    on the route's extraction before the repair: setup -52.4 ps (TNS -668.3 ps), hold -13.1 ps, 44 slew, capacitance and fanout violations; 6 ports buffered; 615 nets changed and 2,669 freed, 9 of them nets with a widening rule; not yet ended
+ECO                     47.3   on the route's extraction before the repair: setup -52.4 ps (TNS -668.3 ps), hold -13.1 ps, 44 slew, capacitance and fanout violations; 6 ports buffered; 615 nets changed and 2,669 freed, 9 of them nets with a widening rule; the router went 6,575, 828 and then stopped with ``DRT-1231`` (a pin without an access point); the stage failed
 ======================  =====  =====================================================================
 
 Holding the registers of ``det_tdata``, ``det_tvalid``, ``det_tlast`` and ``pix_tready`` beside their pins, and ``det_merge``'s east queue and output register beside ``det_tready``, through global placement, took the paths from ``det_tready`` (470 ps of input delay) from -156.3 ps at global route on run 3's first try to no miss. The one path left at global route is new: ``pix_tready``'s register held at the west-edge pin lies far from the logic in ``stripe_dist`` that decides it. The next run should leave ``pix_tready`` out of ``TOP_PORT_REGISTER_OUTPUTS``.
 
 The detailed route took 106 minutes, against 41 in run 2: its four iterations on guide tiles each took 7.5 minutes on one thread for 10 to 16 violations, and the ninth, on stubborn tiles, cleared them.
 
+The ECO stopped without a database. Its router stopped in its third iteration with ``DRT-1231`` at ``u_cfg_regs/thresholds\[3\]\[6\]$_SDFFCE_PN0P_/SI``, which the ECO is written to mend by taking the wires off that pin's net and routing again; but it looked the pin up with the backslashes taken out of the name, and the database names that instance with its brackets escaped, so the lookup found nothing and the stage ended with an error (``routed_eco: no pin ... to free``). A lookup on the top's placed database found the pin under the name as the router printed it and not under the plain one, and ``routed_eco.tcl`` now tries the printed name first. The top therefore has no routed database, GDS or sign-off from run 3; its last full sign-off is still that of top run 2. A new ECO takes about 50 minutes and the top's sign-off 77 more, which did not fit in what was left of the session.
+
+Next: run the top's ECO again on run 3's route stage (the route stage's stamp holds, so ``make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7`` starts at the ECO), then the picture, the routed slice's views (``make slice-abstract``) and the top's full sign-off with the machine to itself; take ``pix_tready`` out of the anchored registers in the run after.

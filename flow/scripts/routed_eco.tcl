@@ -199,8 +199,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
     error "routed_eco: detailed route failed: $message"
   }
-  set pin [string map {\\ {}} [lindex $pins end]]
+  # The router prints the pin as the database names it, brackets escaped (top run 3's ECO stopped
+  # here when the escapes were stripped); the plain name is tried second
+  set pin [lindex $pins end]
   set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
   if {$iterm eq "NULL"} { error "routed_eco: no pin $pin to free" }
   puts "routed_eco: attempt $attempt stopped at $pin without an access point; its net is routed again"
   destroy_wire [$iterm getNet]
