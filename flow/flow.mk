@@ -107,6 +107,20 @@ slice-abstract: slice-$(SLICE_ABSTRACT_FROM)
 	  $(SLICE_ORFS) ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) RUN_SCRIPT=$(SCRIPTS)/slice_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract run
 
+# The routed slice's views, which the top's ECO, its final stage, its sign-off and its metrics read,
+# whichever stage the top was placed and routed on: the tree stage's views carry more clock latency
+# than the routed slice's, which can hide hold misses at the top ('signoff help closing')
+SLICE_VIEWS_FINAL = $(SLICE_WORK)/abstract_final
+.PHONY: slice-views-final
+slice-views-final: slice-final
+	$(STAGE) --name slice-views-final --stamp $(SLICE_WORK)/views_final.stamp \
+	  --inputs $(SLICE_WORK)/final.stamp $(SLICE_SDC) $(SCRIPTS)/slice_abstract.tcl \
+	  --outputs $(SLICE_VIEWS_FINAL)/pde_slice.lef $(SLICE_VIEWS_FINAL)/pde_slice_ss.lib \
+	    $(SLICE_VIEWS_FINAL)/pde_slice_tt.lib $(SLICE_VIEWS_FINAL)/pde_slice_ff.lib -- \
+	  $(FLOW_PYTHON) $(SCRIPTS)/each.py --vary ABSTRACT_CORNER WC TC BC -- \
+	  $(SLICE_ORFS) ABSTRACT_DIR=$(SLICE_VIEWS_FINAL) ABSTRACT_STAGE=6_final RUN_SCRIPT=$(SCRIPTS)/slice_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_final run
+
 # pde_top
 TOP_WORK = $(FLOW_WORK)/pde_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pde_top/base
@@ -164,22 +178,23 @@ top-route: top-grt
 	  --outputs $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair slew, setup and hold on the extracted routed top, route the touched nets again and fill;
-# the result replaces the route stage's copy of its filled database
+# Repair slew, setup and hold on the extracted routed top, with the routed slice's views, route the
+# touched nets again and fill; the result replaces the route stage's copy of its filled database
 .PHONY: top-eco
-top-eco: top-route
+top-eco: top-route slice-views-final
 	$(STAGE) --name top-eco --stamp $(TOP_WORK)/eco.stamp \
 	  --inputs $(TOP_WORK)/route.stamp $(TOP_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl $(SCRIPTS)/routed_extract.tcl \
+	    $(SLICE_WORK)/views_final.stamp \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- \
-	  $(TOP_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	  $(TOP_ORFS_CORNERS) SLICE_ABSTRACT=$(SLICE_VIEWS_FINAL) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 # The bump feed points are written again whenever the floorplan changes, for sign-off's drop analysis
 top-final: top-eco flow/pde_top/bumps.toml
 	$(STAGE) --name top-final --stamp $(TOP_WORK)/final.stamp \
 	  --inputs $(TOP_WORK)/eco.stamp $(TOP_CONFIG)::Final $(SCRIPTS)/top_final_pre.tcl \
-	    $(SLICE_WORK)/final.stamp \
+	    $(SLICE_WORK)/views_final.stamp \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS_CORNERS) do-finish do-gds
+	  $(TOP_ORFS_CORNERS) SLICE_ABSTRACT=$(SLICE_VIEWS_FINAL) do-finish do-gds
 
 # Pictures and path reports of the placed levels
 .PHONY: slice-image top-image slice-final-image top-final-image slice-paths top-paths

@@ -8,7 +8,7 @@ METRICS_CASES = tests/cases/metrics
 
 FLOW_SLICE_RESULTS = build/flow/pde_slice/results/asap7/pde_slice/base
 FLOW_TOP_RESULTS = build/flow/pde_top/results/asap7/pde_top/base
-METRICS_SLICE_VIEWS = build/flow/pde_slice/abstract
+METRICS_SLICE_VIEWS = build/flow/pde_slice/abstract_final
 METRICS_SLICE_SDC = constraints/pde_slice_func.sdc
 METRICS_TOP_SDC = constraints/pde_top_func.sdc
 

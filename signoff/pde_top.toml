@@ -71,9 +71,9 @@ load_ff = 10
 
 [[macro]]
 name = "pde_slice"
-lef = "build/flow/pde_slice/abstract/pde_slice.lef"
+lef = "build/flow/pde_slice/abstract_final/pde_slice.lef"
 gds = "build/flow/pde_slice/results/asap7/pde_slice/base/6_final.gds"
-lib = { slow = "build/flow/pde_slice/abstract/pde_slice_ss.lib", typical = "build/flow/pde_slice/abstract/pde_slice_tt.lib", fast = "build/flow/pde_slice/abstract/pde_slice_ff.lib" }
+lib = { slow = "build/flow/pde_slice/abstract_final/pde_slice_ss.lib", typical = "build/flow/pde_slice/abstract_final/pde_slice_tt.lib", fast = "build/flow/pde_slice/abstract_final/pde_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -92,8 +92,11 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route_post.tcl
 
 # ECO
-# One round on the routed slice, timed with its extracted wires (routed_eco.tcl). Slice run 9 left
-# 46 pins over the slew limit, setup at -50.9 ps and four scan ports without a buffer.
+# Rounds on the routed slice, each timed with its extracted wires (routed_eco.tcl). Slice run 9 left
+# 46 pins over the slew limit, setup at -50.9 ps and four scan ports without a buffer; in run 12 one
+# round left 45 slew pins on the nets that it routed again, and one setup path at -12.5 ps, so a
+# second round repairs on the first one's extraction while anything is left.
+export ECO_ROUNDS = 2
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R

@@ -63,9 +63,10 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 # Registers of the stream outputs, and det_merge's output stage, whose enables follow det_tready
 # (470 ps of input delay), held beside their pins for global placement (top_port_cells.tcl) and
-# freed after it (top_scan_stitch.tcl)
+# freed after it (top_scan_stitch.tcl). pix_tready's register is left free: held at its west pin, far
+# from stripe_dist's logic, it missed setup by 111 ps after global route in top run 3.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_cells.tcl
-export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast pix_tready
+export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast
 export TOP_PORT_STAGE_PIN = det_tready
 export TOP_PORT_STAGE_REGISTERS = u_det_merge/east_read* u_det_merge/east_count* u_det_merge/out_record* u_det_merge/det_t* u_det_merge/freed*
 export TOP_PORT_ANCHOR_WIDTH = 12
@@ -140,8 +141,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ECO
-# One round on the routed top, timed with its extracted wires. The flow's own repair sees only
-# estimated wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF).
+# Rounds on the routed top, each timed with its extracted wires. The flow's own repair sees only
+# estimated wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF). A
+# second round starts only if the first leaves a limit broken or slack negative.
+export ECO_ROUNDS = 2
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
