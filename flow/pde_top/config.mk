@@ -63,10 +63,11 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 # Registers of the stream outputs, and det_merge's output stage, whose enables follow det_tready
 # (470 ps of input delay), held beside their pins for global placement (top_port_cells.tcl) and
-# freed after it (top_scan_stitch.tcl). pix_tready's register is left free: held at its west pin, far
-# from stripe_dist's logic, it missed setup by 111 ps after global route in top run 3.
+# freed after it (top_scan_stitch.tcl). pix_tready's register stays held although it missed setup by
+# 111 ps after global route in top run 3: with it free, pix_in's logic moved and global route's repair
+# stalled at -158 ps on stripe_dist's route_targets, with 194 endpoints failing (top run 4's first try).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_cells.tcl
-export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast
+export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast pix_tready
 export TOP_PORT_STAGE_PIN = det_tready
 export TOP_PORT_STAGE_REGISTERS = u_det_merge/east_read* u_det_merge/east_count* u_det_merge/out_record* u_det_merge/det_t* u_det_merge/freed*
 export TOP_PORT_ANCHOR_WIDTH = 12
