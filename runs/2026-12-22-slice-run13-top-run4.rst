@@ -1,0 +1,68 @@
+Slice run 13 and top run 4
+==========================
+
+The machine came back with an empty build folder again, so both levels were built from nothing on the flow of ``c254014``. Three changes since runs 12 and 3 bear on them:
+
+- The ECO runs up to two rounds (``ECO_ROUNDS = 2``). A second round repairs on the first one's extraction, and starts only while slew, capacitance or fanout limits are broken or slack is negative.
+- The top's ECO, final stage, sign-off and metrics read the routed slice's views (``make slice-views-final`` into ``build/flow/pde_slice/abstract_final``), whichever views the top was placed and routed on. ``signoff help closing`` warns that the tree stage's views can hide hold at the top. Here the routed views differ little from the tree stage's: ``det_valid``'s clock to output at FF is 266.0 ps against 268.6 ps, and ``in_data[0]``'s hold 130.8 ps against 136.7 ps.
+- The ECO's retry after ``DRT-1231`` looks the pin up under the name as the router prints it (``255d6dd``).
+
+The slice ran with 8 threads, and the top beside it with 7 on the slice's tree-stage views (``make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7``).
+
+Slice run 13
+------------
+
+=========================  ===========  ============================================================
+Stage                      Minutes      Result
+=========================  ===========  ============================================================
+synthesis                  2.1          70,074 cells, as runs 10 to 12
+floorplan                  0.5          52.61% starting utilisation
+placement                  8.7
+clock tree                 2.0          setup +5.4 ps, hold +9.8 ps after repair
+global route               7.9          no overflow, 678,246 um
+detailed route             82.0         554,424 um, second pass ended at the same 475 violations as runs 10 to 12
+ECO, round 1               about 60     as run 12: before, setup -14.3 ps and 104 slew, capacitance and fanout violations; 15 ports buffered; 300 nets changed and 2,924 rerouted; after, setup -12.46 ps, hold +9.52 ps, 45 violations
+ECO, round 2               about 26     36 nets changed and 398 rerouted, router from 2,583 to 0 violations; after, setup +11.98 ps, hold +9.92 ps, 42 violations
+final                      3.8          GDS
+=========================  ===========  ============================================================
+
+The run repeated run 12 through the first ECO round, which shows that the flow repeats exactly at a fixed thread count. The ECO took 86 minutes against 31 in run 12 because it shared the machine with the top's detailed route.
+
+The second round closed setup. Its repair saw the last ``bank_arb`` path at -12.5 ps on extracted wires and fixed it. It did not fix the slew misses. They sit on three buffered nets in ``bank_arb`` with 27 to 35 loads each (``net13511`` behind ``wire13516``, a ``BUFx12f``, ``net7946`` behind a ``BUFx5`` and ``net11002`` behind a ``BUFx6f``). ``repair_design`` times a changed net on estimated wires, and on those these nets pass, so neither round touches them. The extracted slews reach 355 ps against 320. A larger slew margin for the ECO, or sizing from the extracted slews, is the next fix.
+
+.. image:: 2026-12-22-slice-run13.png
+
+The picture is ``make slice-final-image`` of run 13.
+
+``signoff run signoff/pde_slice.toml -j 6 --record`` (38 minutes, beside the top's ECO) passed 23 checks. Its verdict was **SIGNOFF FAIL**, but only because ``pde_slice:slack`` still stood in ``signoff/pending`` while slack passed. That row has been removed.
+
+==============  ======  ===========================================================================
+Check           Result  What it found
+==============  ======  ===========================================================================
+slack           PASS    setup +12.0 ps at SS, hold +9.9 ps (failed only on the stale pending row)
+electrical      OPEN    slew over 320 ps on 42 pins at SS, 38 at TT and 40 at FF, worst 355.3 ps at ``u_bank_arb/_18783_/B1``
+clocks          OPEN    clock slew 71.8 ps at TT on 2 of 8,635 clock pins (``u_bank_arb/data_second[75]``), as in runs 11 and 12
+rtl             OPEN    2,552 of 8,132 registers and 282 of 1,400 macro inputs differ, from the unpacked arrays' names (see below)
+drc             PASS    88 of the 440 windows
+mutants         PASS    93.3% of all and 95.0% of control mutants by the bench alone
+others          PASS    lock, placement, size, structure, design, grid, crossings, lvs, parasitics, corners, equiv, coverage, exceptions, constrained, sdc, bench, routing, macros, power, ir, gatesim
+==============  ======  ===========================================================================
+
+The project's scripts on run 13: ``make scan-sim-slice`` shifted through all 4 chains (2,159, 2,159, 2,159 and 2,158 flip-flops). ``make metrics-slice`` gave these figures:
+
+==============================  ============================
+Figure                          Run 13
+==============================  ============================
+SLVT share of cells             0.61%
+hold buffers                    1.43% of cell area (1,888)
+utilisation                     52.61% at start, 54.70% routed
+slice latency at SS             243.5 to 332.4 ps
+slice skew at SS and FF         88.9 ps and 54.6 ps
+==============================  ============================
+
+Array names and the rtl check
+-----------------------------
+
+read_slang turns each unpacked register array into a Yosys memory. Synthesis's memory pass then joins the element writes into wide ports, and ``opt_mem_widen`` folds the whole array into one word. For example, ``logic [15:0] data_nibble_hot [12]`` becomes one 192-bit word whose flip-flops are named ``data_nibble_hot[0][0]`` to ``[0][191]``, so sign-off's rtl check can't pair them with the RTL's ``[l][x]``. The same pass's ``memory_dff`` also moves a register that follows an array read into the read port.
+
+A trial outside the flow ran synth's coarse steps by hand with ``memory -nowiden -nordff`` in place of synth's memory pass. On the slice's netlist from that synthesis, ``signoff run --only rtl`` passed all 7 items, with 2 of 27,508 points resting on random runs. The slice had 70,740 cells and the same 81 clock gates. At the top, though, that synthesis left 22 of the 56 clock gates out. An array element with a reset got its reset ahead of its enable, which ``clockgate`` can't gate, and that took 512 of ``cfg_regs``'s ``thresholds_next`` flip-flops off their gates. Running ``opt_dff -nosdff`` on the memory's flip-flops kept all 56 gates, and the top's rtl check then fell to 1 difference in 4,246 registers. That one is ``answer_cmd[7]``, which only ever loads 1 and so is held at 1 by synthesis. On the slice, however, the same step brought 2,688 differing registers back (``win_score``'s ``queue1_*``, ``slice_ctrl``'s ``alive_windows``). Neither variant is in the flow yet. The next step is to apply the ``opt_dff`` step only to the arrays that have a reset.

@@ -2,9 +2,9 @@
 
 Mandalay-PDE is the pedestrian detection engine of an automotive front-camera SoC. Eight identical stripe slices (`pde_slice`, hardened once and placed eight times) extract gradient histograms and score every 24 x 64 window of the scaler's image pyramid in two SVM stages (HOG, then Sparse FIND). A shared top (`pde_top`) cuts each row into stripes, broadcasts weight loads, carries the configuration ring, gates the slice clocks and merges the detections into one stream. The engine is implemented in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
-![Routed slice, run 12](runs/2026-12-22-slice-run12.png) ![Routed top, run 2](runs/2026-12-21-top-run2.png)
+![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 2](runs/2026-12-21-top-run2.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 12 (flow of `63eb72d`, from an empty build) is routed with no violation, and its full sign-off ends **SIGNOFF OPEN**: 23 checks pass, and slack (-12.5 ps on one endpoint), electrical, clocks and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run12-top-run3.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 3 (flow of `63eb72d`, on slice run 12's views after its tree) met setup at placement (+0.2 ps) and after the tree (+2.1 ps, hold +9.6 ps), global-routed with no overflow and detail-routed with no violation, but its ECO stopped on a pin-name lookup (fixed in `255d6dd`), so it has no GDS or sign-off yet (`runs/2026-12-22-slice-run12-top-run3.rst`). The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
+The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off passes 23 checks and leaves electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl open as rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 3 (flow of `63eb72d`, on slice run 12's views after its tree) met setup at placement (+0.2 ps) and after the tree (+2.1 ps, hold +9.6 ps), global-routed with no overflow and detail-routed with no violation, but its ECO stopped on a pin-name lookup (fixed in `255d6dd`), so it has no GDS or sign-off yet (`runs/2026-12-22-slice-run12-top-run3.rst`). The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Selected pairs a block (bench workload) | at least 64 | 67 | bench `workload` |
 | Windows alive when a block is scored | at least 25% | 87% (19.3 windows of about 22) | bench `workload` |
 | Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.3% by the bench alone (slice runs 10 and 12), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 10, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 18 of 30 and 16 of 20 (top run 2) | `signoff run` on slice run 12 and top run 2 |
-| Slice starting utilisation | 54% | 52.61% at the floorplan (210.6 x 194.4 um, frozen), 54.69% routed | `make metrics-slice`, slice run 12 |
-| Slice timing | no negative slack | missed: setup -12.5 ps at SS on 1 of 19,077 endpoints in `bank_arb`; hold +9.5 ps; +5.1 ps of setup at global route | `signoff run` on slice run 12 (`63eb72d`), `2026-12-22-slice-run12-top-run3` |
+| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 18 of 30 and 16 of 20 (top run 2) | `signoff run` on slice run 13 and top run 2 |
+| Slice starting utilisation | 54% | 52.61% at the floorplan (210.6 x 194.4 um, frozen), 54.70% routed | `make metrics-slice`, slice run 13 |
+| Slice timing | no negative slack | met: setup +12.0 ps at SS, hold +9.9 ps (sign-off's slack check passes) | `signoff run` on slice run 13 (`c254014`), `2026-12-22-slice-run13-top-run4` |
 | Top timing | no negative slack | missed on the routed top: setup -160.7 ps at SS on 81 endpoints (`stripe_dist` to a slice's inputs, `det_tready` to `det_merge`'s gate enables), hold -504.9 ps at FF on 41 endpoints at lockup latches; flat timing of both levels: setup -885.8 ps at SS, hold -504.9 ps at FF | `signoff run` and `make metrics-flat` on top run 2 (`bc46a6f`), `2026-12-21-top-run2` |
-| SLVT share | at most 28% of cells | slice 0.60% (run 12), top 8.91% (run 2) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Hold buffers | at most 10% of cell area | slice 1.43% (run 12), top 4.41% (run 2) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| SLVT share | at most 28% of cells | slice 0.61% (run 13), top 8.91% (run 2) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| Hold buffers | at most 10% of cell area | slice 1.43% (run 13), top 4.41% (run 2) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Slice latency window at its clock pin | every instance inside 240 to 300 ps (SS), 140 to 200 ps (FF) | missed: all eight outside, pins at 337.8 to 352.1 ps at SS and 259.8 to 273.1 ps at FF | `make metrics-top` on top run 2 |
 | Clock insertion, port to any clock pin | at most 595 ps | missed: 1,115.6 ps at SS (852.4 ps at FF), through copies of `cfg_regs`'s clock gates; the top's other registers reach about 700 ps | `make metrics-top` on top run 2 |
-| Skew across both levels | at most 100 ps | missed: 576.1 ps at SS and 469.6 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 12) | `make metrics-top` on top run 2, `make metrics-slice` on slice run 12 |
+| Skew across both levels | at most 100 ps | missed: 576.1 ps at SS and 469.6 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 13) | `make metrics-top` on top run 2, `make metrics-slice` on slice run 13 |
 | Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 2 |
-| Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 12), top 2,250 to 2,280 through the slices and 269 in the ring domain (33 chains, 73,199 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 12, `make scan-sim-top` on top run 2 |
+| Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 13), top 2,250 to 2,280 through the slices and 269 in the ring domain (33 chains, 73,199 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 13, `make scan-sim-top` on top run 2 |
 | Idle standard-cell power | at most 15% of full load | 13.51% on top run 2, with no module inlined in the traced bench | `make metrics-power` on top run 2 (`9a832e1`) |
-| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 12, supplies ideal at its M6 pins; 0.28% on run 10); top 0.73% on VDD and 0.67% on VSS with the bump array's new phase (162 bumps a rail), on top run 2's layout | `signoff run` on slice run 12, `signoff run --only ir` on top run 2 |
-| Cells a slice (estimate) | about 26,000; sign-off ceiling 52,000 | 70,074 after synthesis, LANES 12 (sign-off's size check passed) | slice run 12 |
+| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 13, supplies ideal at its M6 pins; 0.28% on run 10); top 0.73% on VDD and 0.67% on VSS with the bump array's new phase (162 bumps a rail), on top run 2's layout | `signoff run` on slice run 13, `signoff run --only ir` on top run 2 |
+| Cells a slice (estimate) | about 26,000; sign-off ceiling 52,000 | 70,074 after synthesis, LANES 12 (sign-off's size check passed) | slice run 13 |
 
 ## What is closed and what is open
 
@@ -50,8 +50,8 @@ Open:
 - Clock: copies of clock gates that the tree stage makes (they exist before its repair, and holding the gates out of placement's repair does not stop them) come out without their clock pin and are hung on a leaf net, which clocks 12 of the top's registers and two lockup latches up to 1,115.6 ps after the port (2.1 ns of slew); that is the insertion, skew, electrical and hold miss. Without them the top's registers reach about 700 ps and the slices' pins 338 to 352 ps at SS, so insertion, skew and the window are missed as well; the slice's own tree adds up to 332.6 ps. Run 3 locks the gates and group buffers through the tree stage, and its tree made no copies; its clock figures wait for its GDS.
 - Top timing on the last signed-off top (run 2): `det_tready` (470 ps of input delay) reached `det_merge`'s clock gate enables across the strip, and the distributor's path to a slice's inputs missed too (-160.7 ps at SS). Run 3 carries the fixes (R9, R10, `det_merge` ungated, its output stage held beside `det_tready` through global placement), which met setup through the tree stage; they are not yet judged by sign-off.
 - Top routing: three M6 shorts at the clock trunk's middle buffer net, not reported by the router after the ECO's route. Run 3's ECO routes the nets with a widening rule again (9 nets), so that the router sees the trunk at its width; not yet judged.
-- Slice timing: setup -12.5 ps at SS on one `bank_arb` endpoint, slew over the limit on 45 pins and clock slew on 2 clock pins at TT, all on `bank_arb`'s nets that the ECO routed again (slice run 12); a second ECO round is next.
-- Sign-off's `rtl` check at both levels: synthesis names the elements of unpacked register arrays `[0][l*W+x]` where the RTL names them `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top: 2,305 of 3,836).
+- Slice electrical and clocks: slew over the limit on 42 pins of three high-fanout `bank_arb` nets, which the ECO's `repair_design` passes on estimated wires, and clock slew on 2 clock pins at TT (slice run 13).
+- Sign-off's `rtl` check at both levels: read_slang makes each unpacked register array a memory, and synthesis's memory pass folds it into one word named `[0][l*W+x]` where the RTL names `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top: 2,305 of 3,836). Mapping the arrays element by element passed the check on a trial slice netlist but dropped 22 of the top's 56 clock gates; it is not in the flow yet (`runs/2026-12-22-slice-run13-top-run4.rst`).
 - The slice is 2.7 times the estimated cell count (70,074 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
 - The tool traps met are in the run records: `GRT-0228` with a wide spacing in the trunk's rule, `DRT-0073` with the slices off the top's tracks, `DRT-0206` and `DRT-1231` in the slice's route, `GPL-0304` on a small fence, the router keeping `-droute_end_iter` from one call to the next and repeating the same 475 violations for 60 iterations, and a Verilator internal error on the SAIF-traced bench.
 
@@ -82,7 +82,7 @@ runs the checks that continuous integration runs: the model's self-test, the uni
 | `make unit` | runs every unit testbench |
 | `make coverage` | line and branch coverage of both levels from every bench |
 | `make slice-place`, `make top-place` | the flow of each level through placement (`slice-cts`, `slice-grt`, `slice-final` and the same for the top go further) |
-| `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` | the top on the slice's views after its tree, beside a slice run (the top's stages otherwise wait for the routed slice) |
+| `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` | the top placed and routed on the slice's views after its tree, beside a slice run; its ECO, final stage, sign-off and metrics read the routed slice's views (`make slice-views-final`) |
 | `make scan-sim-slice`, `make scan-sim-top`, `make reset-sim` | the scan shift simulation of each level's final netlist, and the four-state reset simulation |
 | `make metrics-slice`, `make metrics-top`, `make metrics-flat`, `make metrics-power` | cell mix, hold buffers, utilisation, channels, clock insertion and skew, flat timing and idle power |
 | `make signoff` | each level to GDS, the sign-off command, then the project's own checks (hours; not in CI) |
