@@ -34,18 +34,18 @@ The second round closed setup. Its repair saw the last ``bank_arb`` path at -12.
 
 The picture is ``make slice-final-image`` of run 13.
 
-``signoff run signoff/pde_slice.toml -j 6 --record`` (38 minutes, beside the top's ECO) passed 23 checks. Its verdict was **SIGNOFF FAIL**, but only because ``pde_slice:slack`` still stood in ``signoff/pending`` while slack passed. That row has been removed.
+``signoff run signoff/pde_slice.toml -j 6 --record`` (38 minutes, beside the top's ECO) passed 23 checks. Its verdict was **SIGNOFF FAIL**, but only because ``pde_slice:slack`` still stood in ``signoff/pending`` while slack passed. With that row removed, ``signoff run signoff/pde_slice.toml -j 4`` ran again on the same layout (56 minutes, at low priority beside the top's ECO) and gave **SIGNOFF OPEN**, with 25 checks passed, the record check among them (22 figures within 2% of ``runs/signoff.csv``):
 
 ==============  ======  ===========================================================================
 Check           Result  What it found
 ==============  ======  ===========================================================================
-slack           PASS    setup +12.0 ps at SS, hold +9.9 ps (failed only on the stale pending row)
+slack           PASS    setup +12.0 ps at SS, hold +9.9 ps
 electrical      OPEN    slew over 320 ps on 42 pins at SS, 38 at TT and 40 at FF, worst 355.3 ps at ``u_bank_arb/_18783_/B1``
 clocks          OPEN    clock slew 71.8 ps at TT on 2 of 8,635 clock pins (``u_bank_arb/data_second[75]``), as in runs 11 and 12
 rtl             OPEN    2,552 of 8,132 registers and 282 of 1,400 macro inputs differ, from the unpacked arrays' names (see below)
 drc             PASS    88 of the 440 windows
 mutants         PASS    93.3% of all and 95.0% of control mutants by the bench alone
-others          PASS    lock, placement, size, structure, design, grid, crossings, lvs, parasitics, corners, equiv, coverage, exceptions, constrained, sdc, bench, routing, macros, power, ir, gatesim
+others          PASS    lock, placement, size, structure, design, grid, crossings, lvs, parasitics, corners, equiv, coverage, exceptions, constrained, sdc, bench, routing, macros, power, ir, gatesim, record
 ==============  ======  ===========================================================================
 
 The project's scripts on run 13: ``make scan-sim-slice`` shifted through all 4 chains (2,159, 2,159, 2,159 and 2,158 flip-flops). ``make metrics-slice`` gave these figures:

@@ -4,7 +4,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 2](runs/2026-12-21-top-run2.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off passes 23 checks and leaves electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl open as rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 3 (flow of `63eb72d`, on slice run 12's views after its tree) met setup at placement (+0.2 ps) and after the tree (+2.1 ps, hold +9.6 ps), global-routed with no overflow and detail-routed with no violation, but its ECO stopped on a pin-name lookup (fixed in `255d6dd`), so it has no GDS or sign-off yet (`runs/2026-12-22-slice-run12-top-run3.rst`). The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
+The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 3 (flow of `63eb72d`, on slice run 12's views after its tree) met setup at placement (+0.2 ps) and after the tree (+2.1 ps, hold +9.6 ps), global-routed with no overflow and detail-routed with no violation, but its ECO stopped on a pin-name lookup (fixed in `255d6dd`), so it has no GDS or sign-off yet (`runs/2026-12-22-slice-run12-top-run3.rst`). The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
 
 ## Targets
 
