@@ -6,6 +6,10 @@ design = "designs/pde_top.json"
 # five times the default (at three, the mutants' spread run on top run 2 timed out after 45 minutes)
 patience = 5
 
+# The routed slice's views; CI's early run on the synthesised top passes the placed slice's
+[vars]
+slice_views = "build/flow/pde_slice/abstract_final"
+
 [files]
 synth = "build/flow/pde_top/results/asap7/pde_top/base/1_2_yosys.v"
 odb = "build/flow/pde_top/results/asap7/pde_top/base/6_final.odb"
@@ -71,9 +75,9 @@ load_ff = 10
 
 [[macro]]
 name = "pde_slice"
-lef = "build/flow/pde_slice/abstract_final/pde_slice.lef"
+lef = "$slice_views/pde_slice.lef"
 gds = "build/flow/pde_slice/results/asap7/pde_slice/base/6_final.gds"
-lib = { slow = "build/flow/pde_slice/abstract_final/pde_slice_ss.lib", typical = "build/flow/pde_slice/abstract_final/pde_slice_tt.lib", fast = "build/flow/pde_slice/abstract_final/pde_slice_ff.lib" }
+lib = { slow = "$slice_views/pde_slice_ss.lib", typical = "$slice_views/pde_slice_tt.lib", fast = "$slice_views/pde_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
