@@ -231,6 +231,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {![design_is_routed]} { error "routed_eco: the design has unrouted nets" }
 
+  # Stop on violations that the router left
+  # Its last iteration can end with violations and no error: top run 4's first round ended at 693.
+  set file [open $log_file]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $file]]
+  close $file
+  if {![llength $counts]} { error "routed_eco: no violation count from the router in $log_file" }
+  set left [lindex $counts end]
+  if {$left > 0} { error "routed_eco: the router left $left violations (5_eco_drc.rpt)" }
+
   # Fill, connect the new cells' supplies and time the result
   filler_placement $::env(FILL_CELLS)
   global_connect
