@@ -66,3 +66,31 @@ Array names and the rtl check
 read_slang turns each unpacked register array into a Yosys memory. Synthesis's memory pass then joins the element writes into wide ports, and ``opt_mem_widen`` folds the whole array into one word. For example, ``logic [15:0] data_nibble_hot [12]`` becomes one 192-bit word whose flip-flops are named ``data_nibble_hot[0][0]`` to ``[0][191]``, so sign-off's rtl check can't pair them with the RTL's ``[l][x]``. The same pass's ``memory_dff`` also moves a register that follows an array read into the read port.
 
 A trial outside the flow ran synth's coarse steps by hand with ``memory -nowiden -nordff`` in place of synth's memory pass. On the slice's netlist from that synthesis, ``signoff run --only rtl`` passed all 7 items, with 2 of 27,508 points resting on random runs. The slice had 70,740 cells and the same 81 clock gates. At the top, though, that synthesis left 22 of the 56 clock gates out. An array element with a reset got its reset ahead of its enable, which ``clockgate`` can't gate, and that took 512 of ``cfg_regs``'s ``thresholds_next`` flip-flops off their gates. Running ``opt_dff -nosdff`` on the memory's flip-flops kept all 56 gates, and the top's rtl check then fell to 1 difference in 4,246 registers. That one is ``answer_cmd[7]``, which only ever loads 1 and so is held at 1 by synthesis. On the slice, however, the same step brought 2,688 differing registers back (``win_score``'s ``queue1_*``, ``slice_ctrl``'s ``alive_windows``). Neither variant is in the flow yet. The next step is to apply the ``opt_dff`` step only to the arrays that have a reset.
+
+Top run 4
+---------
+
+Top run 4 repeats top run 3 through the detailed route, on the same flow for those stages. Its first try freed ``pix_tready``'s register from the anchoring, since run 3's global route had left its one miss there (-111.0 ps). With that register free, ``pix_in``'s logic moved. The tree stage's repair then ended at -63.7 ps against run 3's +2.1 ps, and global route's repair stalled at -158 ps on 194 endpoints. The misses were ``stripe_dist``'s ``route_targets`` and gate enables, launched by ``pix_in``'s registers. Those registers sit behind a gate on the tap with six delay cells and are clocked about 250 ps after ``stripe_dist``'s gates (848.7 ps against 590 ps at SS on placement's wires). That try was stopped in global route, the register was anchored again (``c254014``), and the top ran from placement once more.
+
+=======================  ===========  ===================================================================
+Stage                    Min.         Result
+=======================  ===========  ===================================================================
+synthesis, floorplan     1.0          from the first try; the same as run 3
+placement                9.6          68 port registers held beside their pins; setup +0.20 ps at SS, as run 3
+tree                     2.3          setup +2.07 ps, hold +9.59 ps after 681 hold buffers, as run 3
+global route             12.0         no overflow, 448,212 um; repair left -111.0 ps at ``pix_tready``'s register, as run 3
+detailed route           136.7        7,997 to 0 violations in nine iterations, 403,566 um, as run 3; slower because it shared the machine with the slice's route and ECO
+ECO, round 1             about 129    before: setup -52.4 ps (TNS -668.3 ps), hold -13.1 ps, 44 violations, the same as run 3 with the routed slice's views; 6 ports buffered, 615 nets changed and 2,669 rerouted
+ECO, round 2             stopped      for time, as it started
+final                    10           GDS
+=======================  ===========  ===================================================================
+
+Run 3's ECO stopped at ``DRT-1231`` because it looked the pin up under the wrong name. Run 4's ECO found the pin (``u_cfg_regs/thresholds\[3\]\[6\]$_SDFFCE_PN0P_/SI``), took the wires off its net and routed again. The retry started over from the router's first iteration (7,270 violations) and stayed at 693 from its sixth iteration to its last. The ECO did not read that count and wrote the database anyway. After the first round its own extraction read setup -34.5 ps (TNS -123.8 ps), hold +8.6 ps and 21 slew violations. The worst slew was 538 ps, at the inputs of the first round's own wire repeaters, where ``repair_design`` had timed the rerouted nets on estimated wires.
+
+The second round then started. It was stopped, since a second route of the same kind would have left no time for the top's sign-off, and the final stage (``do-finish do-gds``, the command that ``make top-final`` runs) was run on the first round's database. ``make`` would run both rounds, so run 4's GDS is not what ``make top-final`` gives.
+
+The 693 violations are 467 metal spacing, 84 end-of-line keep-outs, 51 shorts, 44 rect-only, 26 rechecks, 14 end-of-line spacings and 7 cut spacings. Most lie on M1 to M3 between x = 420 and 480 um, in ``cfg_regs``'s logic, with 12 on M6 near x = 200 um. ``routed_eco.tcl`` now stops when the router's last iteration leaves violations. Run on top run 4's log, its test reads 693, and on slice run 13's it reads 0.
+
+.. image:: 2026-12-22-top-run4.png
+
+The picture is ``layout_image.tcl`` on run 4's ``6_final.odb``, with the same settings as ``make top-final-image``.
