@@ -2,9 +2,9 @@
 
 Mandalay-PDE is the pedestrian detection engine of an automotive front-camera SoC. Eight identical stripe slices (`pde_slice`, hardened once and placed eight times) extract gradient histograms and score every 24 x 64 window of the scaler's image pyramid in two SVM stages (HOG, then Sparse FIND). A shared top (`pde_top`) cuts each row into stripes, broadcasts weight loads, carries the configuration ring, gates the slice clocks and merges the detections into one stream. The engine is implemented in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
-![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 2](runs/2026-12-21-top-run2.png)
+![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 4](runs/2026-12-22-top-run4.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 3 (flow of `63eb72d`, on slice run 12's views after its tree) met setup at placement (+0.2 ps) and after the tree (+2.1 ps, hold +9.6 ps), global-routed with no overflow and detail-routed with no violation, but its ECO stopped on a pin-name lookup (fixed in `255d6dd`), so it has no GDS or sign-off yet (`runs/2026-12-22-slice-run12-top-run3.rst`). The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
+The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time (`runs/2026-12-22-slice-run13-top-run4.rst`); its full sign-off is running. The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
 
 ## Targets
 
@@ -46,7 +46,7 @@ Closed:
 
 Open:
 - The top's mutant check on the RTL of `3b5e69f` caught 18 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic. The bench run `slices` catches four of the survivors (21 of 30 and 17 of 20 on that draw); eight of the nine left over all modules change no output, and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`). The run `slices` has not yet run at gate level.
-- Top run 3 has no GDS: its ECO stopped with `DRT-1231` and then failed to find the pin by the name with its escapes stripped (`routed_eco.tcl` fixed, not yet rerun). Its route-stage extraction read setup -52.4 ps and hold -13.1 ps before the ECO; at global route one path was left, -111.0 ps into `pix_tready`'s register, which the anchoring holds at its west-edge pin far from `stripe_dist`'s logic. Run 3 was built on the slice's tree-stage views, which `signoff help closing` warns can hide about 27 ps of hold at the top.
+- Top run 4's GDS has 693 routing violations that the ECO's router left after its retry at `DRT-1231` (51 shorts, mostly on M1 to M3 in `cfg_regs`'s logic); `routed_eco.tcl` now stops on them, but the next top run must route the ECO clean. Its first ECO round left setup at -34.5 ps and 21 slew pins at the inputs of its own wire repeaters, which `repair_design` timed on estimated wires; the second round was stopped for time.
 - Clock: copies of clock gates that the tree stage makes (they exist before its repair, and holding the gates out of placement's repair does not stop them) come out without their clock pin and are hung on a leaf net, which clocks 12 of the top's registers and two lockup latches up to 1,115.6 ps after the port (2.1 ns of slew); that is the insertion, skew, electrical and hold miss. Without them the top's registers reach about 700 ps and the slices' pins 338 to 352 ps at SS, so insertion, skew and the window are missed as well; the slice's own tree adds up to 332.6 ps. Run 3 locks the gates and group buffers through the tree stage, and its tree made no copies; its clock figures wait for its GDS.
 - Top timing on the last signed-off top (run 2): `det_tready` (470 ps of input delay) reached `det_merge`'s clock gate enables across the strip, and the distributor's path to a slice's inputs missed too (-160.7 ps at SS). Run 3 carries the fixes (R9, R10, `det_merge` ungated, its output stage held beside `det_tready` through global placement), which met setup through the tree stage; they are not yet judged by sign-off.
 - Top routing: three M6 shorts at the clock trunk's middle buffer net, not reported by the router after the ECO's route. Run 3's ECO routes the nets with a widening rule again (9 nets), so that the router sees the trunk at its width; not yet judged.
