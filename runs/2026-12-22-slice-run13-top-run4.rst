@@ -94,3 +94,35 @@ The 693 violations are 467 metal spacing, 84 end-of-line keep-outs, 51 shorts, 4
 .. image:: 2026-12-22-top-run4.png
 
 The picture is ``layout_image.tcl`` on run 4's ``6_final.odb``, with the same settings as ``make top-final-image``.
+
+``signoff run signoff/pde_top.toml -j 14 --record`` on run 4 (70 minutes, with the machine to itself and 72 GB of swap, 36 GB of it used by the mutants' two proofs) gave **SIGNOFF FAIL** with 21 checks passed:
+
+==============  ======  ===========================================================================
+Check           Result  What it found
+==============  ======  ===========================================================================
+macros          FAIL    the routed slice's LEF differs from the tree stage's LEF that the top was built with (obstructions on the threshold-voltage layers); the configuration now gives the LEF the top was built with, and ``signoff run --only macros`` then passed
+ir              FAIL    VSS 1.73% (12.1 mV at ``u_slice0``) against 1.6%, VDD passes; the pending row of run 2 had been taken out, since ``--only ir`` had read 0.67% on run 2's layout with the new bump phase
+slack           OPEN    setup -34.5 ps at SS on 8 of 9,715 endpoints (``u_det_merge/queue_count[0][3]`` to ``merge_data[10]``), TNS -124.6 ps; hold passes at every corner
+electrical      OPEN    21 slew pins at SS, 12 at TT, 9 at FF, worst 538.0 ps at ``wire10427/A``
+clocks          OPEN    port skew 75.9 ps at SS (11 of 168 port registers, ``u_pix_in/port_kind[0]``); clock slew up to 302.2 ps at TT on 30 of 4,262 clock pins, lockup latches first
+mutants         OPEN    21 of 30 over all modules (bar 26), control 85% (passes); survivors not tried for differences that no output uses (the design is too large)
+rtl             OPEN    2,369 of 4,004 registers and 15 of 952 macro inputs differ (unpacked arrays' names; the slices' ``rst_n`` and ``cfg_valid``)
+levels          OPEN    the slice's own report says OPEN
+routing, lvs    PASS    although the ECO's router reported 693 violations
+drc             PASS    784 of the die's 3,916 windows
+others          PASS    lock, size, placement, structure, design, crossings, equiv, parasitics, corners, bench, constrained, exceptions, sdc, coverage, gatesim, power, grid, goals
+==============  ======  ===========================================================================
+
+The worst clock slew is at ``scan_lockup_18_0``, a lockup latch at x = 165 um on the net of one of ``cfg_regs``'s gated branches, whose other sinks lie at x = 417 to 422 um and whose buffer stands at x = 333 um. The stitching places a lockup latch beside the next chain segment, and the tree does not see it as a sink to balance.
+
+The project's scripts on run 4:
+
+====================================  ========================================================
+Script                                Result
+====================================  ========================================================
+``make scan-sim-top``                 PASS, 33 chains, 73,310 flip-flops (2,268 to 2,283 through the slices, 269 in the ring domain)
+``make reset-sim``                    PASS, 3 runs
+``make metrics-top``                  SLVT 2.53%, hold buffers 3.05%, channels up to 10.824 um (pass); insertion 774.9 ps at SS against 595, skew 203.9 ps at SS and 124.7 ps at FF against 100, slice pins at 327.5 to 342.1 ps at SS against 240 to 300 (missed)
+====================================  ========================================================
+
+Next for the top: make the ECO's router converge (fewer freed nets around ``cfg_regs``, or a retry that keeps the first attempt's wires), give repair a slew margin that covers the extracted wires, place each lockup latch beside the register whose clock it takes, and balance the gated registers into the tree's target.

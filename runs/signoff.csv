@@ -27,17 +27,17 @@ pde_top,bench_idle_start_ns,85015
 pde_top,bench_load_end_ns,84809
 pde_top,bench_load_start_ns,14314
 pde_top,bench_pairs_per_block,67
-pde_top,cell_area_um2,3311.5
+pde_top,cell_area_um2,3523.18
 pde_top,core_area_um2,388570
 pde_top,die_area_um2,391600
 pde_top,excepted_endpoints,503
 pde_top,exceptions,19
-pde_top,hold_slack_ns,-0.504927
+pde_top,hold_slack_ns,0.00857
 pde_top,max_delays_ns,0.941
 pde_top,multicycles,19
 pde_top,period_ns,0.941
-pde_top,power_mw,930.872
-pde_top,setup_slack_ns,-0.160732
-pde_top,synth_cells,16095
-pde_top,timed_endpoints,19583
-pde_top,wire_length_um,396188
+pde_top,power_mw,933.081
+pde_top,setup_slack_ns,-0.034461
+pde_top,synth_cells,19722
+pde_top,timed_endpoints,19605
+pde_top,wire_length_um,403656

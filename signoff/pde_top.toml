@@ -6,7 +6,8 @@ design = "designs/pde_top.json"
 # five times the default (at three, the mutants' spread run on top run 2 timed out after 45 minutes)
 patience = 5
 
-# The routed slice's views; CI's early run on the synthesised top passes the placed slice's
+# The routed slice's timing views; CI's early run on the synthesised top passes the placed slice's.
+# The LEF is the one the top was placed and routed with, whichever stage it came from.
 [vars]
 slice_views = "build/flow/pde_slice/abstract_final"
 
@@ -75,7 +76,7 @@ load_ff = 10
 
 [[macro]]
 name = "pde_slice"
-lef = "$slice_views/pde_slice.lef"
+lef = "build/flow/pde_slice/abstract/pde_slice.lef"
 gds = "build/flow/pde_slice/results/asap7/pde_slice/base/6_final.gds"
 lib = { slow = "$slice_views/pde_slice_ss.lib", typical = "$slice_views/pde_slice_tt.lib", fast = "$slice_views/pde_slice_ff.lib" }
 

@@ -4,7 +4,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 4](runs/2026-12-22-top-run4.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time (`runs/2026-12-22-slice-run13-top-run4.rst`); its full sign-off is running. The clock's insertion, skew and window, the top's timing and flat timing are missed; each figure is a row of `signoff/pending` with its run.
+The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time (`runs/2026-12-22-slice-run13-top-run4.rst`); Its full sign-off ends **SIGNOFF FAIL** with 21 checks passed (routing, lvs, drc and hold among them): ir (VSS 1.73%) and macros (the routed slice's LEF, not the one the top was built with, given to sign-off; fixed, and `--only macros` then passes) failed, and mutants, rtl, slack (-34.5 ps), clocks, electrical and levels are open. The clock's insertion, skew and window, the top's timing and IR drop are missed; each figure is a row of `signoff/pending` with its run.
 
 ## Targets
 
@@ -14,19 +14,19 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Selected pairs a block (bench workload) | at least 64 | 67 | bench `workload` |
 | Windows alive when a block is scored | at least 25% | 87% (19.3 windows of about 22) | bench `workload` |
 | Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.3% by the bench alone (slice runs 10 and 12), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 10, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 18 of 30 and 16 of 20 (top run 2) | `signoff run` on slice run 13 and top run 2 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not try the top's survivors for differences that no output uses (the design is too large) | `signoff run` on slice run 13 and top run 4 |
 | Slice starting utilisation | 54% | 52.61% at the floorplan (210.6 x 194.4 um, frozen), 54.70% routed | `make metrics-slice`, slice run 13 |
 | Slice timing | no negative slack | met: setup +12.0 ps at SS, hold +9.9 ps (sign-off's slack check passes) | `signoff run` on slice run 13 (`c254014`), `2026-12-22-slice-run13-top-run4` |
-| Top timing | no negative slack | missed on the routed top: setup -160.7 ps at SS on 81 endpoints (`stripe_dist` to a slice's inputs, `det_tready` to `det_merge`'s gate enables), hold -504.9 ps at FF on 41 endpoints at lockup latches; flat timing of both levels: setup -885.8 ps at SS, hold -504.9 ps at FF | `signoff run` and `make metrics-flat` on top run 2 (`bc46a6f`), `2026-12-21-top-run2` |
-| SLVT share | at most 28% of cells | slice 0.61% (run 13), top 8.91% (run 2) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Hold buffers | at most 10% of cell area | slice 1.43% (run 13), top 4.41% (run 2) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Slice latency window at its clock pin | every instance inside 240 to 300 ps (SS), 140 to 200 ps (FF) | missed: all eight outside, pins at 337.8 to 352.1 ps at SS and 259.8 to 273.1 ps at FF | `make metrics-top` on top run 2 |
-| Clock insertion, port to any clock pin | at most 595 ps | missed: 1,115.6 ps at SS (852.4 ps at FF), through copies of `cfg_regs`'s clock gates; the top's other registers reach about 700 ps | `make metrics-top` on top run 2 |
-| Skew across both levels | at most 100 ps | missed: 576.1 ps at SS and 469.6 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 13) | `make metrics-top` on top run 2, `make metrics-slice` on slice run 13 |
-| Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 2 |
-| Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 13), top 2,250 to 2,280 through the slices and 269 in the ring domain (33 chains, 73,199 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 13, `make scan-sim-top` on top run 2 |
+| Top timing | no negative slack | missed on top run 4: setup -34.5 ps at SS on 8 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; top run 2's flat timing of both levels: setup -885.8 ps at SS, hold -504.9 ps at FF | `signoff run` on top run 4 (`c254014`), `make metrics-flat` on top run 2 |
+| SLVT share | at most 28% of cells | slice 0.61% (run 13), top 2.53% (run 4) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| Hold buffers | at most 10% of cell area | slice 1.43% (run 13), top 3.05% (run 4) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| Slice latency window at its clock pin | every instance inside 240 to 300 ps (SS), 140 to 200 ps (FF) | missed: all eight outside, pins at 327.5 to 342.1 ps at SS and 250.0 to 264.1 ps at FF | `make metrics-top` on top run 4 |
+| Clock insertion, port to any clock pin | at most 595 ps | missed: 774.9 ps at SS (519.8 ps at FF) at `cfg_regs`'s gated registers; top run 2 read 1,115.6 ps through copies of clock gates, which the tree stage no longer makes | `make metrics-top` on top run 4 |
+| Skew across both levels | at most 100 ps | missed: 203.9 ps at SS and 124.7 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 13) | `make metrics-top` on top run 4, `make metrics-slice` on slice run 13 |
+| Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 4 |
+| Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 13), top 2,268 to 2,283 through the slices and 269 in the ring domain (33 chains, 73,310 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 13, `make scan-sim-top` on top run 4 |
 | Idle standard-cell power | at most 15% of full load | 13.51% on top run 2, with no module inlined in the traced bench | `make metrics-power` on top run 2 (`9a832e1`) |
-| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 13, supplies ideal at its M6 pins; 0.28% on run 10); top 0.73% on VDD and 0.67% on VSS with the bump array's new phase (162 bumps a rail), on top run 2's layout | `signoff run` on slice run 13, `signoff run --only ir` on top run 2 |
+| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 13, supplies ideal at its M6 pins; 0.28% on run 10); top run 4: VSS 1.73% (12.1 mV at `u_slice0`) misses 1.6%, VDD passes, from 1,820 VSS and 1,944 VDD bump points | `signoff run` on slice run 13 and top run 4 |
 | Cells a slice (estimate) | about 26,000; sign-off ceiling 52,000 | 70,074 after synthesis, LANES 12 (sign-off's size check passed) | slice run 13 |
 
 ## What is closed and what is open
@@ -40,18 +40,18 @@ Closed:
 - A ring or core reset pulse that falls between two edges of its own clock is ignored by both halves of the register handshake (review finding R7).
 - The slice's detailed route: with the SRAMs on the M4 track grid (lower edges on multiples of 2.16 um), slice run 10 routed to 475 violations in `bank_arb`'s logic, and the ECO stage's route took it to none; sign-off's routing, lvs, drc (88 of 440 windows), parasitics and gate-level checks pass on it (`2026-12-21-slice-run10`).
 - Gate-level runs: 20 of 20 at each level, from three random initial states and from all ones, now that the slice's assertions wait for its reset and the bench judges no output before the reset has acted.
-- The top's crossings between `core_clk` and `ring_clk`, its constant outputs and the slices' scan inputs (equiv) are described to sign-off, and those checks pass on top run 2.
-- The project's scripts on the routed levels: scan shift through all 4 and 33 chains, the four-state reset simulation, cell mix, hold buffers, SLVT share, utilisation and channels.
+- The top's crossings between `core_clk` and `ring_clk`, its constant outputs and the slices' scan inputs (equiv) are described to sign-off, and those checks pass on top run 4.
+- The project's scripts on the routed levels (slice run 13, top run 4): scan shift through all 4 and 33 chains, the four-state reset simulation, cell mix, hold buffers, SLVT share, utilisation and channels. Idle power was last measured on top run 2.
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
-- The top's mutant check on the RTL of `3b5e69f` caught 18 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic. The bench run `slices` catches four of the survivors (21 of 30 and 17 of 20 on that draw); eight of the nine left over all modules change no output, and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`). The run `slices` has not yet run at gate level.
-- Top run 4's GDS has 693 routing violations that the ECO's router left after its retry at `DRT-1231` (51 shorts, mostly on M1 to M3 in `cfg_regs`'s logic); `routed_eco.tcl` now stops on them, but the next top run must route the ECO clean. Its first ECO round left setup at -34.5 ps and 21 slew pins at the inputs of its own wire repeaters, which `repair_design` timed on estimated wires; the second round was stopped for time.
-- Clock: copies of clock gates that the tree stage makes (they exist before its repair, and holding the gates out of placement's repair does not stop them) come out without their clock pin and are hung on a leaf net, which clocks 12 of the top's registers and two lockup latches up to 1,115.6 ps after the port (2.1 ns of slew); that is the insertion, skew, electrical and hold miss. Without them the top's registers reach about 700 ps and the slices' pins 338 to 352 ps at SS, so insertion, skew and the window are missed as well; the slice's own tree adds up to 332.6 ps. Run 3 locks the gates and group buffers through the tree stage, and its tree made no copies; its clock figures wait for its GDS.
-- Top timing on the last signed-off top (run 2): `det_tready` (470 ps of input delay) reached `det_merge`'s clock gate enables across the strip, and the distributor's path to a slice's inputs missed too (-160.7 ps at SS). Run 3 carries the fixes (R9, R10, `det_merge` ungated, its output stage held beside `det_tready` through global placement), which met setup through the tree stage; they are not yet judged by sign-off.
-- Top routing: three M6 shorts at the clock trunk's middle buffer net, not reported by the router after the ECO's route. Run 3's ECO routes the nets with a widening rule again (9 nets), so that the router sees the trunk at its width; not yet judged.
+- The top's mutants: 21 of 30 over all modules caught on top run 4's sign-off (bar 26), 85% of control mutants (passes). Sign-off did not try the survivors for differences that no output uses, since the design is too large; on the same draw the design review found eight of the nine such survivors change no output and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`).
+- Top run 4's layout is not what `make top-final` gives: its ECO's second round was stopped for time and the final stage was run on the first round's database. That ECO's router also ended at 693 violations after its retry at `DRT-1231` (51 shorts, mostly on M1 to M3 in `cfg_regs`'s logic), which sign-off's routing, lvs and drc checks did not find; `routed_eco.tcl` now stops when the router leaves any.
+- Top timing and electrical (run 4): setup -34.5 ps at SS on 8 endpoints in `det_merge` (hold passes), and 21 slew pins at the inputs of the ECO's own wire repeaters, which `repair_design` timed on estimated wires.
+- Top clocks (run 4): the tree stage makes no copies of clock gates now, but the top's gated registers are clocked up to 774.9 ps after the port at SS, so insertion (595 ps), skew (203.9 ps against 100) and the slice window (pins at 327.5 to 342.1 ps against 240 to 300) are missed. Port skew is 75.9 ps at SS against 47.05, and 30 lockup latches have clock slew up to 302 ps, since the stitching places each one far from the gated net that clocks it.
+- Top IR drop (run 4): VSS 1.73% at `u_slice0` against 1.6%, VDD passes.
 - Slice electrical and clocks: slew over the limit on 42 pins of three high-fanout `bank_arb` nets, which the ECO's `repair_design` passes on estimated wires, and clock slew on 2 clock pins at TT (slice run 13).
-- Sign-off's `rtl` check at both levels: read_slang makes each unpacked register array a memory, and synthesis's memory pass folds it into one word named `[0][l*W+x]` where the RTL names `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top: 2,305 of 3,836). Mapping the arrays element by element passed the check on a trial slice netlist but dropped 22 of the top's 56 clock gates; it is not in the flow yet (`runs/2026-12-22-slice-run13-top-run4.rst`).
+- Sign-off's `rtl` check at both levels: read_slang makes each unpacked register array a memory, and synthesis's memory pass folds it into one word named `[0][l*W+x]` where the RTL names `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top run 4: 2,369 of 4,004). Mapping the arrays element by element passed the check on a trial slice netlist but dropped 22 of the top's 56 clock gates; it is not in the flow yet (`runs/2026-12-22-slice-run13-top-run4.rst`).
 - The slice is 2.7 times the estimated cell count (70,074 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
 - The tool traps met are in the run records: `GRT-0228` with a wide spacing in the trunk's rule, `DRT-0073` with the slices off the top's tracks, `DRT-0206` and `DRT-1231` in the slice's route, `GPL-0304` on a small fence, the router keeping `-droute_end_iter` from one call to the next and repeating the same 475 violations for 60 iterations, and a Verilator internal error on the SAIF-traced bench.
 
