@@ -17,7 +17,7 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not try the top's survivors for differences that no output uses (the design is too large) | `signoff run` on slice run 13 and top run 4 |
 | Slice starting utilisation | 54% | 52.61% at the floorplan (210.6 x 194.4 um, frozen), 54.70% routed | `make metrics-slice`, slice run 13 |
 | Slice timing | no negative slack | met: setup +12.0 ps at SS, hold +9.9 ps (sign-off's slack check passes) | `signoff run` on slice run 13 (`c254014`), `2026-12-22-slice-run13-top-run4` |
-| Top timing | no negative slack | missed on top run 4: setup -34.5 ps at SS on 8 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; top run 2's flat timing of both levels: setup -885.8 ps at SS, hold -504.9 ps at FF | `signoff run` on top run 4 (`c254014`), `make metrics-flat` on top run 2 |
+| Top timing | no negative slack | missed on top run 4: setup -34.5 ps at SS on 8 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; flat timing of both levels: setup -97.3 ps at SS on 12 endpoints (scan inputs of slice registers first, which the script's functional SDC leaves timed), hold +8.6 ps at FF | `signoff run` and `make metrics-flat` on top run 4 (`c254014`) |
 | SLVT share | at most 28% of cells | slice 0.61% (run 13), top 2.53% (run 4) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Hold buffers | at most 10% of cell area | slice 1.43% (run 13), top 3.05% (run 4) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Slice latency window at its clock pin | every instance inside 240 to 300 ps (SS), 140 to 200 ps (FF) | missed: all eight outside, pins at 327.5 to 342.1 ps at SS and 250.0 to 264.1 ps at FF | `make metrics-top` on top run 4 |
