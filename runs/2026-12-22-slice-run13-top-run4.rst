@@ -127,4 +127,4 @@ Script                                Result
 
 Next for the top: make the ECO's router converge (fewer freed nets around ``cfg_regs``, or a retry that keeps the first attempt's wires), give repair a slew margin that covers the extracted wires, place each lockup latch beside the register whose clock it takes, and balance the gated registers into the tree's target.
 
-``make metrics-flat`` on run 4 timed both netlists flat with each slice's parasitics. It gave setup -97.3 ps at SS (TNS -431.2 ps, 12 endpoints) and +117.2 ps at FF, and hold +14.9 ps at SS and +8.6 ps at FF (top run 2: -885.8 ps and -504.9 ps). The worst four endpoints are scan inputs of registers in ``u_slice4`` and ``u_slice5``. They are timed because the functional SDC that the script reads leaves ``scan_en`` free. The first functional path is ``det_merge``'s at -34.5 ps, as in sign-off. The script still fails on 2,965 drivers without full parasitics. ``make metrics-power`` was not run on run 4.
+``make metrics-flat`` on run 4 timed both netlists flat with each slice's parasitics. It gave setup -97.3 ps at SS (TNS -431.2 ps, 12 endpoints) and +117.2 ps at FF, and hold +14.9 ps at SS and +8.6 ps at FF (top run 2: -885.8 ps and -504.9 ps). The worst four endpoints are scan inputs of registers in ``u_slice4`` and ``u_slice5``. They are timed because the functional SDC that the script reads leaves ``scan_en`` free. The first functional path is ``det_merge``'s at -34.5 ps, as in sign-off. The script still fails on 2,965 drivers without full parasitics. ``make metrics-power`` on run 4 read 15.447 mW idle against 99.431 mW at full load for the standard cells at TT, which is 15.53% against the 15% limit (top run 2: 13.51%), with 98.7% of the flip-flops annotated in both windows. Why it rose was not traced.

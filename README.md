@@ -4,7 +4,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 4](runs/2026-12-22-top-run4.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time (`runs/2026-12-22-slice-run13-top-run4.rst`); Its full sign-off ends **SIGNOFF FAIL** with 21 checks passed (routing, lvs, drc and hold among them): ir (VSS 1.73%) and macros (the routed slice's LEF, not the one the top was built with, given to sign-off; fixed, and `--only macros` then passes) failed, and mutants, rtl, slack (-34.5 ps), clocks, electrical and levels are open. The clock's insertion, skew and window, the top's timing and IR drop are missed; each figure is a row of `signoff/pending` with its run.
+The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time (`runs/2026-12-22-slice-run13-top-run4.rst`); Its full sign-off ends **SIGNOFF FAIL** with 21 checks passed (routing, lvs, drc and hold among them): ir (VSS 1.73%) and macros (the routed slice's LEF, not the one the top was built with, given to sign-off; fixed, and `--only macros` then passes) failed, and mutants, rtl, slack (-34.5 ps), clocks, electrical and levels are open. The clock's insertion, skew and window, the top's timing, IR drop and idle power are missed; each figure is a row of `signoff/pending` with its run.
 
 ## Targets
 
@@ -25,7 +25,7 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Skew across both levels | at most 100 ps | missed: 203.9 ps at SS and 124.7 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 13) | `make metrics-top` on top run 4, `make metrics-slice` on slice run 13 |
 | Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 4 |
 | Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 13), top 2,268 to 2,283 through the slices and 269 in the ring domain (33 chains, 73,310 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 13, `make scan-sim-top` on top run 4 |
-| Idle standard-cell power | at most 15% of full load | 13.51% on top run 2, with no module inlined in the traced bench | `make metrics-power` on top run 2 (`9a832e1`) |
+| Idle standard-cell power | at most 15% of full load | missed: 15.53% on top run 4 (15.447 against 99.431 mW at TT; top run 2: 13.51%) | `make metrics-power` on top run 4 (`c254014`) |
 | Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 13, supplies ideal at its M6 pins; 0.28% on run 10); top run 4: VSS 1.73% (12.1 mV at `u_slice0`) misses 1.6%, VDD passes, from 1,820 VSS and 1,944 VDD bump points | `signoff run` on slice run 13 and top run 4 |
 | Cells a slice (estimate) | about 26,000; sign-off ceiling 52,000 | 70,074 after synthesis, LANES 12 (sign-off's size check passed) | slice run 13 |
 
@@ -41,7 +41,7 @@ Closed:
 - The slice's detailed route: with the SRAMs on the M4 track grid (lower edges on multiples of 2.16 um), slice run 10 routed to 475 violations in `bank_arb`'s logic, and the ECO stage's route took it to none; sign-off's routing, lvs, drc (88 of 440 windows), parasitics and gate-level checks pass on it (`2026-12-21-slice-run10`).
 - Gate-level runs: 20 of 20 at each level, from three random initial states and from all ones, now that the slice's assertions wait for its reset and the bench judges no output before the reset has acted.
 - The top's crossings between `core_clk` and `ring_clk`, its constant outputs and the slices' scan inputs (equiv) are described to sign-off, and those checks pass on top run 4.
-- The project's scripts on the routed levels (slice run 13, top run 4): scan shift through all 4 and 33 chains, the four-state reset simulation, cell mix, hold buffers, SLVT share, utilisation and channels. Idle power was last measured on top run 2.
+- The project's scripts on the routed levels (slice run 13, top run 4): scan shift through all 4 and 33 chains, the four-state reset simulation, cell mix, hold buffers, SLVT share, utilisation and channels.
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
@@ -50,6 +50,7 @@ Open:
 - Top timing and electrical (run 4): setup -34.5 ps at SS on 8 endpoints in `det_merge` (hold passes), and 21 slew pins at the inputs of the ECO's own wire repeaters, which `repair_design` timed on estimated wires.
 - Top clocks (run 4): the tree stage makes no copies of clock gates now, but the top's gated registers are clocked up to 774.9 ps after the port at SS, so insertion (595 ps), skew (203.9 ps against 100) and the slice window (pins at 327.5 to 342.1 ps against 240 to 300) are missed. Port skew is 75.9 ps at SS against 47.05, and 30 lockup latches have clock slew up to 302 ps, since the stitching places each one far from the gated net that clocks it.
 - Top IR drop (run 4): VSS 1.73% at `u_slice0` against 1.6%, VDD passes.
+- Idle power (run 4): 15.53% of full load against 15% (top run 2: 13.51%); the cause of the rise is not yet traced.
 - Slice electrical and clocks: slew over the limit on 42 pins of three high-fanout `bank_arb` nets, which the ECO's `repair_design` passes on estimated wires, and clock slew on 2 clock pins at TT (slice run 13).
 - Sign-off's `rtl` check at both levels: read_slang makes each unpacked register array a memory, and synthesis's memory pass folds it into one word named `[0][l*W+x]` where the RTL names `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top run 4: 2,369 of 4,004). Mapping the arrays element by element passed the check on a trial slice netlist but dropped 22 of the top's 56 clock gates; it is not in the flow yet (`runs/2026-12-22-slice-run13-top-run4.rst`).
 - The slice is 2.7 times the estimated cell count (70,074 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
@@ -73,7 +74,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26` and `8354364` in 17, 18 and 18 minutes with its default threads and nothing else running, and on `a263961` and `8470d1f` in 20 and 18 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` and `c04a3bd` in 17, 18, 18 and 16 minutes with its default threads and nothing else running, and on `a263961` and `8470d1f` in 20 and 18 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
