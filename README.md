@@ -4,7 +4,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Routed slice, run 13](runs/2026-12-22-slice-run13.png) ![Routed top, run 4](runs/2026-12-22-top-run4.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 2 (flow of `bc46a6f`, on slice run 10) is the last top routed to GDS and signed off in full: **SIGNOFF FAIL** (77 minutes), from a stale pending row under a passing drc, with mutants (18 of 30), slack, electrical, clocks, ir, rtl, routing and lvs (three M6 shorts at the clock trunk) open (`runs/2026-12-21-top-run2.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time (`runs/2026-12-22-slice-run13-top-run4.rst`); Its full sign-off ends **SIGNOFF FAIL** with 21 checks passed (routing, lvs, drc and hold among them): ir (VSS 1.73%) and macros (the routed slice's LEF, not the one the top was built with, given to sign-off; fixed, and `--only macros` then passes) failed, and mutants, rtl, slack (-34.5 ps), clocks, electrical and levels are open. The clock's insertion, skew and window, the top's timing, IR drop and idle power are missed; each figure is a row of `signoff/pending` with its run.
+The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 13 (flow of `c254014`, from an empty build) is routed with no violation and meets setup (+12.0 ps) and hold (+9.9 ps) after the ECO's second round. Its full sign-off ends **SIGNOFF OPEN**: 25 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending` (`runs/2026-12-22-slice-run13-top-run4.rst`). Top run 4 (flow of `c254014`, on slice run 13's views after its tree, its ECO and final stage on the routed slice's views) repeated top run 3 through the detailed route and reached GDS, but its ECO's router left 693 violations (51 shorts) in `cfg_regs`'s logic, and the ECO's second round was stopped for time, so `make` alone does not give this layout (`runs/2026-12-22-slice-run13-top-run4.rst`). Its full sign-off ends **SIGNOFF FAIL** with 21 checks passed (routing, lvs, drc and hold among them): ir (VSS 1.73%) failed, and so did macros, because sign-off was given the routed slice's LEF in place of the one the top was built with (fixed, and `--only macros` then passes), while mutants, rtl, slack (-34.5 ps), clocks, electrical and levels are open. The clock's insertion, skew and window, the top's timing, IR drop and idle power are missed; each figure is a row of `signoff/pending` with its run.
 
 ## Targets
 
@@ -74,7 +74,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` and `c04a3bd` in 17, 18, 18 and 16 minutes with its default threads and nothing else running, and on `a263961` and `8470d1f` in 20 and 18 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` and `c04a3bd` in 17, 18, 18 and 16 minutes with its default threads (the last beside the top's flat-timing and power scripts), and on `a263961` and `8470d1f` in 20 and 18 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
