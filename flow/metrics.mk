@@ -167,4 +167,10 @@ metrics-selftest:
 	  || { cat $(METRICS_SELFTEST)/power.log; echo "metrics-selftest: FAIL, power passed"; exit 1; }
 	@grep -q "FAIL, .*no FIGURE idle_start_ns idle_end_ns" $(METRICS_SELFTEST)/power.log \
 	  || { cat $(METRICS_SELFTEST)/power.log; echo "metrics-selftest: FAIL, power missed the idle window"; exit 1; }
+	@echo "metrics-selftest: power from an activity dump without the engine's input ports"
+	@! $(METRICS_PYTHON) $(METRICS_SCRIPTS)/power.py --bench-log $(METRICS_CASES)/power_bad_workload.txt \
+	  --ports-saif $(METRICS_CASES)/power_ports_bad.saif > $(METRICS_SELFTEST)/power_ports.log 2>&1 \
+	  || { cat $(METRICS_SELFTEST)/power_ports.log; echo "metrics-selftest: FAIL, power passed"; exit 1; }
+	@grep -q "FAIL, input port .* has no signal in the simulation" $(METRICS_SELFTEST)/power_ports.log \
+	  || { cat $(METRICS_SELFTEST)/power_ports.log; echo "metrics-selftest: FAIL, power missed the ports"; exit 1; }
 	@echo "metrics-selftest: PASS, every metric script failed on its bad case"

@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from kit import SCRIPTS, MetricError, Verdict, liberty, need, number, read_rows, run_tool, sta, tool_env  # noqa: E402
 
+DUT_SCOPE = "power_window.bench.dut."
 WINDOW_FIGURES = ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
 SAIF_NET = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
 SAIF_HEADER = re.compile(r"^\s*(//.*|\(SAIFVERSION .*\)|\(DIRECTION .*\)|\(PROGRAM_NAME .*\)|\(DIVIDER / \)|\(TIMESCALE 1ps\))\s*$")
@@ -198,6 +199,33 @@ def resolve(plan, simulated):
     return {"reg": registers, "pin": pins}
 
 
+def top_ports():
+    """The engine's input ports whose activity the bench gives"""
+    ports = [f"{name}[{bit}]" for name, width in (("pix_tdata", 64), ("pix_tuser", 2), ("ring_in_data", 8))
+             for bit in range(width)]
+    return ports + ["pix_tvalid", "pix_tlast", "det_tready", "core_rst_n", "ring_rst_n", "ring_in_valid", "ring_in_sop",
+                    "scan_en"]
+
+
+def port_keys(ports, simulated):
+    """Simulated signal of each input port: the port's own, or the copy that the units below the top see.
+
+    The traced bench keeps no signal for the top's own ports, and a port left out gets the power tool's
+    default activity (top run 4: scan_en at 0.1 toggles a cycle on every scan flip-flop and clock gate)."""
+    keys = {}
+    for port in ports:
+        if port in simulated:
+            keys[port] = port
+            continue
+        copies = sorted(key for key in simulated if key.count(".") == 1 and key.split(".", 1)[1] == port)
+        if not copies:
+            raise MetricError(f"input port {port} has no signal in the simulation")
+        if len({simulated[key] for key in copies}) != 1:
+            raise MetricError(f"input port {port}: its copies {' '.join(copies)} differ in the simulation")
+        keys[port] = copies[0]
+    return keys
+
+
 def window_activity(resolved, ports, start, end, path):
     """Write one window's annotation from the dumps at its start and end; returns how much was written"""
     (first, first_ps), (last, last_ps) = start, end
@@ -224,8 +252,8 @@ def window_activity(resolved, ports, start, end, path):
             if value:
                 out.write(f"pin\t{name}\t{pin}\t{value[0]:.6g}\t{value[1]:.4f}\n")
                 found["pin"] += 1
-        for port in ports:
-            value = activity(port)
+        for port, key in ports.items():
+            value = activity(key)
             if value:
                 out.write(f"port\t{port}\t{value[0]:.6g}\t{value[1]:.4f}\n")
                 found["port"] += 1
@@ -290,10 +318,15 @@ def main():
     parser.add_argument("--out", default="build/metrics/power")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=5400)
+    parser.add_argument("--ports-saif", help="only find the input ports' signals in this activity dump")
     args = parser.parse_args()
 
     verdict = Verdict("power")
     try:
+        if args.ports_saif:
+            ports = port_keys(top_ports(), read_saif(args.ports_saif, DUT_SCOPE)[0])
+            verdict.item("input ports", True, f"all {len(ports)} found in {args.ports_saif}")
+            verdict.finish()
         os.makedirs(args.out, exist_ok=True)
         windows = bench_windows(args.bench_log)
         for window, (start, end) in windows.items():
@@ -305,11 +338,9 @@ def main():
             dumps = {time: pool.submit(dump, time, args) for time in times}
             plan, totals, instances = annotation_plan(args)
             saifs = {time: future.result() for time, future in dumps.items()}
-        ports = [f"{name}[{bit}]" for name, width in (("pix_tdata", 64), ("pix_tuser", 2)) for bit in range(width)]
-        ports += ["pix_tvalid", "pix_tlast", "det_tready", "core_rst_n", "ring_rst_n", "ring_in_valid", "ring_in_sop",
-                  "scan_en"] + [f"ring_in_data[{bit}]" for bit in range(8)]
-        activity = {time: read_saif(saifs[time], "power_window.bench.dut.") for time in times}
+        activity = {time: read_saif(saifs[time], DUT_SCOPE) for time in times}
         resolved = resolve(plan, activity[times[-1]][0])
+        ports = port_keys(top_ports(), activity[times[-1]][0])
 
         for window, (start, end) in windows.items():
             found = window_activity(resolved, ports, activity[start], activity[end],
@@ -321,6 +352,8 @@ def main():
                          f"inferred and the clock tree below every gate")
             verdict.item(f"{window} annotation", share >= args.annotated_min,
                          f"{share:.1f}% of the flip-flops, at least {args.annotated_min}% wanted")
+            verdict.item(f"{window} ports", found["port"] == len(ports),
+                         f"{found['port']} of {len(ports)} input ports annotated")
 
         # Report each window's power on the assembled engine
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

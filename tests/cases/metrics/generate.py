@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Bad cases of the clock and flat metrics
+# Bad cases of the clock, flat and power metrics
 
 import os
 
@@ -80,6 +80,18 @@ def flat_parasitics():
     write("flat_bad_top.spef", f"// {FIRST}\n" + SPEF_HEADER.format(design="pde_top") + "\n" + "\n".join(nets))
 
 
+def power_ports():
+    """An activity dump in which the pixel unit sees only pix_tvalid of the engine's input ports"""
+    lines = [f"// Activity dump without most input ports, {FIRST}", "(SAIFILE", '(SAIFVERSION "2.0")',
+             '(DIRECTION "backward")', '(PROGRAM_NAME "generate.py")', "(DIVIDER / )", "(TIMESCALE 1ps)",
+             "(DURATION 1000)", " (INSTANCE power_window", "  (INSTANCE bench", "   (INSTANCE dut",
+             "    (INSTANCE u_pix_in", "     (NET",
+             "      (pix_tvalid (T0 500) (T1 500) (TZ 0) (TX 0) (TB 0) (TC 2))",
+             "     )", "    )", "   )", "  )", " )", ")"]
+    write("power_ports_bad.saif", "\n".join(lines) + "\n")
+
+
 if __name__ == "__main__":
     clock_tree()
     flat_parasitics()
+    power_ports()
