@@ -111,6 +111,9 @@ slice-abstract: slice-$(SLICE_ABSTRACT_FROM)
 # whichever stage the top was placed and routed on: the tree stage's views carry more clock latency
 # than the routed slice's, which can hide hold misses at the top ('signoff help closing')
 SLICE_VIEWS_FINAL = $(SLICE_WORK)/abstract_final
+# The top's ECO reads these by content, so a slice run again to the same views leaves it up to
+# date; the final stage, which merges the slice's GDS, follows the slice's own stages
+SLICE_VIEWS_FINAL_FILES = $(addprefix $(SLICE_VIEWS_FINAL)/,pde_slice.lef pde_slice_ss.lib pde_slice_tt.lib pde_slice_ff.lib)
 .PHONY: slice-views-final
 slice-views-final: slice-final
 	$(STAGE) --name slice-views-final --stamp $(SLICE_WORK)/views_final.stamp \
@@ -179,14 +182,18 @@ top-route: top-grt
 	  $(TOP_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair slew, setup and hold on the extracted routed top, with the routed slice's views, route the
-# touched nets again and fill; the result replaces the route stage's copy of its filled database
+# touched nets again and fill; the result replaces the route stage's copy of its filled database.
+# The ECO has its own fixed thread count, since it runs once the slice is routed and its result
+# depends on the count.
+TOP_ECO_THREADS ?= 14
 .PHONY: top-eco
 top-eco: top-route slice-views-final
 	$(STAGE) --name top-eco --stamp $(TOP_WORK)/eco.stamp \
 	  --inputs $(TOP_WORK)/route.stamp $(TOP_CONFIG)::ECO $(SCRIPTS)/routed_eco.tcl $(SCRIPTS)/routed_extract.tcl \
-	    $(SLICE_WORK)/views_final.stamp \
+	    $(SLICE_VIEWS_FINAL_FILES) \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- \
-	  $(TOP_ORFS_CORNERS) SLICE_ABSTRACT=$(SLICE_VIEWS_FINAL) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	  $(TOP_ORFS_CORNERS) NUM_CORES=$(TOP_ECO_THREADS) SLICE_ABSTRACT=$(SLICE_VIEWS_FINAL) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco run
 
 # The bump feed points are written again whenever the floorplan changes, for sign-off's drop analysis
 top-final: top-eco flow/pde_top/bumps.toml
