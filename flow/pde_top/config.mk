@@ -142,10 +142,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ECO
-# Rounds on the routed top, each timed with its extracted wires. The flow's own repair sees only
-# estimated wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF). A
-# second round starts only if the first leaves a limit broken or slack negative.
-export ECO_ROUNDS = 2
+# Repair on the extracted wires of the routed top. The flow's own repair sees only estimated
+# wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF). One round only,
+# since a round takes about 125 minutes here, and its route pass over the whole die costs the same
+# for a few hundred nets (top run 5).
+export ECO_ROUNDS = 1
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
