@@ -1,0 +1,66 @@
+Slice run 14 and top run 5
+==========================
+
+The build folder of slice run 13 and top run 4 was still on the machine, so both levels started from their routed databases. Top run 4's ECO had left 693 violations. Its first route attempt stopped at ``DRT-1231``, and the retry called ``detailed_route`` a second time in the same session. That second call started from the router's state of the first one, and from its sixth iteration on it spent no time at all on the 693 violations that were left.
+
+The ECO now runs each step in an OpenROAD session of its own (``09c2cb4``). The driver starts a session for the repair of each round, which writes the incrementally routed guides into ``5_eco_grt.odb``. A session for each route attempt reads that database, routes, fills and writes ``5_eco_routed.odb``. After ``DRT-1231``, a short session takes the wires off the failing pin's net in ``5_eco_grt.odb``, and the next attempt starts from the database again, as the route stage does. The driver refuses a result whose last router iteration left violations. The top's ECO also reads the slice's views by their content, so a slice run again to the same views leaves it up to date, and it runs on 14 threads of its own (``TOP_ECO_THREADS``), since it starts once the slice is routed.
+
+Slice run 14
+------------
+
+Since ``routed_eco.tcl`` had changed, ``make slice-final`` ran the slice's ECO and final stage again on run 13's routed database, on 8 threads beside the top's ECO.
+
+=========================  ===========  ============================================================
+Stage                      Minutes      Result
+=========================  ===========  ============================================================
+ECO, round 1               about 48     as runs 12 and 13: setup -14.3 ps and 104 violations before; 15 ports buffered, 300 nets changed and 2,924 rerouted; router from 18,627 to 0 violations; after, setup -12.46 ps, hold +9.52 ps, 45 violations
+ECO, round 2               about 50     36 nets changed and 398 rerouted; first attempt stopped at ``DRT-1231`` on ``u_bank_arb/word\[4\]\[18\]$_DFFE_PP_/SE``, second attempt from 2,555 to 0 violations; after, setup +11.97 ps, hold +9.96 ps, 42 violations
+final                      4.2          GDS
+views                      2.2          one corner a session
+=========================  ===========  ============================================================
+
+The first round repeated run 13 exactly. Run 13's second round had routed in the session of the first round, and the router kept its state from that call. Run 14's second round routed from the database in a new session, met ``DRT-1231`` on a scan enable pin in ``bank_arb`` and routed clean on its second attempt. Its wires therefore differ from run 13's. Setup and hold end within 0.04 ps of run 13's, and the 42 slew pins on ``bank_arb``'s three high-fanout nets remain.
+
+The routed slice's views changed with it. The LEF is the same, and the timing views differ in 177 pins by at most 3.7 ps (``cfg_data[20]``'s setup at SS). The top's ECO had been started on run 13's views, so it was stopped after 100 minutes and started again on run 14's.
+
+.. image:: 2026-12-23-slice-run14.png
+
+The picture is ``make slice-final-image`` of run 14.
+
+The project's scripts on run 14:
+
+==============================  ============================
+Figure                          Run 14
+==============================  ============================
+SLVT share of cells             0.61%
+hold buffers                    1.43% of cell area (1,888)
+utilisation                     52.61% at start, 54.70% routed
+slice latency at SS             333.1 ps at most
+slice skew at SS and FF         88.9 ps and 54.6 ps
+scan shift                      PASS, 4 chains of 2,158 to 2,159 flip-flops
+==============================  ============================
+
+Top run 5
+---------
+
+Top run 5 is top run 4 through the detailed route, whose stages were all up to date, with a new ECO and final stage on slice run 14's views (``make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7``, the ECO on its own 14 threads).
+
+=======================  ===========  ===================================================================
+Stage                    Min.         Result
+=======================  ===========  ===================================================================
+ECO repair, round 1      about 3      as run 4: setup -52.4 ps (TNS -668.3 ps), hold -13.1 ps and 44 violations before; 6 ports buffered, 77 buffers on 49 nets, 43 cells resized, 179 hold buffers; 615 nets changed and 2,669 rerouted
+route, first attempt     about 45     from 6,575 to 828 violations; stopped at ``DRT-1231`` on ``u_cfg_regs/thresholds\[3\]\[6\]$_SDFFCE_PN0P_/SI`` in the third iteration, as in run 4
+route, second attempt    84           after that pin's net lost its wires (it had kept them): 6,575, 829, 680, 57, 2 and 0 violations
+after round 1            2            setup -34.27 ps (TNS -102.8 ps), hold +8.57 ps, 21 slew violations
+final                    10.5         GDS
+=======================  ===========  ===================================================================
+
+The first attempt repeated run 4's first attempt to the same violation counts, on 14 threads where run 4 had 7. The second attempt, a new session on the database with the failing pin's net freed, passed the point where the first had stopped and converged. Its third and fourth iterations took the last violations in ``cfg_regs`` from 680 to 2. Of its 84 minutes, about 40 went to the router's guide iterations, which run on one thread.
+
+The second round started as configured and was stopped during its route. Its repair had found 22 slew violations, 9 setup and 13 hold endpoints, and freed only 378 nets, but the router's first iteration took as long as in the first round, since it covers the whole die. At about 125 minutes a round, a second round would have left no time for the top's sign-off. The top's configuration now runs one round (``961275a``). The first round's result is exactly what a one-round ECO writes: the second round had not yet changed ``5_route.odb``, and its repair session had extracted and timed the first round's result, as the one-round ECO's last session does. The stage's stamp was then written with ``stage.py``'s own digest for the one-round command, checked against the route stage's stamp, which the same computation reproduces. ``make top-final`` then ran the final stage.
+
+The worst slews after the first round are at the inputs of its own wire repeaters (``wire10427/A`` at 538 ps, ``wire10129/A`` at 517 ps), as in run 4. ``repair_design`` placed those repeaters on estimated wires.
+
+.. image:: 2026-12-23-top-run5.png
+
+The picture is ``layout_image.tcl`` on run 5's ``6_final.odb``, with the same settings as ``make top-final-image``.
