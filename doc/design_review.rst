@@ -69,12 +69,12 @@ Findings
      - SRAM hold repair at five buffers for each of about 1,380 macro inputs would be 13% of the cell area.
      - serious
      - SRAM clock pins early on the register tree, one shared load register for the weight-bank write data, hold delay ahead of a fan-out.
-     - Hold-buffer area script (``scripts/metrics/cells.py``) after the slice's tree and the hold repair at both corners: 1.4% of cell area after the tree (``2026-12-21-slice-cts``), 1.91% on the routed slice of run 9 and 1.45% on slice run 10, the first routed with no violation (1,787 BUFx2 and 91 HB4xp67, ``make metrics-slice``, ``2026-12-21-slice-run10``); the routed top's own hold buffers were 3.95% of its cell area in top run 1, 4.41% in top run 2 and 3.05% in top run 4, with slice run 13 at 1.43% (``make metrics-top``, ``make metrics-slice``, ``2026-12-22-slice-run13-top-run4``).
+     - Hold-buffer area script (``scripts/metrics/cells.py``) after the slice's tree and the hold repair at both corners: 1.4% of cell area after the tree (``2026-12-21-slice-cts``), 1.91% on the routed slice of run 9 and 1.45% on slice run 10, the first routed with no violation (1,787 BUFx2 and 91 HB4xp67, ``make metrics-slice``, ``2026-12-21-slice-run10``); the routed top's own hold buffers were 3.95% of its cell area in top run 1, 4.41% in top run 2 and 3.05% in top runs 4 and 5, with slice runs 13 and 14 at 1.43% (``make metrics-top``, ``make metrics-slice``, ``2026-12-22-slice-run13-top-run4``, ``2026-12-23-slice-run14-top-run5``).
    * - DR12
      - An IR split of 0.5% slice and 1.5% top could not hold at about 2.2 W/mm2 with 50 um bumps.
      - serious
      - 0.4% slice and 1.6% top, with M8 and M9 wide and dense and each bump a 20 um pad fed at several points.
-     - ``signoff ir`` on the routed slice and on the top with a power grid and bump sources. The slice's passed on run 9 and on run 10 against 0.4%, with its supplies ideal at its M6 pin shapes: 0.28% on VDD and on VSS at 115.8 mW over the bench's load window (``2026-12-21-slice-run10``). The top's ran on top run 1 with its 816 VSS and 972 VDD bump points as sources and missed: 2.73% on VSS and 2.43% on VDD against 1.6% (``2026-12-21-top-signoff``), so the split did not hold. With M8 and M9 straps of 1.5 um at a 5 um pitch and the 1,632 VSS and 1,944 VDD feed points written from that grid, top run 2 reads 1.56% on VDD (passes) and 1.72% on VSS (misses 1.6%) (``signoff run --only ir``, ``2026-12-21-top-run2``). With the bump array's new phase (1,820 VSS and 1,944 VDD points), top run 4's full sign-off read VSS 1.73% at ``u_slice0`` and passed VDD, so the split still misses on VSS (``2026-12-22-slice-run13-top-run4``).
+     - ``signoff ir`` on the routed slice and on the top with a power grid and bump sources. The slice's passed on run 9 and on run 10 against 0.4%, with its supplies ideal at its M6 pin shapes: 0.28% on VDD and on VSS at 115.8 mW over the bench's load window (``2026-12-21-slice-run10``). The top's ran on top run 1 with its 816 VSS and 972 VDD bump points as sources and missed: 2.73% on VSS and 2.43% on VDD against 1.6% (``2026-12-21-top-signoff``), so the split did not hold. With M8 and M9 straps of 1.5 um at a 5 um pitch and the 1,632 VSS and 1,944 VDD feed points written from that grid, top run 2 reads 1.56% on VDD (passes) and 1.72% on VSS (misses 1.6%) (``signoff run --only ir``, ``2026-12-21-top-run2``). With the bump array's new phase (1,820 VSS and 1,944 VDD points), top run 4's full sign-off read VSS 1.73% at ``u_slice0`` and passed VDD, and top run 5 read the same with each slice at the 115.8 mW of its own run, so the split still misses on VSS (``2026-12-22-slice-run13-top-run4``, ``2026-12-23-slice-run14-top-run5``).
    * - DR13
      - A lane's h_i x h_j x w2 in one cycle is about 1.3 ns at SS, and the 28% SLVT cap forbids closing it by upsizing.
      - serious

@@ -12,13 +12,13 @@ pde_slice,core_area_um2,40070.5
 pde_slice,die_area_um2,40940.6
 pde_slice,excepted_endpoints,0
 pde_slice,exceptions,2
-pde_slice,hold_slack_ns,0.009919
+pde_slice,hold_slack_ns,0.008857
 pde_slice,period_ns,0.941
 pde_slice,power_mw,115.811
-pde_slice,setup_slack_ns,0.011981
+pde_slice,setup_slack_ns,0.01197
 pde_slice,synth_cells,70074
 pde_slice,timed_endpoints,38276
-pde_slice,wire_length_um,555171
+pde_slice,wire_length_um,555175
 pde_top,bench_alive_pct,87
 pde_top,bench_alive_windows,19
 pde_top,bench_block_cycles,276
@@ -37,7 +37,7 @@ pde_top,max_delays_ns,0.941
 pde_top,multicycles,19
 pde_top,period_ns,0.941
 pde_top,power_mw,933.081
-pde_top,setup_slack_ns,-0.034461
+pde_top,setup_slack_ns,-0.034266
 pde_top,synth_cells,19722
 pde_top,timed_endpoints,19605
-pde_top,wire_length_um,403656
+pde_top,wire_length_um,403638

@@ -23,4 +23,6 @@ Run                                         Level      Stage reached        WNS 
 2026-12-22-slice-run12-top-run3 (run 3)     pde_top    ECO stopped          -52.4     -668.3      -13.1   0 (6.3%)             0       n/a
 2026-12-22-slice-run13-top-run4 (run 13)    pde_slice  GDS, sign-off OPEN   +12.0     0           +9.9    0 (24.8%)            0       9,598
 2026-12-22-slice-run13-top-run4 (run 4)     pde_top    GDS, sign-off FAIL   -34.5     -124.6      +8.6    0 (6.3%)             693     3,523
+2026-12-23-slice-run14-top-run5 (run 14)    pde_slice  GDS, sign-off OPEN   +12.0     0           +8.9    0 (24.8%)            0       9,598
+2026-12-23-slice-run14-top-run5 (run 5)     pde_top    GDS, sign-off FAIL   -34.3     -103.8      +8.6    0 (6.3%)             0       3,523
 ==========================================  =========  ===================  ========  ==========  ======  ===================  ======  ==============
