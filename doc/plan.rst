@@ -189,9 +189,29 @@ Slice outline                          210.6 x 194.4 um, frozen with the RTL (be
 Slice macro area                       3 x 361 + 12 x 702 + 2 x 1,404 = 12,318 um2
 Slice starting utilisation             52.7%: (12,319 + 8,780) / 40,070 um2 of core
 Top outline                            890 x 440 um, frozen with the RTL (below)
+Cells a slice                          70,074 after synthesis at ``LANES`` = 12 (estimate 26,000)
+Cells of the engine                    about 580,000: 8 x 70,074 + 19,730 of the top (estimate 220,000)
 Setup and hold uncertainty             28 ps and 8 ps at both levels
 Stream input path                      5 register stages from the port to the slice's line buffer (below)
 =====================================  ===============================================
+
+Planned size
+^^^^^^^^^^^^
+
+The plan's estimate was about 26,000 cells a slice and 220,000 for the engine. At ``LANES`` = 12, the smallest value that the configuration accepts, the slice synthesises to 70,074 cells (8,667 flip-flops, 81 clock gates and the 17 SRAMs, slice run 14), and the top's own logic to 19,730, so the engine is about 580,000 cells. The planned size is corrected to these figures. No function is cut to come nearer the estimate: every legal ``LANES`` is over it, and 12 is the nearest.
+
+=================  ======  ============================================================
+Unit               Cells   What takes them
+=================  ======  ============================================================
+``pair_gen``       18,406  the per-lane 32-to-1 selection of h_j and its index (about half)
+``bank_arb``       11,931  the crossbar that gives each lane any of the 160 nibbles of the ten bank words
+``mac_array``      11,895  twelve lanes of registered multipliers and the adder tree
+``win_score``       9,814  the running scores, the scaling by X and the decisions
+``slice_ctrl``      7,505  input decoding, weight loads and the block, window and stage sequence
+other units        10,523  ``line_buf``, ``block_stats``, ``cell_hist``, ``grad_bin`` and the slice's own registers
+=================  ======  ============================================================
+
+The stage-2 operand path (``pair_gen`` and ``bank_arb``) is 43% of the slice. Limiting a bank word to four merged lanes a cycle would roughly halve the crossbar for about 0.03 cycles a window, which is not built. The counts by unit are from the flow's hierarchical synthesis without ABC, before scan, of slice run 14 (``build/flow/pde_slice/cells_by_unit.txt``; the first count is in ``runs/2026-12-20-first-synthesis.rst``); sign-off's size check passes on the slice.
 
 Stream input path
 ^^^^^^^^^^^^^^^^^

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline frozen with the RTL: 210.6 x 194.4 um, from 54% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 40941

@@ -86,3 +86,8 @@ min = 64
 [[goal]]
 figure = "bench_alive_pct"
 min = 25
+
+# outline frozen with the RTL: 890 x 440 um, two rows of four slices, channels of at most 12 um and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 391600

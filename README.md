@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 14), top 2,268 to 2,283 through the slices and 269 in the ring domain (33 chains, 73,310 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 14, `make scan-sim-top` on top run 5 |
 | Idle standard-cell power | at most 15% of full load | met: 7.67% on top run 5 (7.044 against 91.873 mW at TT), with every input port annotated from the bench; top run 4's 15.53% had left the ports at the power tool's default activity | `make metrics-power` on top run 5 (`ca5279a`) |
 | Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 14, supplies ideal at its M6 pins; 0.28% on run 10); top runs 4 and 5: VSS 1.73% (12.1 mV at `u_slice0`) misses 1.6%, VDD passes, from 1,820 VSS and 1,944 VDD bump points | `signoff run` on slice run 14, top run 4, and `signoff run --only power,ir,levels` on top run 5 |
-| Cells a slice (estimate) | about 26,000; sign-off ceiling 52,000 | 70,074 after synthesis, LANES 12 (sign-off's size check passed) | slice run 14 |
+| Cells a slice (estimate) | about 26,000 (engine about 220,000); sign-off ceiling 52,000 | 70,074 after synthesis at LANES 12, the smallest accepted value, so the engine is about 580,000 cells; the planned size is corrected to these figures in `doc/plan.rst` (Planned size), with the function kept (sign-off's size check passed) | slice run 14 |
 
 ## What is closed and what is open
 
