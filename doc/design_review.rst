@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan's review before any design work read only the requirements and the plan. Each finding below is a failing case worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, R7 from a unit bench, R8 from the top's first layout, and R9 and R10, the RTL changes after the freeze, from the top's later runs. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
+The plan's review before any design work read only the requirements and the plan. Each finding below is a failing case worked through the plan, with the fix that the plan took and the test or run that covers it. A second set of cases (R1 to R6) came later from a reading of the plan and the requirements alone, R7 from a unit bench, R8 from the top's first layout, and R9 to R12, the RTL changes after the freeze, from the top's later runs. The bench runs are the ``+test=`` runs of the top-level testbench (``tb/pde_top_tb.sv``); unit benches are under ``tests/unit/``.
 
 Findings
 --------
@@ -148,6 +148,16 @@ Second reading
      - serious
      - Every merged record is written into the queue's free slot, also one that goes straight out, so the slot enables come from registers only (``a212765``).
      - Assertion in ``det_merge`` that a written slot is free (seen to fail with one credit too many); the top bench's eleven runs.
+   * - R11
+     - Top run 5's sign-off missed setup by 34.3 ps at SS on 5 endpoints from ``det_merge``'s ``queue_count`` to ``merge_data``. The path decoded each count, chose between the two round-robin candidate sets, formed the one-hot grant and fanned it out into the 58-bit record multiplexer. ``det_merge`` also had no clock gates since top run 2 (``CLOCK_GATE_UNGATED``), because the enables of its slice data, merge and output registers followed ``slice_valid``, the grant or ``det_tready`` in the same cycle.
+     - serious
+     - A register beside each queue count holds its non-empty flag (``head_valid``). Both round-robin picks are made from it side by side with a seven-bit mask, and the choice between them comes last. The merge register is enabled by ``merge_open``, a register that is set while a queue holds or takes a record or a slice has ended, and the slice data registers by the registered ``slice_ready``. Every gated bank then has an enable from registers, except ``out_record`` beside the ``det_*`` ports. Ports and cycle counts are unchanged. In a synthesis of ``det_merge`` alone, the path takes 563 ps at SS instead of 669 ps (10 cells instead of 14), and 1,596 of its 1,741 flip-flops are gated with ``out_record`` left ungated. The top's timing after this change is not yet measured.
+     - Assertions in ``det_merge`` that each flag matches its count and that every load finds ``merge_open`` set (seen to fail with the flag taken from the old count and with ``merge_open`` blind to arriving records); unit bench ``det_merge`` with every slice offering at once after a reset, whose detections must come in turn from slice 0 (it fails with the mask reset to all ones); the top bench's eleven runs.
+   * - R12
+     - With register arrays mapped element by element, sign-off's rtl check paired every register of the top but one: ``ring_node``'s ``answer_cmd[7]`` has no reset and only ever loads 1, so synthesis ties it to 1 and the check finds no partner for it.
+     - minor
+     - ``answer_cmd`` holds the seven low bits of the command, and the answer's command byte sets bit 7 itself. The ring's bytes are unchanged, since no answer is sent before a command has been accepted.
+     - Unit benches ``ring_node`` and ``ring_cfg``; the top bench's ``ring`` and ``ring_reset`` runs; sign-off's rtl check on the next top synthesis.
 
 Mutant survivors
 ----------------

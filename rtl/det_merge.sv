@@ -41,18 +41,20 @@ module det_merge (
   logic [7:0]             queue_write;
   logic [7:0]             queue_read;
   logic [1:0]             queue_count [8];
+  logic [7:0]             head_valid;
   logic [7:0]             queue_pop;
   logic [7:0]             queue_take;
   logic [RECORD_BITS-1:0] record [8];
   logic [1:0]             count_next [8];
   logic [RECORD_BITS-1:0] head_data [8];
-  logic [7:0]             head_valid;
   logic [7:0]             head_end;
 
   // Arbiter
-  logic [7:0]             priority_mask;
+  logic [7:1]             priority_mask;
   logic [7:0]             waiting_above;
-  logic [7:0]             candidates;
+  logic                   above_found;
+  logic [7:0]             grant_above;
+  logic [7:0]             grant_lowest;
   logic [7:0]             grant;
   logic                   grant_found;
   logic                   grant_end;
@@ -62,6 +64,7 @@ module det_merge (
   logic [2:0]             credits;
   logic                   credit_ok;
   logic                   merge_load;
+  logic                   merge_open;
   logic                   merge_end;
   logic [RECORD_BITS-1:0] merge_next;
 
@@ -88,14 +91,15 @@ module det_merge (
   // Heads of the slice queues
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      head_data[k]  = queue_data[k][queue_read[k]];
-      head_valid[k] = queue_count[k] != 2'd0;
-      head_end[k]   = head_data[k][57:56] == RECORD_END[1:0];
+      head_data[k] = queue_data[k][queue_read[k]];
+      head_end[k]  = head_data[k][57:56] == RECORD_END[1:0];
     end
   end
 
   // Register each record straight off the slice port, then shift x and queue it
-  // The data register is enabled by the slice's valid alone, which synthesis turns into a clock gate.
+  // The data register is enabled by the registered ready, since the slice's valid arrives too late
+  // for a clock gate. It takes a record whenever the slice may hand one over, and arrived marks
+  // the ones that were handed over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived <= 8'd0;
@@ -106,7 +110,7 @@ module det_merge (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (slice_valid[k]) begin
+      if (slice_ready[k]) begin
         arrival[k] <= slice_fields[SLICE_BITS*k +: SLICE_BITS];
       end
     end
@@ -129,17 +133,20 @@ module det_merge (
     end
   end
 
+  // Keep a flag of each non-empty queue beside its count, since the grant starts from it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= 8'd0;
       queue_read  <= 8'd0;
       slice_ready <= 8'd0;
+      head_valid  <= 8'd0;
       for (int k = 0; k < 8; k++) begin
         queue_count[k] <= 2'd0;
       end
     end else begin
       for (int k = 0; k < 8; k++) begin
         queue_count[k] <= count_next[k];
+        head_valid[k]  <= count_next[k] != 2'd0;
         slice_ready[k] <= 3'(count_next[k]) + 3'(slice_valid[k] && slice_ready[k]) < 3'd2;
         if (queue_take[k]) begin
           queue_write[k] <= !queue_write[k];
@@ -152,16 +159,22 @@ module det_merge (
   end
 
   // Pick a slice round-robin: the lowest waiting slice above the last grant, else the lowest waiting one
+  // Both picks are made side by side and the choice between them comes last, which keeps the grant
+  // short ahead of its fan-out into the record multiplexer.
   assign credit_ok = credits != 3'd0;
   assign all_ended = &ended;
 
   always_comb begin
-    waiting_above = head_valid & priority_mask;
-    candidates    = waiting_above != 8'd0 ? waiting_above : head_valid;
-    grant         = candidates & (~candidates + 8'd1);
-    grant_found   = head_valid != 8'd0;
-    grant_end     = (grant & head_end) != 8'd0;
-    grant_data    = '0;
+    waiting_above = head_valid & {priority_mask, 1'b0};
+    above_found   = waiting_above != 8'd0;
+    for (int k = 0; k < 8; k++) begin
+      grant_above[k]  = waiting_above[k] && (waiting_above & ((8'd1 << k) - 8'd1)) == 8'd0;
+      grant_lowest[k] = head_valid[k] && (head_valid & ((8'd1 << k) - 8'd1)) == 8'd0;
+    end
+    grant       = above_found ? grant_above : grant_lowest;
+    grant_found = head_valid != 8'd0;
+    grant_end   = (grant & head_end) != 8'd0;
+    grant_data  = '0;
     for (int k = 0; k < 8; k++) begin
       grant_data = grant_data | (head_data[k] & {RECORD_BITS{grant[k]}});
     end
@@ -173,13 +186,19 @@ module det_merge (
   assign merge_load = merge_end || (grant_found && credit_ok && !all_ended && !grant_end);
   assign merge_next = merge_end ? {RECORD_END[1:0], level_number, 51'd0} : grant_data;
 
+  // Mask the slices above the last grant
+  // Slice 0 is never above one, so the mask has seven bits, which keeps it under the size that
+  // synthesis gates (its enable follows the grant late in the cycle). An empty mask after reset
+  // grants as a full one would.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask <= 8'hFF;
+      priority_mask <= 7'd0;
       ended         <= 8'd0;
     end else begin
       if (queue_pop != 8'd0) begin
-        priority_mask <= ~(grant | (grant - 8'd1));
+        for (int k = 1; k < 8; k++) begin
+          priority_mask[k] <= (grant & ((8'd1 << k) - 8'd1)) != 8'd0;
+        end
       end
       if (merge_end) begin
         ended <= 8'd0;
@@ -200,8 +219,20 @@ module det_merge (
     end
   end
 
+  // Open the merge register while a queue holds or takes a record, or a slice has ended
+  // Each load needs a queue head or all eight ends, which the cycle before left in these registers,
+  // so the register's clock gate waits for no grant. A record taken without a load is never read,
+  // because merge_valid stays low.
   always_ff @(posedge clk) begin
-    if (merge_load) begin
+    if (!rst_n) begin
+      merge_open <= 1'b0;
+    end else begin
+      merge_open <= head_valid != 8'd0 || arrived != 8'd0 || ended != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_open) begin
       merge_data <= merge_next;
       merge_last <= merge_end && level_final;
     end
@@ -269,6 +300,14 @@ module det_merge (
   // register is empty only with the queue empty.
   always_ff @(posedge clk) begin
     assert (!(reset_seen && rst_n && merge_valid && east_count == 2'd3));
+  end
+
+  // Check the queue flags and that every load finds the merge register enabled
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      assert (!reset_seen || head_valid[k] == (queue_count[k] != 2'd0));
+    end
+    assert (!(reset_seen && rst_n && merge_load && !merge_open));
   end
 
   // Put back the record bits that are always zero

@@ -65,7 +65,7 @@ module ring_node #(
   logic [2:0]  down_count;
   logic        down_long;
   logic        answer_ready;
-  logic [7:0]  answer_cmd;
+  logic [6:0]  answer_cmd;
   logic [7:0]  answer_addr;
   logic [1:0]  answer_status;
   logic [31:0] answer_data;
@@ -218,7 +218,7 @@ module ring_node #(
   // Fill in the answer
   always_ff @(posedge clk) begin
     if (accept) begin
-      answer_cmd    <= packet_cmd | 8'h80;
+      answer_cmd    <= packet_cmd[6:0];
       answer_addr   <= packet_addr;
       answer_status <= packet_complete ? STATUS_BUSY : STATUS_CMD;
       answer_data   <= 32'd0;
@@ -249,7 +249,7 @@ module ring_node #(
   always_comb begin
     case (send_index)
       3'd0: answer_byte = CONTROLLER;
-      3'd1: answer_byte = answer_cmd;
+      3'd1: answer_byte = {1'b1, answer_cmd};
       3'd2: answer_byte = answer_addr;
       3'd3: answer_byte = {6'd0, answer_status};
       3'd4: answer_byte = answer_data[7:0];

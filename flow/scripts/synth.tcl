@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays element by element
+# Synthesis's own memory pass would fold each array into one wide word and move the registers
+# behind its reads into the read ports, which leaves flip-flops that sign-off can't pair with the RTL.
+procs
+memory -nowiden -nordff
+setattr -set register_array 1 {c:$memory*} {t:$dff} %i
+
 # Map for the primary threshold only, so that repair alone spends LVT and SLVT cells.
 set dont_use_args $lib_dont_use_args
 foreach vt {L SL} {
@@ -29,20 +36,29 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Gate clocks of enabled registers
-# The test enable is tied low here and joined to scan_en when scan is inserted after the floorplan.
-# Units named in CLOCK_GATE_UNGATED keep their registers on the free clock, with their enables in
-# the data path.
-set gate_selection {}
-if {[info exists ::env(CLOCK_GATE_UNGATED)] && $::env(CLOCK_GATE_UNGATED) ne ""} {
-  set gate_selection [list *]
-  foreach unit $::env(CLOCK_GATE_UNGATED) {
-    select -assert-any *${unit}*
-    lappend gate_selection *${unit}* %d
+# Keep the enables of the registers named in CLOCK_GATE_UNGATED in the data path
+# Each entry is a module or a module/cell pattern. clockgate skips every module that is only partly
+# selected, so the named registers lose their enables here instead.
+if {[info exists ::env(CLOCK_GATE_UNGATED)]} {
+  foreach pattern $::env(CLOCK_GATE_UNGATED) {
+    select -assert-any $pattern
+    dffunmap -ce-only $pattern
   }
 }
+
+# Put the enable ahead of the reset in array elements
+# clockgate skips a flip-flop whose synchronous reset overrides its enable, since the reset must
+# act while the clock is gated off, and the element-wise arrays come out in that form. Folding the
+# reset into the enable lets the elements keep the gates that the wide words had.
+dfflegalize -cell {$_SDFFCE_????_} 01 a:register_array {t:$_SDFFE_*} %i
+opt_merge
+opt_clean
+
+# Gate clocks of enabled registers
+# The test enable is tied low here and joined to scan_en when scan is inserted after the floorplan.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$gate_selection
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+setattr -unset register_array
 
 # Map flip-flops and logic
 dfflibmap {*}$lib_args {*}$dont_use_args

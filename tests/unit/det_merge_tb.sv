@@ -53,6 +53,9 @@ module det_merge_tb;
   bit          level_running;
   bit          ready_random;
   int          ready_low_until;
+  bit          offer_all;
+  bit          check_turns;
+  int          last_slice;
 
   function automatic void fail(string text);
     errors++;
@@ -66,7 +69,8 @@ module det_merge_tb;
     return {record[62:56], record[51:46], record[42:34], record[31:0]};
   endfunction
 
-  // Drive each slice's records with random gaps, holding each one until it is taken
+  // Drive each slice's records with random gaps, or with none while offer_all is set, holding each
+  // one until it is taken
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int k = 0; k < 8; k++) begin
@@ -77,7 +81,7 @@ module det_merge_tb;
         offered = 1'b0;
       end
       if (!offered) begin
-        if (pending[k].size() != 0 && $urandom_range(3) != 0) begin
+        if (pending[k].size() != 0 && (offer_all || $urandom_range(3) != 0)) begin
           slice_valid[k]         <= 1'b1;
           slice_fields[54*k +: 54] <= record_fields(pending[k][0]);
         end else begin
@@ -117,6 +121,10 @@ module det_merge_tb;
         if (det_tlast) begin
           fail("det_tlast on a detection");
         end
+        if (check_turns && k != (last_slice + 1) % 8) begin
+          fail($sformatf("detection of slice %0d out of turn after slice %0d", k, last_slice));
+        end
+        last_slice = k;
         records_out++;
       end else if (kind == 3'd2) begin
         for (int k = 0; k < 8; k++) begin
@@ -144,12 +152,13 @@ module det_merge_tb;
   end
 
   // Queue one level of records for every slice
-  task automatic start_level(input int level, input int per_slice, input bit final_level);
+  // Slices get per_slice times 0, 1 or 2 records each, or per_slice each with every_slice set
+  task automatic start_level(input int level, input int per_slice, input bit final_level, input bit every_slice = 1'b0);
     level_number = 5'(level);
     level_final  = final_level;
     for (int k = 0; k < 8; k++) begin
       stripe_words[8*k +: 8] = 8'(k * (1 + level % 30));
-      for (int n = 0; n < per_slice * (k % 3); n++) begin
+      for (int n = 0; n < (every_slice ? per_slice : per_slice * (k % 3)); n++) begin
         logic [11:0] x;
         logic [63:0] record;
         x      = 12'(4 * $urandom_range(59));
@@ -162,7 +171,8 @@ module det_merge_tb;
     end
   endtask
 
-  task automatic run_level(input int level, input int per_slice, input bit final_level, input int low_cycles);
+  task automatic run_level(input int level, input int per_slice, input bit final_level, input int low_cycles,
+                           input bit every_slice = 1'b0);
     int ends_before;
     int records_before;
     int wanted;
@@ -172,9 +182,9 @@ module det_merge_tb;
     ready_low_until = cycle + low_cycles;
     wanted          = 0;
     for (int k = 0; k < 8; k++) begin
-      wanted += per_slice * (k % 3);
+      wanted += every_slice ? per_slice : per_slice * (k % 3);
     end
-    start_level(level, per_slice, final_level);
+    start_level(level, per_slice, final_level, every_slice);
     $display("det_merge_tb: level %0d, %0d detections, det_tready low for %0d cycles", level, wanted, low_cycles);
     waited = 0;
     while (ends_out == ends_before && waited < 200000) begin
@@ -233,7 +243,16 @@ module det_merge_tb;
     repeat (3) @(posedge clk);
     ends_out    = 0;
     done_pulses = 0;
-    run_level(6, 30, 1'b1, 1500);
+
+    // Every slice offering at once from reset, taken in turn from slice 0
+    $display("det_merge_tb: every slice in turn");
+    offer_all   = 1'b1;
+    check_turns = 1'b1;
+    last_slice  = 7;
+    run_level(6, 20, 1'b0, 400, 1'b1);
+    offer_all   = 1'b0;
+    check_turns = 1'b0;
+    run_level(7, 30, 1'b1, 1500);
 
     // Each record went out once and was counted once
     repeat (5) @(posedge clk);
