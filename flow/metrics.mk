@@ -11,6 +11,8 @@ FLOW_TOP_RESULTS = build/flow/pde_top/results/asap7/pde_top/base
 METRICS_SLICE_VIEWS = build/flow/pde_slice/abstract_final
 METRICS_SLICE_SDC = constraints/pde_slice_func.sdc
 METRICS_TOP_SDC = constraints/pde_top_func.sdc
+METRICS_SLICE_SHIFT_SDC = constraints/pde_slice_shift.sdc
+METRICS_TOP_SHIFT_SDC = constraints/pde_top_shift.sdc
 
 # Limits of the specification
 METRICS_SLVT_MAX = 28
@@ -21,10 +23,9 @@ METRICS_INSERTION_MAX = 595
 METRICS_SKEW_MAX = 100
 METRICS_IDLE_MAX = 15
 
-# Latency window of every slice instance at its clock pin, in ps, as the plan states it. The trunk and
-# gate take up to 300 ps of the 595 ps budget at SS; at FF the kit's cells are about 0.6 times as slow.
-METRICS_WINDOW_SS = 240 300
-METRICS_WINDOW_FF = 140 200
+# Latency window of every slice instance at its clock pin, in ps, from the plan's clock budget
+METRICS_WINDOW_SS = 290 310
+METRICS_WINDOW_FF = 220 240
 
 # Inputs: the routed levels as sign-off writes them, or with METRICS_FROM=place or cts a flow stage's
 # databases with parasitics estimated from placement. Placed levels are timed flat with ideal clocks.
@@ -95,12 +96,14 @@ metrics-top:
 	  --jobs $(METRICS_JOBS) --out $(METRICS_OUT)/clock-engine || status=1; \
 	exit $$status
 
-# Flat timing of the assembled engine, one corner a session
+# Flat timing of the assembled engine in both modes, one mode and corner a session. Each session
+# takes several GB, so two run at a time.
 metrics-flat: $(METRICS_NEEDS_VIEWS)
 	$(METRICS_PYTHON) $(METRICS_SCRIPTS)/flat.py --top-netlist $(METRICS_TOP_NETLIST) --slice-netlist $(METRICS_SLICE_NETLIST) \
 	  --top-spef-ss $(METRICS_TOP_SPEF_SS) --top-spef-ff $(METRICS_TOP_SPEF_FF) \
 	  --slice-spef-ss $(METRICS_SLICE_SPEF_SS) --slice-spef-ff $(METRICS_SLICE_SPEF_FF) \
-	  --sdc $(METRICS_TOP_SDC) $(METRICS_FLAT_CLOCKS) --jobs 2 --out $(METRICS_OUT)/flat
+	  --mode func $(METRICS_TOP_SDC) $(METRICS_SLICE_SDC) --mode shift $(METRICS_TOP_SHIFT_SDC) $(METRICS_SLICE_SHIFT_SDC) \
+	  $(METRICS_FLAT_CLOCKS) --jobs 2 --out $(METRICS_OUT)/flat
 
 # Idle against full-load power, from the bench's workload run and a traced copy of the bench
 METRICS_BENCH = $(METRICS_OUT)/bench
@@ -152,15 +155,18 @@ metrics-selftest:
 	  > $(METRICS_SELFTEST)/clock.log 2>&1 || { cat $(METRICS_SELFTEST)/clock.log; echo "metrics-selftest: FAIL, clock passed"; exit 1; }
 	@for item in "slice skew at SS" "slice skew at FF"; do \
 	  grep -q "FAIL $$item" $(METRICS_SELFTEST)/clock.log || { echo "metrics-selftest: FAIL, clock missed $$item"; exit 1; }; done
-	@echo "metrics-selftest: flat timing of two slices at a period that no path meets"
+	@echo "metrics-selftest: flat timing of two slices at a period that no path meets, with a net left out of the parasitics"
 	@! $(METRICS_PYTHON) $(METRICS_SCRIPTS)/flat.py --instances 2 \
 	  --top-netlist $(METRICS_CASES)/flat_bad_top.v --slice-netlist $(METRICS_CASES)/flat_bad_slice.v \
 	  --top-spef-ss $(METRICS_CASES)/flat_bad_top.spef --top-spef-ff $(METRICS_CASES)/flat_bad_top.spef \
 	  --slice-spef-ss $(METRICS_CASES)/flat_bad_slice.spef --slice-spef-ff $(METRICS_CASES)/flat_bad_slice.spef \
-	  --sdc $(METRICS_CASES)/flat_bad.sdc --out $(METRICS_SELFTEST)/flat \
+	  --mode func $(METRICS_CASES)/flat_bad.sdc --mode shift $(METRICS_CASES)/flat_bad_shift.sdc --out $(METRICS_SELFTEST)/flat \
 	  > $(METRICS_SELFTEST)/flat.log 2>&1 || { cat $(METRICS_SELFTEST)/flat.log; echo "metrics-selftest: FAIL, flat passed"; exit 1; }
-	@for item in "flat setup at SS" "flat setup at FF"; do \
-	  grep -q "FAIL $$item" $(METRICS_SELFTEST)/flat.log || { echo "metrics-selftest: FAIL, flat missed $$item"; exit 1; }; done
+	@for item in "FAIL flat func setup at SS" "FAIL flat func setup at FF" "pass flat shift setup at SS" "pass flat shift setup at FF" \
+	  "FAIL parasitics in func at SS: 2 drivers" "FAIL parasitics in shift at FF: 2 drivers" "2 output pins connected to no net"; do \
+	  grep -q "$$item" $(METRICS_SELFTEST)/flat.log || { cat $(METRICS_SELFTEST)/flat.log; echo "metrics-selftest: FAIL, flat missed $$item"; exit 1; }; done
+	@grep -q "func setup at SS: [0-9.]* ps from u_slice0/last_reg/QN to u_slice1/first_reg/D" $(METRICS_SELFTEST)/flat.log \
+	  || { echo "metrics-selftest: FAIL, flat did not apply the exception on a slice pin through it"; exit 1; }
 	@echo "metrics-selftest: power from a bench log without the idle window"
 	@! $(METRICS_PYTHON) $(METRICS_SCRIPTS)/power.py --bench-log $(METRICS_CASES)/power_bad_workload.txt \
 	  --out $(METRICS_SELFTEST)/power > $(METRICS_SELFTEST)/power.log 2>&1 \

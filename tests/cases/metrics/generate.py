@@ -63,12 +63,54 @@ def wire(name, driver, loads):
     return "\n".join(lines) + "\n"
 
 
+def flat_netlists():
+    """Two slices in series, each with a path that misses the functional period and a dummy clock load"""
+    lines = [f"// Top stand-in with two slice instances in series, {FIRST}", "",
+             "module pde_top (core_clk, data_in, data_out);",
+             "  input core_clk;", "  input data_in;", "  output data_out;", "  wire between;", "",
+             "  pde_slice u_slice0 (.core_clk(core_clk), .data_in(data_in), .data_out(between));",
+             "  pde_slice u_slice1 (.core_clk(core_clk), .data_in(between), .data_out(data_out));",
+             "", "endmodule"]
+    write("flat_bad_top.v", "\n".join(lines) + "\n")
+
+    lines = [f"// Slice stand-in whose register-to-register path misses the functional period, {FIRST}", "",
+             "module pde_slice (core_clk, data_in, data_out);",
+             "  input core_clk;", "  input data_in;", "  output data_out;", "  wire first_q;"]
+    lines += [f"  wire stage_{k};" for k in range(1, 7)] + [""]
+    lines.append("  DFFHQNx1_ASAP7_75t_R first_reg (.CLK(core_clk), .D(data_in), .QN(first_q));")
+    previous = "first_q"
+    for k in range(1, 7):
+        lines.append(f"  INVx1_ASAP7_75t_R invert_{k} (.A({previous}), .Y(stage_{k}));")
+        previous = f"stage_{k}"
+    lines += ["  DFFHQNx1_ASAP7_75t_R last_reg (.CLK(core_clk), .D(stage_6), .QN(data_out));",
+              "  INVx2_ASAP7_75t_R clkload0 (.A(core_clk));", "", "endmodule"]
+    write("flat_bad_slice.v", "\n".join(lines) + "\n")
+
+
+def flat_constraints():
+    """A functional mode whose period no slice path meets, and a shift mode that every path meets"""
+    common = ["set_input_delay 20 -clock core_clk [get_ports data_in]",
+              "set_output_delay 20 -clock core_clk [get_ports data_out]"]
+    lines = [f"# Functional mode of the bad flat case, {FIRST}", "",
+             "create_clock -name core_clk -period 80 [get_ports core_clk]"] + common
+    lines += ["", "# The path between the slices misses one period at SS and meets two, but only if the flat",
+              "# script applies this exception through the slice pin.",
+              "set_multicycle_path 2 -setup -to [get_pins u_slice1/data_in]",
+              "set_multicycle_path 1 -hold -to [get_pins u_slice1/data_in]"]
+    write("flat_bad.sdc", "\n".join(lines) + "\n")
+    lines = [f"# Shift mode of the bad flat case, {FIRST}", "",
+             "create_clock -name core_clk -period 10000 [get_ports core_clk]"] + common
+    write("flat_bad_shift.sdc", "\n".join(lines) + "\n")
+
+
 def flat_parasitics():
-    """Parasitics of flat_bad_slice.v and flat_bad_top.v"""
-    nets = [wire("core_clk", ("P", "core_clk", "I"), [("I", "first_reg:CLK", "I"), ("I", "last_reg:CLK", "I")]),
+    """Parasitics of flat_bad_slice.v and flat_bad_top.v, without the slice's net stage_3"""
+    nets = [wire("core_clk", ("P", "core_clk", "I"),
+                 [("I", "first_reg:CLK", "I"), ("I", "last_reg:CLK", "I"), ("I", "clkload0:A", "I")]),
             wire("data_in", ("P", "data_in", "I"), [("I", "first_reg:D", "I")]),
             wire("first_q", ("I", "first_reg:QN", "O"), [("I", "invert_1:A", "I")])]
-    nets += [wire(f"stage_{k}", ("I", f"invert_{k}:Y", "O"), [("I", f"invert_{k + 1}:A", "I")]) for k in range(1, 6)]
+    nets += [wire(f"stage_{k}", ("I", f"invert_{k}:Y", "O"), [("I", f"invert_{k + 1}:A", "I")])
+             for k in range(1, 6) if k != 3]
     nets += [wire("stage_6", ("I", "invert_6:Y", "O"), [("I", "last_reg:D", "I")]),
              wire("data_out", ("I", "last_reg:QN", "O"), [("P", "data_out", "O")])]
     write("flat_bad_slice.spef", f"// {FIRST}\n" + SPEF_HEADER.format(design="pde_slice") + "\n" + "\n".join(nets))
@@ -93,5 +135,7 @@ def power_ports():
 
 if __name__ == "__main__":
     clock_tree()
+    flat_netlists()
+    flat_constraints()
     flat_parasitics()
     power_ports()
