@@ -35,6 +35,11 @@ if {![info exists ::pde_abstract_view]} {
 }
 set_load 10 [all_outputs]
 
+# Limit fanout so that placement's repair splits wide nets. Slice runs 13 and 14 ended with 42 pins
+# over the slew limit on three buffered nets of 27 to 35 loads, which the routed repair timed on
+# estimated wires and left.
+set_max_fanout 24 [current_design]
+
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -163,9 +163,41 @@ The requirement is 30 frames a second. The busiest slice scores 88,244 blocks a 
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the middle of the west edge. A balanced trunk runs along the strip between the slice rows to the eight slice clock gates, one at each slice's clock pin, and to the top's own registers, which are balanced to the trunk plus the gate plus the slice's internal latency. Inside a slice, the SRAM clock pins hang on the register tree. The insertion budget from the port to any flip-flop or SRAM clock pin is 595 ps at SS: about 300 ps of trunk and gate, 220 ps in the slice and 75 ps of margin. Skew across both levels must stay within 100 ps.
+``core_clk`` enters at the middle of the west edge. A balanced trunk runs along the strip between the slice rows to the eight slice clock gates, one at each slice's clock pin, and to the top's own registers, which are balanced to the trunk plus the gate plus the slice's internal latency. Inside a slice, the SRAM clock pins hang on the register tree. The insertion from the port to any flip-flop or SRAM clock pin must be at most 595 ps at SS, and skew across both levels must stay within 100 ps. The budget below splits these between the levels.
 
-The trunk is built by the flow's own script rather than by the tree builder. A buffer at the clock port drives two buffers at the middle of the slice gates' span, one for each half of the strip, and each of those drives a buffer at the middle of its half, which drives the four slice gates of that half. The trunk runs on M6 with a rule of five times the minimum width, and its buffers, the root and the slice gates are SLVT cells, because the trunk and gate take half of the insertion budget. Sign-off's extraction of the first routed top gave the trunk's wires about the minimum width's resistance (12 ohm/um and 0.11 fF/um), so the port's 445 um run alone took 193 ps at SS, and wire delay does not shrink at FF. Repeaters therefore keep every run of the trunk under 150 um. Each slice's clock pin must be reached within one latency window, 240 to 300 ps at SS and 140 to 200 ps at FF, so that one slice netlist and one set of views serve all eight instances.
+Clock budget
+^^^^^^^^^^^^
+
+The first budget gave about 300 ps to the trunk and gate, 220 ps to the slice and 75 ps to margin. The routed layouts missed it at every stage. All figures are at SS with sign-off's extraction (slice run 14, top run 5).
+
+=================================  ============  ===================================================
+Stage                              First budget  Measured
+=================================  ============  ===================================================
+Port to the trunk's first wire                   31.6 ps (port buffer)
+Trunk to the half buffers                        249.5 ps in five stages of 42 to 62 ps over 674 um
+Half buffer and gate to the pin                  44 to 61 ps
+Slice clock pin (all eight)        240 to 300    327.5 to 341.9 ps
+Slice tree, pin to sinks           about 220     244.2 ps (SRAM) to 333.1 ps (flip-flop)
+Top's own registers                slices' mean  580 to 775 ps
+=================================  ============  ===================================================
+
+Three causes account for the miss. The trunk's wires were routed with a rule of five times the M6 width, which the extraction does not credit (13 to 20 ohm/um on each run), and the router broke every run into short M4 and M5 jogs, about one every 8 um, so each 150 um stage took 45 to 62 ps instead of about 40. The slice's tree has seven LVT buffer levels below its root, one of them only to join the register tree to the tree of gate copies. At the top, a gate copy whose eight registers lay spread along the strip got a three-level tree of its own, which put ``cfg_regs``'s registers at 775 ps.
+
+The new budget keeps the structure and takes these out. The trunk is routed at the layer's own width. The slice's tree, its gate copies and the top's taps, gate copies and group buffers are SLVT cells, and the top splits each gate copy until its registers span at most 30 um, so that every top register is one cell below its tap's tree. On slice run 14's placement, SLVT cells took the slice tree's latest sink from 421.4 to 329.2 ps at the tree stage, which scales to about 260 ps routed.
+
+=================================  ===================  ===================
+Stage                              SS                   FF
+=================================  ===================  ===================
+Slice clock pin (window)           290 to 310 ps        220 to 240 ps
+Slice tree, pin to sinks           200 to 265 ps        150 to 200 ps
+Any sink of the engine             490 to 575 ps        370 to 440 ps
+Top's own registers                the slices' mean     the slices' mean
+Margin to 595 ps                   20 ps
+=================================  ===================  ===================
+
+The eight slice pins must lie inside one window, because one slice netlist and one set of views serve all eight instances. The top's registers are balanced to the slices' mean arrival, which is the pin's latency plus the middle of the slice's clock-tree path in its timing view, so they fall inside the slices' range by construction. The 20 ps of margin covers the ECO's repair and the difference between the tree stage's estimate and extraction, which was 15 to 20% of the slice tree in run 14.
+
+The trunk is built by the flow's own script rather than by the tree builder. A buffer at the clock port drives two buffers at the middle of the slice gates' span, one for each half of the strip, and each of those drives a buffer at the middle of its half, which drives the four slice gates of that half. The trunk runs on M6 at the layer's own width, and its buffers, the root and the slice gates are SLVT cells, because the trunk and gate take half of the insertion budget. Sign-off's extraction gives the trunk's wires about the minimum width's resistance whatever their width (12 ohm/um and 0.11 fF/um), so the port's 445 um run alone took 193 ps at SS in the first routed top, and wire delay does not shrink at FF. Repeaters therefore keep every run of the trunk under 150 um. Each slice's clock pin must be reached within the window of the clock budget.
 
 The top's own registers hang on four taps of the trunk, one at each column of slices. Every top clock gate is copied for each group of up to eight nearby registers, and the ungated registers get one buffer a group in the same way, so that every top register is reached through one cell of about a gate's delay. The tree builder builds below the taps, and below the gates and group buffers whose registers spread over more than 30 um. The other gates drive their registers directly, which keeps each gate's clock close to its registers' and leaves its enable path most of the cycle. Each tap is then delayed by a chain of buffers until the mean arrival of its registers equals that of the slices' registers, which is the slice's clock pin plus the middle of the clock-tree path in the slice's timing view.
 
@@ -247,7 +279,7 @@ RTL freeze
 
 The RTL of both levels is frozen at commit ``7a0073a`` with ``LANES`` = 12. A later change to it needs a reason from a report, a review finding or a failing test, and is recorded in the design review.
 
-The RTL has changed three times since the freeze, each for a reason recorded in the design review: the assertions' enable (``a263961``, which synthesis drops, so the netlist is unchanged), the mid-strip register of ``stripe_dist`` split into one copy for each half of the strip (``4895929``, R9, from top run 2's sign-off) and ``det_merge``'s queue written on every merge (``a212765``, R10, from top run 3's placement). None of them changes a port, a cycle count or the slice, so the outlines below stand.
+The RTL has changed five times since the freeze, each for a reason recorded in the design review: the assertions' enable (``a263961``, which synthesis drops, so the netlist is unchanged), the mid-strip register of ``stripe_dist`` split into one copy for each half of the strip (``4895929``, R9, from top run 2's sign-off), ``det_merge``'s queue written on every merge (``a212765``, R10, from top run 3's placement), ``det_merge``'s grant from registered non-empty flags with its banks gated from registered enables (R11, from top run 5's sign-off) and ``ring_node``'s constant command bit (R12, from the rtl check). None of them changes a port, a cycle count or the slice, so the outlines below stand.
 
 The slice outline follows from the starting utilisation. It was set from the first synthesis at 12 lanes, about 9,000 um2 of cells after scan, which with the 12,319 um2 of the 17 macros asks for about 39,500 um2 of core at 54%. At the aspect of about 1.08, with some room, on whole sites (0.054 um) and rows (0.27 um), the core was made 208.44 x 192.24 um (40,070 um2). The frozen RTL has 8,780 um2 of standard cells at the floorplan (``scripts/metrics/cells.py`` on the floorplan of ``094a15c``), which is 52.7%, within the two points that the floorplan check allows, so the outline is kept. A 1.08 um margin on every side gives the outline of 210.6 x 194.4 um.
 

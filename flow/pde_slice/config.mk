@@ -69,13 +69,16 @@ export PROJECT_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
+# The tree's buffers and gate copies are SLVT, which took the tree stage's latest sink from 421.4
+# to 329.2 ps at SS on slice run 14's placement (runs/2026-12-23-clock-budget.rst). Larger clusters
+# or buffers made the SRAMs' branches later.
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SPLIT_SIZE = 16
-export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
-export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_GAP = $(MACRO_ROWS_HALO_X)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -clk_nets core_clk_root
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -clk_nets core_clk_root
 
 # Global route
 export MIN_CLK_ROUTING_LAYER = M4

@@ -36,11 +36,13 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
-# det_merge's registers are not gated: in top run 2 its gates' enables, which follow det_tready,
-# missed setup by up to 152 ps at SS, since a gate's clock arrives about 160 ps before that of the
-# port registers from which the input's budget counts. Leaving pix_in's port registers ungated
-# made the top's placement worse, not better (runs/2026-12-21-top-pix-in.rst).
-export CLOCK_GATE_UNGATED = det_merge
+# det_merge's output stage keeps its enables in the data path, since they follow det_tready (470 ps
+# of input delay) in the same cycle and a gate's clock arrives about 160 ps before that of the port
+# registers from which the input's budget counts (top run 2 missed setup there by up to 152 ps). The
+# rest of det_merge is gated from registered enables (review finding R11). Leaving pix_in's port
+# registers ungated made the top's placement worse, not better (runs/2026-12-21-top-pix-in.rst).
+export CLOCK_GATE_UNGATED = *det_merge*/out_record* *det_merge*/east_read* *det_merge*/east_count* \
+  *det_merge*/det_t* *det_merge*/freed*
 export UNIT_REPORT = $(PROJECT_ROOT)/build/flow/pde_top/cells_by_unit.txt
 export SYNC_STAGES = $(OBJECTS_DIR)/sync_stages.txt
 
@@ -96,21 +98,19 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_GATE_CELL = ICGx4_ASAP7_75t_SL
 export SLICE_GATE_GAP = $(MACRO_ROWS_HALO_Y)
-export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SPLIT_SIZE = 8
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 # Trunk cells in SLVT like the root and the slice gates, since trunk and gate take about half of
-# the insertion budget. The trunk's wires carry a rule of five times the M6 width, but sign-off's
-# extraction of top run 1 gave them about the minimum width's resistance (5,387 ohm and 46 fF on
-# the port's run, 3,174 ohm and 25.7 fF on a 222 um half), so the estimate takes 0.0119 kohm/um
-# and 0.11 fF/um, and repeaters keep each run under TOP_TRUNK_SPAN um. The rule's spacing is the
-# layer's minimum: the router keeps the wide wire's own spacing from the technology LEF
-# regardless, and with the wide spacing in the rule the global router stopped on a corrupted edge
-# usage (GRT-0228).
+# the insertion budget. The trunk is routed at the layer's own width. Sign-off's extraction gives a
+# wire about the minimum width's resistance whatever its width (13 to 20 ohm/um on top run 5's wide
+# trunk), and with a rule of five times the M6 width the router broke each run into M4 and M5 jogs,
+# about one every 8 um, which raised its resistance by about half. The estimate takes
+# the layer's 0.0119 kohm/um and 0.11 fF/um, and repeaters keep each run under TOP_TRUNK_SPAN um.
 export TOP_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 export TOP_TRUNK_SPAN = 150
-export TOP_TRUNK_NDR_WIDTH = M6 0.16 M7 0.16
-export TOP_TRUNK_NDR_SPACING = M6 0.032 M7 0.032
+export TOP_TRUNK_NDR_WIDTH =
+export TOP_TRUNK_NDR_SPACING =
 export TOP_TRUNK_RES = 0.0119
 export TOP_TRUNK_CAP = 0.11
 export TOP_CLOCK_MIN_LAYER = M5
@@ -118,8 +118,8 @@ export TOP_CLOCK_MIN_LAYER = M5
 # itself, so that it builds below them), each gate and group buffer (TOP_GROUP_CELL) with up to
 # CLOCK_GATE_SPLIT_SIZE registers. Each tap is then delayed by up to TOP_DELAY_MAX TOP_DELAY_CELL
 # cells to the slice registers' mean arrival.
-export TOP_TAP_CELL = BUFx6f_ASAP7_75t_L
-export TOP_GROUP_CELL = BUFx4f_ASAP7_75t_L
+export TOP_TAP_CELL = BUFx6f_ASAP7_75t_SL
+export TOP_GROUP_CELL = BUFx4f_ASAP7_75t_SL
 export TOP_DELAY_CELL = BUFx2_ASAP7_75t_R
 export TOP_DELAY_MAX = 40
 export SLICE_LIB_SS = $(SLICE_ABSTRACT)/pde_slice_ss.lib
@@ -127,7 +127,7 @@ export SLICE_LIB_SS = $(SLICE_ABSTRACT)/pde_slice_ss.lib
 # the taps, TOP_CTS_OTHER_ROOTS and the gates and group buffers whose registers spread wider than
 # TOP_DIRECT_SPAN um
 export CTS_ARGS = -sink_clustering_enable \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export TOP_CTS_OTHER_ROOTS = ring_clk
 export TOP_DIRECT_SPAN = 30
 

@@ -1,8 +1,9 @@
 # Clock tree procedures shared by both levels
 
-# Split sinks into groups of at most the given size, halving the longer side of their spread
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} { return [list $sinks] }
+# Split sinks into groups of at most the given size, halving the longer side of their spread,
+# and, with a span in um, until no group spreads over more than that half-perimeter
+proc split_sinks {sinks size {span 0}} {
+  if {[llength $sinks] <= 1} { return [list $sinks] }
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -12,12 +13,16 @@ proc split_sinks {sinks size} {
   }
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size &&
+      ($span <= 0 || $spread_x + $spread_y <= [ord::microns_to_dbu $span])} {
+    return [list $sinks]
+  }
   set keyed {}
   foreach sink $sinks x $xs y $ys { lappend keyed [list [expr {$spread_x >= $spread_y ? $x : $y}] $sink] }
   set ordered [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
   set half [expr {[llength $ordered] / 2}]
-  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
-    [split_sinks [lrange $ordered $half end] $size]]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $ordered $half end] $size $span]]
 }
 
 # The mean location of a group of sink pins' instances, in database units
@@ -33,7 +38,7 @@ proc sink_centroid {sinks} {
 }
 
 # Give every group of nearby registers of each gate a copy of the gate on the given cell
-proc split_gates {gates master_name size} {
+proc split_gates {gates master_name size {span 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set copies 0
@@ -46,7 +51,7 @@ proc split_gates {gates master_name size} {
     }
     $gate swapMaster $master
     set index 0
-    foreach group [split_sinks $sinks $size] {
+    foreach group [split_sinks $sinks $size $span] {
       lassign [sink_centroid $group] x y
       if {[incr index] == 1} {
         $gate setLocation $x $y

@@ -73,8 +73,12 @@ foreach gate $slice_gates {
 }
 puts "top_cts_pre: [llength $slice_gates] slice clock gates on $::env(SLICE_GATE_CELL) at their slices' clock pins"
 
-# Give every group of nearby registers a gate of its own, as in the slice
-set copies [split_gates $top_gates $::env(CLOCK_GATE_SPLIT_CELL) $::env(CLOCK_GATE_SPLIT_SIZE)]
+# Give every group of nearby registers a gate of its own, as in the slice, and split a group
+# until it spans at most TOP_DIRECT_SPAN um, so that each gate drives its registers directly. In top
+# run 5, a cfg_regs gate copy with eight registers spread along the strip had a three-level tree of
+# its own below it, which put its registers at 775 ps.
+set copies [split_gates $top_gates $::env(CLOCK_GATE_SPLIT_CELL) $::env(CLOCK_GATE_SPLIT_SIZE) \
+  $::env(TOP_DIRECT_SPAN)]
 puts "top_cts_pre: [llength $top_gates] top clock gates on $::env(CLOCK_GATE_SPLIT_CELL), $copies copies added"
 
 # Drive the clock from a buffer locked at the clock port
@@ -179,7 +183,7 @@ foreach tap $taps {
     }
   }
   set index 0
-  foreach group [split_sinks $registers $::env(CLOCK_GATE_SPLIT_SIZE)] {
+  foreach group [split_sinks $registers $::env(CLOCK_GATE_SPLIT_SIZE) $::env(TOP_DIRECT_SPAN)] {
     lassign [sink_centroid $group] x y
     set name [$tap getName]_group$index
     set buffer [odb::dbInst_create $block $group_master $name]
@@ -251,12 +255,16 @@ set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [concat \
   [lmap tap $taps {[[$tap findITerm Y] getNet] getName}] $::env(TOP_CTS_OTHER_ROOTS) $spread]]]
 puts "top_cts_pre: the tree is built below 4 taps, $::env(TOP_CTS_OTHER_ROOTS) and [llength $spread] spread gates and group buffers"
 
-# Wide wires for the trunk, which repair must not buffer, and clock wires estimated as the
-# trunk's until routing (top_grt_pre.tcl keeps clock nets off the lower layers)
-create_ndr -name clock_trunk -width $::env(TOP_TRUNK_NDR_WIDTH) -spacing $::env(TOP_TRUNK_NDR_SPACING)
+# Keep repair off the trunk, and estimate clock wires as the trunk's until routing
+# (top_grt_pre.tcl keeps clock nets off the lower layers)
+set rule ""
+if {$::env(TOP_TRUNK_NDR_WIDTH) ne ""} {
+  create_ndr -name clock_trunk -width $::env(TOP_TRUNK_NDR_WIDTH) -spacing $::env(TOP_TRUNK_NDR_SPACING)
+  set rule clock_trunk
+}
 foreach name $::top_trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  if {$rule ne ""} { assign_ndr -ndr $rule -net $name }
   set_dont_touch [get_nets $name]
 }
 set_wire_rc -clock -resistance $::env(TOP_TRUNK_RES) -capacitance $::env(TOP_TRUNK_CAP)
-puts "top_cts_pre: trunk nets $::top_trunk_nets on rule clock_trunk ($::env(TOP_TRUNK_NDR_WIDTH))"
+puts "top_cts_pre: trunk nets $::top_trunk_nets, rule '$rule'"

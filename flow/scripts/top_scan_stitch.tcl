@@ -132,11 +132,13 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set j 0} {$j < $core_chains} {incr j} {
   set net [chain_start $block $j]
   set clock ""
+  set clock_point ""
   set length 0
   foreach inst [dict get $plan $j flops] {
     scan_connect_input [$inst findITerm SI] $net
     set net [scan_output_net [$inst findITerm QN]]
     set clock [[$inst findITerm CLK] getNet]
+    set clock_point [$inst getLocation]
     incr length
   }
   set latches 0
@@ -145,14 +147,21 @@ for {set j 0} {$j < $core_chains} {incr j} {
     set slice [$block findInst $slice_name]
     set slice_in [$slice findITerm "scan_in\[$c\]"]
     set slice_clock [[$slice findITerm core_clk] getNet]
-    if {$clock eq ""} { set clock $slice_clock }
-    lassign [strip_point $slice_in] x y
+    if {$clock eq ""} {
+      set clock $slice_clock
+      set clock_point [strip_point [$slice findITerm core_clk]]
+    }
+
+    # Place the latch beside the sinks of the clock that it takes, so that its clock pin
+    # is not a long branch of a small gated net (top run 5 had 302 ps of clock slew there)
+    lassign $clock_point x y
     set net [lockup $block $latch_master "scan_lockup_${j}_$latches" $net $clock $x $y]
     incr latches
     scan_connect_input $slice_in $net
     set last_out [$slice findITerm "scan_out\[$c\]"]
     set net [scan_output_net $last_out]
     set clock $slice_clock
+    set clock_point [strip_point [$slice findITerm core_clk]]
     incr length [dict get $slice_lengths $c]
   }
   # End the chain on the last slice's own flip-flop. A lockup latch there launched scan_out half a
