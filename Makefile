@@ -11,6 +11,7 @@ all: test
 -include tests/bench.mk
 -include flow/flow.mk
 -include flow/metrics.mk
+-include flow/handoff.mk
 -include tests/checks.mk
 
 # Run the continuous-integration checks

@@ -88,3 +88,4 @@ runs the checks that continuous integration runs: the model's self-test, the uni
 | `make scan-sim-slice`, `make scan-sim-top`, `make reset-sim` | the scan shift simulation of each level's final netlist, and the four-state reset simulation |
 | `make metrics-slice`, `make metrics-top`, `make metrics-flat`, `make metrics-power` | cell mix, hold buffers, utilisation, channels, clock insertion and skew, flat timing and idle power |
 | `make signoff` | each level to GDS, the sign-off command, then the project's own checks (hours; not in CI) |
+| `make handoff`, `make handoff-selftest` | copies what each level's last sign-off judged into `build/handoff` (GDS, LEF, the slice's Liberty, netlists, SPEF, standalone SDC by level, mode and corner) with `MANIFEST.tsv`; runs no flow stage and fails on a view missing, empty or changed since sign-off |
