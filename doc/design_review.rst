@@ -159,6 +159,101 @@ Second reading
      - ``answer_cmd`` holds the seven low bits of the command, and the answer's command byte sets bit 7 itself. The ring's bytes are unchanged, since no answer is sent before a command has been accepted.
      - Unit benches ``ring_node`` and ``ring_cfg``; the top bench's ``ring`` and ``ring_reset`` runs; sign-off's rtl check on the next top synthesis.
 
+Clock budget review
+-------------------
+
+The clock budget of the plan (Clock budget) was worked through by a reviewer who had no part in it and read only the requirements and that section. Each finding below is a case taken through the budget, with the plan's answer and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The east output register sits at the slices' mean arrival (about 532 ps at SS). Against the port's ideal clock, 470 ps of output delay would leave it no time.
+     - serious
+     - Port budgets count from the port registers' mean arrival (``at_mean_arrival``), as sign-off's port skew rule does. The plan now says so.
+     - Sign-off's slack and clocks checks on the next routed top.
+   * - C2
+     - The plan did not say whether 595 ps and 100 ps are read with the 5% derate. Derated, 575 ps becomes 604 ps.
+     - serious
+     - The targets and all figures are late arrivals with the SDC's derates, which the metric scripts read. The plan now says so, and the measured figures already include them.
+     - ``make metrics-slice`` and ``make metrics-top``.
+   * - C3
+     - The 20 ps margin was said to cover the difference between the tree stage's estimate and extraction, which is 21 to 27% of the tree.
+     - serious
+     - The estimate is higher than extraction (51 ohm/um on clock wires), so extraction lowers the latency. The text now gives run 14's 15 to 21% in that direction, and the margin is for the ECO alone.
+     - ``make metrics-slice`` on routed slice run 15.
+   * - C4
+     - Balancing each tap's mean does not bound the top's registers, which spread over 195 ps in top run 5.
+     - serious
+     - The budget gives the top's registers a range (510 to 555 ps at SS). Gate copies are split to 30 um so that no top register sits below a tree of its own gate. The spread is measured.
+     - ``make metrics-top`` on the next routed top.
+   * - C5
+     - The taps are sized from the slice's timing view. A stale view moves every top register against the slices.
+     - serious
+     - The plan names the routed slice's view as the one to size against. The flow still sizes the taps at the top's tree stage from the slice's tree-stage view, so this stays open.
+     - ``make metrics-top`` on the next routed top with the routed slice's views; open.
+   * - C6
+     - The FF column scales the SS column by 0.76, but wire delay does not shrink at FF.
+     - serious
+     - The FF column takes the 0.76 to 0.77 that top run 5 measured at the pins, wires included. The plan now says so.
+     - ``make metrics-top`` at FF on the next routed top.
+   * - C7
+     - Stream paths between the top's strip registers and slice registers see up to 42.5 ps of skew, which the budget does not count.
+     - minor
+     - Timing repair and the hold-buffer share cover these paths. Both are measured at each run.
+     - Sign-off's slack check; ``make metrics-top`` (hold buffers).
+   * - C8
+     - A slice clock gate's enable comes from a top register about 280 ps later than the gate's clock.
+     - minor
+     - The enable path keeps about 610 ps, which the top's timing covers.
+     - Sign-off's slack check on the next routed top.
+   * - C9
+     - Scaled like the latest sink, the SRAM pins would land near 191 ps, under the 200 ps floor.
+     - minor
+     - Slice run 15's tree stage reads 243.7 ps for its earliest sink (an SRAM), which scales to about 206 ps routed.
+     - ``make metrics-slice`` on routed slice run 15.
+   * - C10
+     - The 290 to 310 ps window is not derived, and removing the jogs alone may bring the pins below it.
+     - minor
+     - The window is centred on the flow's own estimate of the trunk without jogs, 300 ps at the next top's tree stage. The eight pins lie within a few ps by symmetry, so none is padded.
+     - ``make metrics-top`` on the next routed top.
+   * - C11
+     - The section covers no reset, ring clock or shift clocking.
+     - minor
+     - These are in the plan's Clocks and resets section after the budget, which the review was not given.
+     - Review of the plan text.
+   * - C12
+     - The west input's hold depends on a minimum input delay that the section does not give.
+     - minor
+     - The constraints give it, and the flow repairs hold at FF.
+     - Sign-off's slack check at FF.
+   * - C13
+     - Stage delays, lengths and sums disagreed between the text and the table, and the slice's joining level was named but not removed.
+     - minor
+     - The figures are corrected, and the plan says that the joining level stays, since the tree builder adds it.
+     - Review of the plan text.
+   * - C14
+     - A pin 5 ps outside its window still meets insertion and skew, so only the window check shows it.
+     - note
+     - ``make metrics-top`` fails on any instance outside the window.
+     - ``make metrics-top``.
+   * - C15
+     - Inside a slice the SRAM pins lead the gated flip-flops by up to 65 ps, which the arbiter-to-bank path pays.
+     - note
+     - Covered by the slice's timing repair.
+     - Sign-off's slack check on routed slice run 15.
+   * - C16
+     - SLVT clock cells add leakage and SLVT cells, which the budget does not count.
+     - note
+     - Both are measured: slice run 15's tree stage reads an SLVT share of 2.04% against 28%.
+     - ``make metrics-slice``, ``make metrics-top``, ``make metrics-power``.
+
 Mutant survivors
 ----------------
 

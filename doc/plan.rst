@@ -168,22 +168,22 @@ Clocks and resets
 Clock budget
 ^^^^^^^^^^^^
 
-The first budget gave about 300 ps to the trunk and gate, 220 ps to the slice and 75 ps to margin. The routed layouts missed it at every stage. All figures are at SS with sign-off's extraction (slice run 14, top run 5).
+The first budget gave about 300 ps to the trunk and gate, 220 ps to the slice and 75 ps to margin. The routed layouts missed it at every stage. All figures are late arrivals at SS with sign-off's extraction and the SDC's derates (slice run 14, top run 5), as the targets are read.
 
 =================================  ============  ===================================================
 Stage                              First budget  Measured
 =================================  ============  ===================================================
 Port to the trunk's first wire                   31.6 ps (port buffer)
-Trunk to the half buffers                        249.5 ps in five stages of 42 to 62 ps over 674 um
+Trunk to the half buffers                        249.5 to 251.7 ps in five stages of 42 to 62 ps
 Half buffer and gate to the pin                  44 to 61 ps
 Slice clock pin (all eight)        240 to 300    327.5 to 341.9 ps
 Slice tree, pin to sinks           about 220     244.2 ps (SRAM) to 333.1 ps (flip-flop)
 Top's own registers                slices' mean  580 to 775 ps
 =================================  ============  ===================================================
 
-Three causes account for the miss. The trunk's wires were routed with a rule of five times the M6 width, which the extraction does not credit (13 to 20 ohm/um on each run), and the router broke every run into short M4 and M5 jogs, about one every 8 um, so each 150 um stage took 45 to 62 ps instead of about 40. The slice's tree has seven LVT buffer levels below its root, one of them only to join the register tree to the tree of gate copies. At the top, a gate copy whose eight registers lay spread along the strip got a three-level tree of its own, which put ``cfg_regs``'s registers at 775 ps.
+Three causes account for the miss. The trunk's wires were routed with a rule of five times the M6 width, which the extraction does not credit (13 to 20 ohm/um on each run), and the router broke every run into short M4 and M5 jogs, about one every 8 um, so each stage of up to 150 um took 42 to 62 ps instead of about 40. The slice's tree has seven LVT buffer levels below its root, one of them only to join the register tree to the tree of gate copies. At the top, a gate copy whose eight registers lay spread along the strip got a three-level tree of its own, which put ``cfg_regs``'s registers at 775 ps.
 
-The new budget keeps the structure and takes these out. The trunk is routed at the layer's own width. The slice's tree, its gate copies and the top's taps, gate copies and group buffers are SLVT cells, and the top splits each gate copy until its registers span at most 30 um, so that every top register is one cell below its tap's tree. On slice run 14's placement, SLVT cells took the slice tree's latest sink from 421.4 to 329.2 ps at the tree stage, which scales to about 260 ps routed.
+The new budget keeps the structure and takes these out, except the slice's joining level, which the tree builder adds. The trunk is routed at the layer's own width. The slice's tree, its gate copies and the top's taps, gate copies and group buffers are SLVT cells, and the top splits each gate copy until its registers span at most 30 um, so that every top register is one cell below its tap's tree and no gate needs a tree of its own. On slice run 14's placement, SLVT cells took the slice tree's sinks from 288.2 to 421.4 ps to 252.8 to 329.2 ps at the tree stage. The tree stage estimates clock wires at the platform's 51 ohm/um, and routed run 14 read 15 to 21% lower than its own tree stage, so the SLVT tree should route at about 210 to 265 ps. The pin window is centred on the flow's own estimate of the trunk without jogs (300 ps at the tree stage of the next top). The eight pins lie within a few ps of each other by the trunk's symmetry, so no pin is padded into the window.
 
 =================================  ===================  ===================
 Stage                              SS                   FF
@@ -191,11 +191,11 @@ Stage                              SS                   FF
 Slice clock pin (window)           290 to 310 ps        220 to 240 ps
 Slice tree, pin to sinks           200 to 265 ps        150 to 200 ps
 Any sink of the engine             490 to 575 ps        370 to 440 ps
-Top's own registers                the slices' mean     the slices' mean
+Top's own registers                510 to 555 ps        390 to 420 ps
 Margin to 595 ps                   20 ps
 =================================  ===================  ===================
 
-The eight slice pins must lie inside one window, because one slice netlist and one set of views serve all eight instances. The top's registers are balanced to the slices' mean arrival, which is the pin's latency plus the middle of the slice's clock-tree path in its timing view, so they fall inside the slices' range by construction. The 20 ps of margin covers the ECO's repair and the difference between the tree stage's estimate and extraction, which was 15 to 20% of the slice tree in run 14.
+The eight slice pins must lie inside one window, because one slice netlist and one set of views serve all eight instances. Each tap of the top is delayed until its registers' mean arrival equals the slice pin's latency plus the middle of the clock-tree path in the slice's timing view. That fixes only the mean, so the spread of the top's registers around it must be measured, and the view must be the routed slice's, since a view of the slice's tree stage carries the tree stage's latency. The FF column takes the ratio that run 5 measured at the pins (0.76 to 0.77, wires included) rather than the cells' own. The 20 ps of margin is for the ECO's repair. Port budgets count from the port registers' mean arrival, as sign-off's port skew rule does, so the top's registers can sit at the slices' mean without costing the stream ports their budgets.
 
 The trunk is built by the flow's own script rather than by the tree builder. A buffer at the clock port drives two buffers at the middle of the slice gates' span, one for each half of the strip, and each of those drives a buffer at the middle of its half, which drives the four slice gates of that half. The trunk runs on M6 at the layer's own width, and its buffers, the root and the slice gates are SLVT cells, because the trunk and gate take half of the insertion budget. Sign-off's extraction gives the trunk's wires about the minimum width's resistance whatever their width (12 ohm/um and 0.11 fF/um), so the port's 445 um run alone took 193 ps at SS in the first routed top, and wire delay does not shrink at FF. Repeaters therefore keep every run of the trunk under 150 um. Each slice's clock pin must be reached within the window of the clock budget.
 
