@@ -41,6 +41,28 @@ On top run 5's placement with the SLVT cells and gate copies split to 30 um (``b
 
 ``make metrics-top METRICS_FROM=cts`` can't judge the top at this stage. It estimates the trunk at the platform's 51 ohm/um for clock wires and read the slice pins at 677 to 681 ps, so the trunk's change is judged on the routed top only.
 
+Top run 6: the trunk at the layer's own width
+----------------------------------------------
+
+Top run 6 was built from synthesis on slice run 15's tree-stage views with the SLVT cells, the split gate copies and the trunk without its wide rule. Its tree stage ended at setup -82.4 ps (``u_pix_in/pix_tready``) and hold +10.0 ps, global route at -129.3 ps on that one endpoint with no overflow, and detailed route reached 0 violations in 72 minutes (top run 4: 136 minutes). The flow's final stage was run on the routed database without the ECO, and ``scripts/metrics/clock.py`` read its netlist and the flow's own extraction with slice run 14's routed netlist (``build/trial/metrics-top6``):
+
+=========================================  ===================  ===================
+Figure at SS                               Top run 5            Top run 6
+=========================================  ===================  ===================
+Slice clock pins                           327.5 to 341.9 ps    407.8 to 454.6 ps
+Top's own registers                        580 to 775 ps        626.8 to 736.7 ps
+Top's register spread                      182.5 ps             109.8 ps
+=========================================  ===================  ===================
+
+The jogs went: the port's first run extracts at 1,845 ohm (2,869 in run 5) and is 141 um of M6 with 0.6 um of M4. At the layer's own width, however, signal wires took the neighbouring tracks, and the runs' capacitance rose from 14 to 25 fF to 25 to 38 fF (``trunk_run_repeat1_out``: 15.0 to 37.6 fF). Each stage then took 53 to 95 ps instead of 42 to 62 ps::
+
+    trunk_run_repeat1/Y (BUFx24_ASAP7_75t_SL)   39.9 fF   53.5 ps    85.1
+    trunk_run_repeat2/Y (BUFx24_ASAP7_75t_SL)   37.1 fF   95.1 ps   180.3
+    trunk_mid0/Y (BUFx24_ASAP7_75t_SL)          28.3 fF   87.4 ps   267.6
+    trunk_half0/Y (BUFx24_ASAP7_75t_SL)         57.4 fF   61.8 ps   394.0
+
+The trunk goes back to the wide rule. The split gate copies did what they were for: no top register sits below a gate's own tree, and the top's own spread fell from 182.5 to 109.8 ps, though the taps were sized to a pin latency about 130 ps earlier than the route gave. Top run 7 repeats run 6 from its placement with the wide trunk. Run 6 gets no ECO.
+
 Static drop at the top
 ----------------------
 
@@ -64,4 +86,4 @@ The changed plan section was worked through by a reviewer who read only the requ
 Not yet measured
 ----------------
 
-The routed slice run 15 and top run 6, their ECOs and sign-off.
+Slice run 15's route, ECO and sign-off, and top run 7.

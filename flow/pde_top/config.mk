@@ -102,15 +102,20 @@ export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SPLIT_SIZE = 8
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 # Trunk cells in SLVT like the root and the slice gates, since trunk and gate take about half of
-# the insertion budget. The trunk is routed at the layer's own width. Sign-off's extraction gives a
-# wire about the minimum width's resistance whatever its width (13 to 20 ohm/um on top run 5's wide
-# trunk), and with a rule of five times the M6 width the router broke each run into M4 and M5 jogs,
-# about one every 8 um, which raised its resistance by about half. The estimate takes
-# the layer's 0.0119 kohm/um and 0.11 fF/um, and repeaters keep each run under TOP_TRUNK_SPAN um.
+# the insertion budget. The trunk's wires carry a rule of five times the M6 width. Sign-off's
+# extraction gives them no lower resistance than the minimum width, and the router broke each run
+# into M4 and M5 jogs (13 to 20 ohm/um in top run 5), but the wide wire's spacing keeps signal wires
+# off its neighbouring tracks. Top run 6 routed the trunk at the layer's own width: the jogs went
+# (1,845 ohm on the port's first run, against 2,869), but coupling to neighbours took its capacitance
+# from 15 to 38 fF, and the slice pins came to 408 to 455 ps at SS against run 5's 328 to 342. The
+# estimate takes 0.0119 kohm/um and 0.11 fF/um, and repeaters keep each run under TOP_TRUNK_SPAN um.
+# The rule's spacing is the layer's minimum: the router keeps the wide wire's own spacing from the
+# technology LEF regardless, and with the wide spacing in the rule the global router stopped on a
+# corrupted edge usage (GRT-0228).
 export TOP_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 export TOP_TRUNK_SPAN = 150
-export TOP_TRUNK_NDR_WIDTH =
-export TOP_TRUNK_NDR_SPACING =
+export TOP_TRUNK_NDR_WIDTH = M6 0.16 M7 0.16
+export TOP_TRUNK_NDR_SPACING = M6 0.032 M7 0.032
 export TOP_TRUNK_RES = 0.0119
 export TOP_TRUNK_CAP = 0.11
 export TOP_CLOCK_MIN_LAYER = M5
