@@ -222,7 +222,7 @@ The clock budget of the plan (Clock budget) was worked through by a reviewer who
      - The 290 to 310 ps window is not derived, and removing the jogs alone may bring the pins below it.
      - minor
      - The window is centred on the flow's own estimate of the trunk without jogs, 300 ps at the next top's tree stage. The eight pins lie within a few ps by symmetry, so none is padded.
-     - ``make metrics-top`` on the next routed top.
+     - Top run 6, with the trunk at the layer's own width, routed its pins to 408 to 455 ps (``runs/2026-12-23-clock-budget.rst``); open.
    * - C11
      - The section covers no reset, ring clock or shift clocking.
      - minor
