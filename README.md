@@ -6,6 +6,8 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 14 (flow of `09c2cb4`) is routed with no violation and meets setup (+12.0 ps) and hold (+8.9 ps). Its full sign-off ends **SIGNOFF OPEN**: 24 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending`. Top run 5 (flow of `961275a`) is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` gives: top run 4's route, with a one-round ECO that routed to no violation and a final stage on slice run 14's views. Its full sign-off ends **SIGNOFF FAIL** with 22 checks passed, routing, lvs, drc and hold among them. That run started before the slice's own had ended, so it failed ir and levels for want of the slice's power and verdict, and with the slices' power counted the drop misses again on VSS (1.73% against 1.6%, as run 4) while VDD passes. Slack (-34.3 ps), electrical, clocks, rtl and mutants are open (`runs/2026-12-23-slice-run14-top-run5.rst`). The clock's insertion, skew and window, the top's timing and its VSS drop are missed, and each figure is a row of `signoff/pending` with its run.
 
+Since those runs, the closure work has changed both levels, and the next layouts are not yet signed off (`runs/2026-12-23-clock-budget.rst`). Synthesis maps register arrays element by element with every clock gate kept, which passed sign-off's rtl check on trial netlists of both levels. `det_merge` is gated from registered enables with a shorter grant path, and `ring_node` keeps a constant bit out of a register (review rows R11 and R12). The clock budget was derived again and reviewed (`doc/plan.rst`, Clock budget; review rows C1 to C16). The slice tree and the top's taps and gate copies are SLVT cells, the top's gate copies are split until their registers span 30 um, lockup latches stand beside their clocks' sinks, and the slice's fanout is limited to 24. The flat timing script now times each mode with its own constraints (`func` SS -34.3 ps on top run 5, the `det_merge` path), and the bump feed points model the whole pad (VSS 1.647% on run 5). Top run 6 routed in 72 minutes to no violation, but with its trunk at the layer's own width the slice pins came to 408 to 455 ps, so the trunk keeps its wide rule. Slice run 15 and top run 7 are the next layouts.
+
 ## Targets
 
 | target | limit | measured | run |
@@ -17,10 +19,10 @@ The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` 
 | Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not try the top's survivors for differences that no output uses (the design is too large) | `signoff run` on slice runs 13 and 14 and top runs 4 and 5 |
 | Slice starting utilisation | 54% | 52.61% at the floorplan (210.6 x 194.4 um, frozen), 54.70% routed | `make metrics-slice`, slice run 14 |
 | Slice timing | no negative slack | met: setup +12.0 ps at SS, hold +8.9 ps (sign-off's slack check passes) | `signoff run` on slice run 14 (`09c2cb4`), `2026-12-23-slice-run14-top-run5` |
-| Top timing | no negative slack | missed on top run 5: setup -34.3 ps at SS on 5 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; flat timing of both levels: setup -96.8 ps at SS on 9 endpoints (scan inputs of slice registers first, which the script's functional SDC leaves timed), hold +8.6 ps at FF | `signoff run` and `make metrics-flat` on top run 5 (`961275a`) |
+| Top timing | no negative slack | missed on top run 5: setup -34.3 ps at SS on 5 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; flat timing of both levels by mode: `func` setup -34.3 ps at SS on the same 5 endpoints and +152.2 ps at FF, hold +15.7 ps (SS) and +8.6 ps (FF), `shift` passes (setup +646.6 ps, hold +8.6 ps at FF) | `signoff run` on top run 5 (`961275a`), `make metrics-flat` of `9674ebd` on top run 5 |
 | SLVT share | at most 28% of cells | slice 0.61% (run 14), top 2.53% (run 5) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Hold buffers | at most 10% of cell area | slice 1.43% (run 14), top 3.05% (run 5) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Slice latency window at its clock pin | every instance inside 240 to 300 ps (SS), 140 to 200 ps (FF) | missed: all eight outside, pins at 327.5 to 341.9 ps at SS and 249.9 to 264.0 ps at FF | `make metrics-top` on top run 5 |
+| Slice latency window at its clock pin | every instance inside 290 to 310 ps (SS), 220 to 240 ps (FF), from the clock budget (`doc/plan.rst`; 240 to 300 and 140 to 200 before) | missed: all eight outside, pins at 327.5 to 341.9 ps at SS and 249.9 to 264.0 ps at FF (top run 5), 407.8 to 454.6 ps at SS with the trunk at the layer's own width (top run 6, route without ECO) | `make metrics-top` on top run 5; `scripts/metrics/clock.py` on top run 6 |
 | Clock insertion, port to any clock pin | at most 595 ps | missed: 775.0 ps at SS (519.9 ps at FF) at `cfg_regs`'s gated registers; top run 2 read 1,115.6 ps through copies of clock gates, which the tree stage no longer makes | `make metrics-top` on top run 5 |
 | Skew across both levels | at most 100 ps | missed: 203.3 ps at SS and 124.7 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 14) | `make metrics-top` on top run 5, `make metrics-slice` on slice run 14 |
 | Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 5 |
@@ -50,8 +52,8 @@ Open:
 - The top's ECO runs one round, since a round takes about 125 minutes (half of it in the router's single-threaded guide iterations). Top run 5's stamp for that stage was written from the first round of a two-round run, which was stopped in its second round's route (`2026-12-23-slice-run14-top-run5`).
 - Top timing and electrical (run 5): setup -34.3 ps at SS on 5 endpoints in `det_merge` (hold passes), and 21 slew pins at the inputs of the ECO's own wire repeaters, which `repair_design` placed on estimated wires.
 - Top clocks (run 5): the top's gated registers are clocked up to 775.0 ps after the port at SS, so insertion (595 ps), skew (203.3 ps against 100) and the slice window (pins at 327.5 to 341.9 ps against 240 to 300) are missed. Port skew is 75.9 ps at SS against 47.05, and 30 lockup latches have clock slew up to 302 ps, since the stitching places each one far from the gated net that clocks it.
-- Top IR drop (runs 4 and 5): VSS 1.73% at `u_slice0` against 1.6%, VDD passes.
-- `det_merge` is left without clock gates (`CLOCK_GATE_UNGATED`), so its 1,735 flip-flops are clocked in the idle window (about 2.3 mW of the idle window, traced by instance on run 4); idle power passes without it.
+- Top IR drop (runs 4 and 5): VSS 1.73% at `u_slice0` against 1.6%, VDD passes. With the rails' bump arrays balanced and seven feed points across each pad, run 5 reads VSS 1.647% (`signoff run --only power,ir`, `896f288`).
+- `det_merge` was left without clock gates (`CLOCK_GATE_UNGATED`) in top runs 4 and 5, so its 1,735 flip-flops were clocked in the idle window (about 2.3 mW of it, traced by instance on run 4). Its banks are now gated from registered enables except the output stage beside the `det_*` ports (R11; 1,596 of 1,741 flip-flops in a synthesis of the unit), which no layout has measured yet; idle power passes without it.
 - Slice electrical and clocks: slew over the limit on 42 pins of three high-fanout `bank_arb` nets, which the ECO's `repair_design` passes on estimated wires, and clock slew on 2 clock pins at TT (slice runs 13 and 14).
 - Sign-off's `rtl` check at both levels: read_slang makes each unpacked register array a memory, and synthesis's memory pass folds it into one word named `[0][l*W+x]` where the RTL names `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top runs 4 and 5: 2,369 of 4,004). Mapping the arrays element by element passed the check on a trial slice netlist but dropped 22 of the top's 56 clock gates; it is not in the flow yet (`runs/2026-12-22-slice-run13-top-run4.rst`).
 - The slice is 2.7 times the estimated cell count (70,074 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
