@@ -41,6 +41,21 @@ On top run 5's placement with the SLVT cells and gate copies split to 30 um (``b
 
 ``make metrics-top METRICS_FROM=cts`` can't judge the top at this stage. It estimates the trunk at the platform's 51 ohm/um for clock wires and read the slice pins at 677 to 681 ps, so the trunk's change is judged on the routed top only.
 
+Slice run 15 routed
+-------------------
+
+Slice run 15 was built from synthesis with the element-wise arrays, the fanout limit of 24 and the SLVT tree (70,512 cells, 81 clock gates). Its route took 154 minutes on 8 threads beside the top's routes, 50 of them in the second pass, which ended at 1,375 violations for the ECO's route to clear. Before the ECO, on the ECO's own extraction: setup -58.8 ps (TNS -276.3 ps), hold +3.6 ps and 94 slew, capacitance and fanout violations (run 13: -14.3 ps and 104). The clock, read by ``scripts/metrics/clock.py`` on the routed database and that extraction (``build/trial/metrics-slice15r``):
+
+=========================  =====================  =====================
+Sinks at SS                Slice run 14 (routed)  Slice run 15 (routed)
+=========================  =====================  =====================
+Flip-flops                 up to 333.1 ps         222.2 to 294.2 ps, mean 245.3 ps
+SRAM clock pins            from 244.2 ps          200.1 to 233.9 ps
+Skew inside the slice      88.9 ps                94.2 ps
+=========================  =====================  =====================
+
+The latest sink came 39 ps earlier, and 98% of the flip-flops lie at 220 to 270 ps, but 149 lie above 270 ps and the SRAM branches now arrive 20 to 45 ps ahead of the flip-flops. The SRAM buffers are fed one level above the nearest leaf buffer, which with SLVT buffers is too early. Feeding them at the leaf's level, and finding why ``u_bank_arb``'s ``word`` and ``data_nibble_hot`` registers (148 of the 149) are the latest, are the next steps for the slice tree.
+
 Top run 6: the trunk at the layer's own width
 ----------------------------------------------
 
@@ -86,4 +101,4 @@ The changed plan section was worked through by a reviewer who read only the requ
 Not yet measured
 ----------------
 
-Slice run 15's route, ECO and sign-off, and top run 7.
+Slice run 15's ECO and sign-off, and top run 7.
