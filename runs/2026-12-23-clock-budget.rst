@@ -78,6 +78,23 @@ The jogs went: the port's first run extracts at 1,845 ohm (2,869 in run 5) and i
 
 The trunk goes back to the wide rule. The split gate copies did what they were for: no top register sits below a gate's own tree, and the top's own spread fell from 182.5 to 109.8 ps, though the taps were sized to a pin latency about 130 ps earlier than the route gave. Top run 7 repeats run 6 from its placement with the wide trunk. Run 6 gets no ECO.
 
+Top run 7: the wide trunk again
+-------------------------------
+
+Top run 7 repeats run 6 from its placement with the trunk's wide rule back. Global route ended at -114.0 ps on ``u_pix_in/pix_tready`` with no overflow, and detailed route reached 0 violations in 55 minutes. Its routed database, extracted by the flow's rules, was read by ``scripts/metrics/clock.py`` with slice run 15's routed netlist and extraction (both before their ECOs, ``build/trial/metrics-top7``):
+
+=========================================  ===================  ===================
+Figure                                     Top run 5            Top run 7
+=========================================  ===================  ===================
+Slice clock pins at SS                     327.5 to 341.9 ps    345.6 to 350.8 ps
+Top's own registers at SS                  580 to 775.0 ps      556.7 to 627.6 ps
+Insertion at SS (limit 595 ps)             775.0 ps             645.0 ps
+Skew at SS (limit 100 ps)                  203.3 ps             99.4 ps
+Skew at FF                                 124.7 ps             81.2 ps
+=========================================  ===================  ===================
+
+Skew across both levels now meets its target before the ECO, with no margin. Insertion misses by 50 ps, set by the trunk (pins at 346 to 351 ps, outside the 290 to 310 ps window) and by the slice's ``bank_arb`` tail (294.2 ps behind the pin).
+
 Static drop at the top
 ----------------------
 
@@ -101,4 +118,4 @@ The changed plan section was worked through by a reviewer who read only the requ
 Not yet measured
 ----------------
 
-Slice run 15's ECO and sign-off, and top run 7.
+Slice run 15's ECO and sign-off, and top run 7's ECO and sign-off.
