@@ -77,6 +77,12 @@ export CLOCK_GATE_SPLIT_SIZE = 16
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_GAP = $(MACRO_ROWS_HALO_X)
+# The SRAM buffers sit beside the nearest leaf buffer. One level above it, as with the LVT tree,
+# routed slice run 15's SRAM pins came 20 to 45 ps ahead of its registers (200.1 to 233.9 ps against
+# 222.2 to 294.2 ps at SS). At the leaf's level the tree stage on run 15's placement read the SRAMs
+# at 279.5 to 335.7 ps against the registers' 263.4 to 325.9 ps and the skew at 72.2 ps instead of
+# 82.2 ps.
+export SRAM_CLOCK_LEVELS_UP = 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -clk_nets core_clk_root
 

@@ -31,9 +31,10 @@ proc tree_buffers {net} {
   return $leaves
 }
 
-# Hang each SRAM on the register tree through a buffer of its own. The buffer is fed one level
-# above the nearest leaf buffer, because it drives the SRAM's 25 fF clock pin about as slowly as
-# a leaf buffer and its clock gate together drive their registers.
+# Hang each SRAM on the register tree through a buffer of its own, fed SRAM_CLOCK_LEVELS_UP levels
+# above the input of the nearest leaf buffer. With an LVT tree one level up matched the SRAM to the
+# registers, since the buffer drives the SRAM's 25 fF clock pin about as slowly as a leaf buffer and
+# its clock gate together drive their registers.
 set added 0
 foreach entry $::sram_clocks {
   lassign $entry name net_name
@@ -55,8 +56,11 @@ foreach entry $::sram_clocks {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set upper [[$feed getFirstOutput] getInst]
-  if {[string match BUF* [[$upper getMaster] getName]]} { set feed [[$upper findITerm A] getNet] }
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS_UP)} {incr level} {
+    set upper [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$upper getMaster] getName]]} break
+    set feed [[$upper findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)] sram_clkbuf_$added]
   set clock_net [odb::dbNet_create $block sram_clk_$added]
   $clock_net setSigType CLOCK
