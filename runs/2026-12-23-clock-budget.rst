@@ -56,6 +56,8 @@ Skew inside the slice      88.9 ps                94.2 ps
 
 The latest sink came 39 ps earlier, and 98% of the flip-flops lie at 220 to 270 ps, but 149 lie above 270 ps and the SRAM branches now arrive 20 to 45 ps ahead of the flip-flops. The SRAM buffers are fed one level above the nearest leaf buffer, which with SLVT buffers is too early. Fed at the leaf's level instead (attempt E, ``SRAM_CLOCK_LEVELS_UP = 0``), the tree stage on run 15's placement read the SRAMs at 279.5 to 335.7 ps against the registers' 263.4 to 325.9 ps, and the skew at 72.2 ps instead of 82.2 ps (attempt F, the same stage as run 15). That is in the flow for the next slice. Finding why ``u_bank_arb``'s ``word`` and ``data_nibble_hot`` registers (148 of the 149) are the latest is the next step for the slice tree.
 
+The ECO's first round took 90 minutes. Its first route attempt stopped at ``DRT-1231`` on ``u_pair_gen/values[123]``'s scan enable, and the second routed clean after that net was freed. After round 1, on its own extraction, setup is +2.3 ps, hold -2.2 ps, and 25 slew, capacitance and fanout violations are left, against 45 after round 1 in runs 13 and 14. The second round, on 50 changed nets, was still routing when this session ended, so run 15 has no final stage or sign-off yet.
+
 Top run 6: the trunk at the layer's own width
 ----------------------------------------------
 

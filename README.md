@@ -6,7 +6,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 14 (flow of `09c2cb4`) is routed with no violation and meets setup (+12.0 ps) and hold (+8.9 ps). Its full sign-off ends **SIGNOFF OPEN**: 24 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending`. Top run 5 (flow of `961275a`) is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` gives: top run 4's route, with a one-round ECO that routed to no violation and a final stage on slice run 14's views. Its full sign-off ends **SIGNOFF FAIL** with 22 checks passed, routing, lvs, drc and hold among them. That run started before the slice's own had ended, so it failed ir and levels for want of the slice's power and verdict, and with the slices' power counted the drop misses again on VSS (1.73% against 1.6%, as run 4) while VDD passes. Slack (-34.3 ps), electrical, clocks, rtl and mutants are open (`runs/2026-12-23-slice-run14-top-run5.rst`). The clock's insertion, skew and window, the top's timing and its VSS drop are missed, and each figure is a row of `signoff/pending` with its run.
 
-Since those runs, the closure work has changed both levels, and the next layouts are not yet signed off (`runs/2026-12-23-clock-budget.rst`). Synthesis maps register arrays element by element with every clock gate kept, which passed sign-off's rtl check on trial netlists of both levels. `det_merge` is gated from registered enables with a shorter grant path, and `ring_node` keeps a constant bit out of a register (review rows R11 and R12). The clock budget was derived again and reviewed (`doc/plan.rst`, Clock budget; review rows C1 to C16). The slice tree and the top's taps and gate copies are SLVT cells, the top's gate copies are split until their registers span 30 um, lockup latches stand beside their clocks' sinks, and the slice's fanout is limited to 24. The flat timing script now times each mode with its own constraints (`func` SS -34.3 ps on top run 5, the `det_merge` path), and the bump feed points model the whole pad (VSS 1.647% on run 5). Top run 6 routed in 72 minutes to no violation, but with its trunk at the layer's own width the slice pins came to 408 to 455 ps, so the trunk keeps its wide rule. Top run 7, with the wide trunk back, routed to no violation, and on slice run 15's routed tree, both before their ECOs, it reads skew 99.4 ps at SS (limit 100; run 5: 203.3 ps) and insertion 645.0 ps (limit 595; run 5: 775.0 ps), with the slice pins at 345.6 to 350.8 ps. Their ECOs and sign-off are next.
+Since those runs, the closure work has changed both levels, and the next layouts are not yet signed off (`runs/2026-12-23-clock-budget.rst`). Synthesis maps register arrays element by element with every clock gate kept, which passed sign-off's rtl check on trial netlists of both levels. `det_merge` is gated from registered enables with a shorter grant path, and `ring_node` keeps a constant bit out of a register (review rows R11 and R12). The clock budget was derived again and reviewed (`doc/plan.rst`, Clock budget; review rows C1 to C16). The slice tree and the top's taps and gate copies are SLVT cells, the top's gate copies are split until their registers span 30 um, lockup latches stand beside their clocks' sinks, and the slice's fanout is limited to 24. The flat timing script now times each mode with its own constraints (`func` SS -34.3 ps on top run 5, the `det_merge` path), and the bump feed points model the whole pad (VSS 1.647% on run 5). Top run 6 routed in 72 minutes to no violation, but with its trunk at the layer's own width the slice pins came to 408 to 455 ps, so the trunk keeps its wide rule. Top run 7, with the wide trunk back, routed to no violation, and on slice run 15's routed tree, both before their ECOs, it reads skew 99.4 ps at SS (limit 100; run 5: 203.3 ps) and insertion 645.0 ps (limit 595; run 5: 775.0 ps), with the slice pins at 345.6 to 350.8 ps. Slice run 15's ECO left setup +2.3 ps, hold -2.2 ps and 25 slew, capacitance and fanout violations after its first round (runs 13 and 14: 45); its second round, and both levels' final stages and sign-off, are next.
 
 ## Targets
 
