@@ -12,6 +12,15 @@ The stream port delays (380 ps on ``pix_*`` and 470 ps on ``det_*``) count from 
 
 The slices are clocked through one clock gate each, placed in the strip at each slice's clock pin. Each slice instance sees the same latency window at its clock pin, and the window is part of the hand-off.
 
+Port budgets
+------------
+
+The slice ``pde_slice`` is hardened once, and one netlist with one set of views and constraints serves all eight instances (``u_slice0`` to ``u_slice7``), so the budgets below hold for every instance without change. Each delay counts from the mean clock arrival at the slice's registers. After the clock tree, ``at_mean_arrival core_clk`` resolves it to the clock pin of the register nearest that mean at every corner, and the SRAM clock pins and clock gates are left out of the mean. That arrival is the latency at the slice's clock pin plus the slice's own tree. The top's strip registers, which launch into and capture from the slice ports, are balanced to it only while every instance's clock pin lies inside the latency window of the clock budget in the plan (Clocks and resets). If you time the assembled engine flat, you must therefore read each slice's budgets against its own instance's arrival, and an instance whose pin lies outside the window shifts its budgets by the difference. A late pin takes that difference from the setup of the slice's outputs and from the hold of its inputs. The top's layouts do not meet the window yet, and the README gives the pins as measured.
+
+Sign-off reads the constraints without ``FLOW_SCAN_EN_FREE``, so ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. The flow sets that variable to repair hold on the shift paths as well. The table is generated from the slice's RTL and constraints by ``make port-budgets``, and ``make port-budgets-check`` fails when it no longer matches them.
+
+.. include:: integration_ports.rst
+
 Resets
 ------
 

@@ -45,3 +45,17 @@ handoff-selftest:
 	  || { cat $(HANDOFF_SELFTEST)/collect.log; echo "handoff-selftest: FAIL, the missing view was not named"; exit 1; }
 	@test ! -e $(HANDOFF_SELFTEST)/out || { echo "handoff-selftest: FAIL, the collector wrote views"; exit 1; }
 	@echo "handoff-selftest: PASS, every bad case failed and named its view"
+
+# The slice's port budget table of the integration notes
+PORT_BUDGETS = $(HANDOFF_PYTHON) scripts/handoff/port_budgets.py
+
+.PHONY: port-budgets port-budgets-check
+
+port-budgets:
+	$(PORT_BUDGETS)
+
+# The committed table must match the RTL and the constraints, and the generator must fail on a port
+# without a budget, a pattern that matches nothing and a delay it can't read.
+port-budgets-check:
+	$(PORT_BUDGETS) --check
+	$(PORT_BUDGETS) --selftest
