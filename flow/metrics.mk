@@ -29,14 +29,24 @@ METRICS_WINDOW_FF = 220 240
 
 # Inputs: the routed levels as sign-off writes them, or with METRICS_FROM=place or cts a flow stage's
 # databases with parasitics estimated from placement. Placed levels are timed flat with ideal clocks.
+# METRICS_FROM=route reads the routed databases ahead of their ECOs with the flow's own extraction
+# (the slice's ECO replaces its 5_route.odb, so give METRICS_SLICE_ODB its 5_3_fillcell.odb then).
 METRICS_FROM ?= final
-METRICS_STAGE_ODB = $(if $(filter place,$(METRICS_FROM)),3_place.odb,4_cts.odb)
-ifneq ($(filter place cts,$(METRICS_FROM)),)
+METRICS_STAGE_ODB = $(if $(filter place,$(METRICS_FROM)),3_place.odb,$(if $(filter route,$(METRICS_FROM)),5_route.odb,4_cts.odb))
+METRICS_VIEW_SCRIPT = $(if $(filter route,$(METRICS_FROM)),routed_views.tcl,level_views.tcl)
+ifneq ($(filter place cts route,$(METRICS_FROM)),)
 METRICS_SLICE_ODB ?= $(FLOW_SLICE_RESULTS)/$(METRICS_STAGE_ODB)
 METRICS_TOP_ODB ?= $(FLOW_TOP_RESULTS)/$(METRICS_STAGE_ODB)
+METRICS_VIEWS = $(METRICS_OUT)/views-$(METRICS_FROM)
+ifeq ($(METRICS_FROM),route)
+METRICS_SLICE_LEVEL ?= --slice-netlist $(METRICS_VIEWS)/pde_slice.v \
+  --slice-spef-ss $(METRICS_VIEWS)/pde_slice.spef --slice-spef-ff $(METRICS_VIEWS)/pde_slice.spef
+METRICS_TOP_LEVEL ?= --top-netlist $(METRICS_VIEWS)/pde_top.v \
+  --top-spef-ss $(METRICS_VIEWS)/pde_top.spef --top-spef-ff $(METRICS_VIEWS)/pde_top.spef
+else
 METRICS_SLICE_LEVEL ?= --slice-odb $(METRICS_SLICE_ODB)
 METRICS_TOP_LEVEL ?= --top-odb $(METRICS_TOP_ODB)
-METRICS_VIEWS = $(METRICS_OUT)/views-$(METRICS_FROM)
+endif
 METRICS_SLICE_NETLIST ?= $(METRICS_VIEWS)/pde_slice.v
 METRICS_TOP_NETLIST ?= $(METRICS_VIEWS)/pde_top.v
 METRICS_SLICE_SPEF_SS ?= $(METRICS_VIEWS)/pde_slice.spef
@@ -68,11 +78,12 @@ METRICS_NEEDS_VIEWS =
 METRICS_FLAT_CLOCKS =
 endif
 METRICS_SLICE_START_ODB ?= $(FLOW_SLICE_RESULTS)/2_floorplan.odb
+METRICS_CLOCK_VIEWS = $(if $(filter route,$(METRICS_FROM)),$(METRICS_NEEDS_VIEWS))
 
 .PHONY: metrics-slice metrics-top metrics-flat metrics-power metrics-selftest
 
 # Slice: cell mix, hold buffers, starting utilisation and its own clock tree
-metrics-slice:
+metrics-slice: $(METRICS_CLOCK_VIEWS)
 	@status=0; \
 	$(METRICS_PYTHON) $(METRICS_SCRIPTS)/cells.py --key slice --odb $(METRICS_SLICE_ODB) \
 	  --slvt-max $(METRICS_SLVT_MAX) --hold-max $(METRICS_HOLD_MAX) \
@@ -83,7 +94,7 @@ metrics-slice:
 	exit $$status
 
 # Top: cell mix, hold buffers, channels, and the clock across both levels with each slice's window
-metrics-top:
+metrics-top: $(METRICS_CLOCK_VIEWS)
 	@status=0; \
 	$(METRICS_PYTHON) $(METRICS_SCRIPTS)/cells.py --key top --odb $(METRICS_TOP_ODB) \
 	  --slvt-max $(METRICS_SLVT_MAX) --hold-max $(METRICS_HOLD_MAX) \
@@ -127,14 +138,14 @@ metrics-power: $(METRICS_TRACED_BENCH) $(METRICS_NEEDS_VIEWS)
 	  --ratio-max $(METRICS_IDLE_MAX) --jobs 2 --out $(METRICS_OUT)/power
 
 # Netlists and estimated parasitics of a flow stage's levels
-$(METRICS_OUT)/views-%/views.stamp: $(METRICS_SLICE_ODB) $(METRICS_TOP_ODB) $(METRICS_SCRIPTS)/level_views.tcl
+$(METRICS_OUT)/views-%/views.stamp: $(METRICS_SLICE_ODB) $(METRICS_TOP_ODB) $(METRICS_SCRIPTS)/$(METRICS_VIEW_SCRIPT)
 	@mkdir -p $(@D)
 	$(METRICS_PYTHON) -c "import sys; sys.path.insert(0, '$(METRICS_SCRIPTS)'); import kit; \
 	  open('$(@D)/liberty.txt', 'w').write(chr(10).join(kit.liberty('TT', '$(@D)/liberty')))"
 	for level in pde_slice pde_top; do \
 	  odb=$$( [ $$level = pde_slice ] && echo $(METRICS_SLICE_ODB) || echo $(METRICS_TOP_ODB) ); \
 	  METRICS_LIBERTY=$(@D)/liberty.txt METRICS_ODB=$$odb METRICS_NETLIST=$(@D)/$$level.v METRICS_SPEF=$(@D)/$$level.spef \
-	  openroad -no_init -no_splash -threads 1 -exit $(METRICS_SCRIPTS)/level_views.tcl \
+	  openroad -no_init -no_splash -threads $(METRICS_JOBS) -exit $(METRICS_SCRIPTS)/$(METRICS_VIEW_SCRIPT) \
 	    > $(@D)/$$level.log 2>&1 || { tail -5 $(@D)/$$level.log; exit 1; }; \
 	done
 	@touch $@

@@ -25,4 +25,7 @@ Run                                         Level      Stage reached        WNS 
 2026-12-22-slice-run13-top-run4 (run 4)     pde_top    GDS, sign-off FAIL   -34.5     -124.6      +8.6    0 (6.3%)             693     3,523
 2026-12-23-slice-run14-top-run5 (run 14)    pde_slice  GDS, sign-off OPEN   +12.0     0           +8.9    0 (24.8%)            0       9,598
 2026-12-23-slice-run14-top-run5 (run 5)     pde_top    GDS, sign-off FAIL   -34.3     -103.8      +8.6    0 (6.3%)             0       3,523
+2026-12-23-clock-budget (run 15)            pde_slice  ECO round 1          +2.3      n/a         -2.2    n/a                  0       n/a
+2026-12-23-clock-budget (run 6)             pde_top    route, WNS at GRT    -129.3    n/a         +10.0   0                    0       n/a
+2026-12-23-clock-budget (run 7)             pde_top    route, WNS at GRT    -114.0    n/a         n/a     0                    0       n/a
 ==========================================  =========  ===================  ========  ==========  ======  ===================  ======  ==============
