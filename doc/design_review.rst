@@ -222,7 +222,7 @@ The clock budget of the plan (Clock budget) was worked through by a reviewer who
      - The 290 to 310 ps window is not derived, and removing the jogs alone may bring the pins below it.
      - minor
      - The window is centred on the flow's own estimate of the trunk without jogs, 300 ps at the next top's tree stage. The eight pins lie within a few ps by symmetry, so none is padded.
-     - Top run 6, with the trunk at the layer's own width, routed its pins to 408 to 455 ps (``runs/2026-12-23-clock-budget.rst``); open.
+     - Top run 6, with the trunk at the layer's own width, routed its pins to 408 to 455 ps (``runs/2026-12-23-clock-budget.rst``); the window is derived again in C17.
    * - C11
      - The section covers no reset, ring clock or shift clocking.
      - minor
@@ -253,6 +253,11 @@ The clock budget of the plan (Clock budget) was worked through by a reviewer who
      - note
      - Both are measured: slice run 15's tree stage reads an SLVT share of 2.04% against 28%.
      - ``make metrics-slice``, ``make metrics-top``, ``make metrics-power``.
+   * - C17
+     - The 290 to 310 ps window cannot hold a pin whose early and late arrivals differ by the derates' 10%, about 30 ps at 300 ps, so every pin fails it whatever the trunk does.
+     - major
+     - The window is derived again from the insertion limit and the derates: 270 to 310 ps at SS and 205 to 240 ps at FF, with the early arrival judged against the lower edge and the late one against the upper edge.
+     - ``make metrics-top``; on top run 8 and slice run 16 before their ECOs the early arrivals lie inside and the late ones 10 to 24 ps over (``runs/2026-12-24-slice-run16-top-run8.rst``); open.
 
 Mutant survivors
 ----------------

@@ -185,19 +185,19 @@ Three causes account for the miss. The trunk's wires were routed with a rule of 
 
 The new budget keeps the structure and takes these out, except the slice's joining level, which the tree builder adds. The slice's tree, its gate copies and the top's taps, gate copies and group buffers are SLVT cells, and the top splits each gate copy until its registers span at most 30 um, so that every top register is one cell below its tap's tree and no gate needs a tree of its own. On slice run 14's placement, SLVT cells took the slice tree's sinks from 288.2 to 421.4 ps to 252.8 to 329.2 ps at the tree stage. The tree stage estimates clock wires at the platform's 51 ohm/um, and routed run 14 read 15 to 21% lower than its own tree stage, so the SLVT tree should route at about 210 to 265 ps. The pin window is centred on the flow's own estimate of the trunk without jogs (300 ps at the tree stage of top run 6). The eight pins lie within a few ps of each other by the trunk's symmetry, so no pin is padded into the window.
 
-The trunk's jogs are not yet taken out. Top run 6 routed the trunk at the layer's own width, which removed them (1,845 ohm on the port's first run, against 2,869), but signal wires then ran on the neighbouring tracks, the coupling took each run's capacitance from about 15 to 38 fF, and the pins came to 408 to 455 ps at SS. The trunk therefore keeps the wide rule, whose spacing holds the neighbours off, until a way is found to route it without the jogs.
+The trunk's jogs are not yet taken out. Top run 6 routed the trunk at the layer's own width, which removed them (1,845 ohm on the port's first run, against 2,869), but signal wires then ran on the neighbouring tracks, the coupling took each run's capacitance from about 15 to 38 fF, and the pins came to 408 to 455 ps at SS. The trunk therefore keeps the wide rule, whose spacing holds the neighbours off, until a way is found to route it without the jogs. Top run 8, the third routed trunk on the wide rule, brought the pins' late arrivals to 320.2 to 333.5 ps at SS with the flow's extraction, 10 to 24 ps over the window. Its stages are 43 to 60 ps, where a BUFx24 driving 150 um of M6 at the extraction's 12 ohm/um and 0.18 fF/um would take about 40 ps. Routing each run as a special net beside blocked tracks is the next way to take the jogs out.
 
 =================================  ===================  ===================
 Stage                              SS                   FF
 =================================  ===================  ===================
-Slice clock pin (window)           290 to 310 ps        220 to 240 ps
+Slice clock pin (window)           270 to 310 ps        205 to 240 ps
 Slice tree, pin to sinks           200 to 265 ps        150 to 200 ps
 Any sink of the engine             490 to 575 ps        370 to 440 ps
 Top's own registers                510 to 555 ps        390 to 420 ps
 Margin to 595 ps                   20 ps
 =================================  ===================  ===================
 
-The eight slice pins must lie inside one window, because one slice netlist and one set of views serve all eight instances. Each tap of the top is delayed until its registers' mean arrival equals the slice pin's latency plus the middle of the clock-tree path in the slice's timing view. That fixes only the mean, so the spread of the top's registers around it must be measured, and the view must be the routed slice's, since a view of the slice's tree stage carries the tree stage's latency. The FF column takes the ratio that run 5 measured at the pins (0.76 to 0.77, wires included) rather than the cells' own. The 20 ps of margin is for the ECO's repair. Port budgets count from the port registers' mean arrival, as sign-off's port skew rule does, so the top's registers can sit at the slices' mean without costing the stream ports their budgets.
+The eight slice pins must lie inside one window, because one slice netlist and one set of views serve all eight instances. A pin's early arrival, which hold is timed with, must lie above the window's lower edge, and its late arrival, which setup is timed with, below its upper edge. The derates put the early arrival at 0.95 / 1.05 of the late one, about 30 ps below it at 310 ps, so the window holds that spread as well as the spread between the eight pins. The upper edge is the insertion limit less the slice tree's latest sink (595 - 285 ps), and the lower edge is the early arrival of a pin at 300 ps, less the few ps between pins. The first statement of 290 to 310 ps was 20 ps wide, which no pin could meet with both arrivals. Each tap of the top is delayed until its registers' mean arrival equals the slice pin's latency plus the middle of the clock-tree path in the slice's timing view. That fixes only the mean, so the spread of the top's registers around it must be measured, and the view must be the routed slice's, since a view of the slice's tree stage carries the tree stage's latency. The FF column takes the ratio that run 5 measured at the pins (0.76 to 0.77, wires included) rather than the cells' own. The 20 ps of margin is for the ECO's repair. Port budgets count from the port registers' mean arrival, as sign-off's port skew rule does, so the top's registers can sit at the slices' mean without costing the stream ports their budgets.
 
 The trunk is built by the flow's own script rather than by the tree builder. A buffer at the clock port drives two buffers at the middle of the slice gates' span, one for each half of the strip, and each of those drives a buffer at the middle of its half, which drives the four slice gates of that half. The trunk runs on M6 with a rule of five times the minimum width, whose spacing keeps signal wires off its neighbouring tracks, and its buffers, the root and the slice gates are SLVT cells, because the trunk and gate take half of the insertion budget. Sign-off's extraction gives the trunk's wires about the minimum width's resistance whatever their width (12 ohm/um and 0.11 fF/um), so the port's 445 um run alone took 193 ps at SS in the first routed top, and wire delay does not shrink at FF. Repeaters therefore keep every run of the trunk under 150 um. Each slice's clock pin must be reached within the window of the clock budget.
 

@@ -24,8 +24,8 @@ METRICS_SKEW_MAX = 100
 METRICS_IDLE_MAX = 15
 
 # Latency window of every slice instance at its clock pin, in ps, from the plan's clock budget
-METRICS_WINDOW_SS = 290 310
-METRICS_WINDOW_FF = 220 240
+METRICS_WINDOW_SS = 270 310
+METRICS_WINDOW_FF = 205 240
 
 # Inputs: the routed levels as sign-off writes them, or with METRICS_FROM=place or cts a flow stage's
 # databases with parasitics estimated from placement. Placed levels are timed flat with ideal clocks.
