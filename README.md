@@ -2,11 +2,11 @@
 
 Mandalay-PDE is the pedestrian detection engine of an automotive front-camera SoC. Eight identical stripe slices (`pde_slice`, hardened once and placed eight times) extract gradient histograms and score every 24 x 64 window of the scaler's image pyramid in two SVM stages (HOG, then Sparse FIND). A shared top (`pde_top`) cuts each row into stripes, broadcasts weight loads, carries the configuration ring, gates the slice clocks and merges the detections into one stream. The engine is implemented in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
-![Routed slice, run 14](runs/2026-12-23-slice-run14.png) ![Routed top, run 5](runs/2026-12-23-top-run5.png)
+![Routed top, run 8, before its ECO](runs/2026-12-24-top-run8-route.png)
 
-The design is **not signed off**. The RTL of both levels is frozen at `7a0073a` (`LANES` = 12; since then the assertions' enable, `a263961`, which synthesis drops, and two changes at the top that its layouts called for, `stripe_dist`'s mid-strip register in two halves and `det_merge`'s queue written on every merge, review rows R9 and R10), with the slice outline of 210.6 x 194.4 um, channels of 10.8 um and a top of 890 x 440 um derived in `doc/plan.rst` (Sizes and margins, RTL freeze). Slice run 14 (flow of `09c2cb4`) is routed with no violation and meets setup (+12.0 ps) and hold (+8.9 ps). Its full sign-off ends **SIGNOFF OPEN**: 24 checks pass, and electrical (42 slew pins), clocks (clock slew on 2 pins) and rtl are open rows of `signoff/pending`. Top run 5 (flow of `961275a`) is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` gives: top run 4's route, with a one-round ECO that routed to no violation and a final stage on slice run 14's views. Its full sign-off ends **SIGNOFF FAIL** with 22 checks passed, routing, lvs, drc and hold among them. That run started before the slice's own had ended, so it failed ir and levels for want of the slice's power and verdict, and with the slices' power counted the drop misses again on VSS (1.73% against 1.6%, as run 4) while VDD passes. Slack (-34.3 ps), electrical, clocks, rtl and mutants are open (`runs/2026-12-23-slice-run14-top-run5.rst`). The clock's insertion, skew and window, the top's timing and its VSS drop are missed, and each figure is a row of `signoff/pending` with its run.
+The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 14, **SIGNOFF OPEN** with 24 checks passed, and top run 5, **SIGNOFF FAIL** with 22 checks passed (flows of `09c2cb4` and `961275a`, `runs/2026-12-23-slice-run14-top-run5.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
 
-Since those runs, the closure work has changed both levels, and the next layouts are not yet signed off (`runs/2026-12-23-clock-budget.rst`). Synthesis maps register arrays element by element with every clock gate kept, which passed sign-off's rtl check on trial netlists of both levels. `det_merge` is gated from registered enables with a shorter grant path, and `ring_node` keeps a constant bit out of a register (review rows R11 and R12). The clock budget was derived again and reviewed (`doc/plan.rst`, Clock budget; review rows C1 to C16). The slice tree and the top's taps and gate copies are SLVT cells, the top's gate copies are split until their registers span 30 um, lockup latches stand beside their clocks' sinks, and the slice's fanout is limited to 24. The flat timing script now times each mode with its own constraints (`func` SS -34.3 ps on top run 5, the `det_merge` path), and the bump feed points model the whole pad (VSS 1.647% on run 5). Top run 6 routed in 72 minutes to no violation, but with its trunk at the layer's own width the slice pins came to 408 to 455 ps, so the trunk keeps its wide rule. Top run 7, with the wide trunk back, routed to no violation, and on slice run 15's routed tree, both before their ECOs, it reads skew 99.4 ps at SS (limit 100; run 5: 203.3 ps) and insertion 645.0 ps (limit 595; run 5: 775.0 ps), with the slice pins at 345.6 to 350.8 ps. Slice run 15's ECO left setup +2.3 ps, hold -2.2 ps and 25 slew, capacitance and fanout violations after its first round (runs 13 and 14: 45); its second round, and both levels' final stages and sign-off, are next.
+The newest layouts are slice run 16 and top run 8, built from an empty build folder by `make` with the flow of `5509b7e` (`runs/2026-12-24-slice-run16-top-run8.rst`). Both routed, the top to no violation. Read before either ECO with the flow's own extraction, they meet skew across both levels (76.4 ps at SS, 73.0 ps at FF, limit 100) and miss insertion by 22.5 ps (617.5 ps at SS) and the latency window at its upper edge. Their ECOs and sign-off are not finished. Where a figure below comes from these runs, its row says so.
 
 ## Targets
 
@@ -22,9 +22,9 @@ Since those runs, the closure work has changed both levels, and the next layouts
 | Top timing | no negative slack | missed on top run 5: setup -34.3 ps at SS on 5 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; flat timing of both levels by mode: `func` setup -34.3 ps at SS on the same 5 endpoints and +152.2 ps at FF, hold +15.7 ps (SS) and +8.6 ps (FF), `shift` passes (setup +646.6 ps, hold +8.6 ps at FF) | `signoff run` on top run 5 (`961275a`), `make metrics-flat` of `9674ebd` on top run 5 |
 | SLVT share | at most 28% of cells | slice 0.61% (run 14), top 2.53% (run 5) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Hold buffers | at most 10% of cell area | slice 1.43% (run 14), top 3.05% (run 5) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Slice latency window at its clock pin | every instance inside 290 to 310 ps (SS), 220 to 240 ps (FF), from the clock budget (`doc/plan.rst`; 240 to 300 and 140 to 200 before) | missed: all eight outside, pins at 327.5 to 341.9 ps at SS and 249.9 to 264.0 ps at FF (top run 5), 407.8 to 454.6 ps at SS with the trunk at the layer's own width (top run 6, route without ECO) | `make metrics-top` on top run 5; `scripts/metrics/clock.py` on top run 6 |
-| Clock insertion, port to any clock pin | at most 595 ps | missed: 775.0 ps at SS (519.9 ps at FF) at `cfg_regs`'s gated registers; top run 2 read 1,115.6 ps through copies of clock gates, which the tree stage no longer makes | `make metrics-top` on top run 5 |
-| Skew across both levels | at most 100 ps | missed: 203.3 ps at SS and 124.7 ps at FF; the routed slice alone spreads over 88.9 ps at SS (run 14) | `make metrics-top` on top run 5, `make metrics-slice` on slice run 14 |
+| Slice latency window at its clock pin | every instance inside one window: 270 to 310 ps at SS, 205 to 240 ps at FF (`doc/plan.rst`, Clock budget; early arrival against the lower edge, late against the upper) | missed at the upper edge: early arrivals 278.1 to 289.7 ps, late 320.2 to 333.5 ps at SS, late 243.1 to 255.7 ps at FF, all eight pins within 13.3 ps of each other; top run 5 (signed off) had them at 327.5 to 341.9 ps | `make metrics-top METRICS_FROM=route` on top run 8 and slice run 16 before their ECOs |
+| Clock insertion, port to any clock pin | at most 595 ps | missed: 617.5 ps at SS at `bank_arb`'s `data_nibble_hot` in `u_slice5` (448.4 ps at FF); top run 5 (signed off) read 775.0 ps at `cfg_regs`'s gated registers | `make metrics-top METRICS_FROM=route` on top run 8 and slice run 16 before their ECOs; `make metrics-top` on top run 5 |
+| Skew across both levels | at most 100 ps | met before the ECOs: 76.4 ps at SS and 73.0 ps at FF; top run 5 (signed off) read 203.3 ps and 124.7 ps | `make metrics-top METRICS_FROM=route` on top run 8 and slice run 16; `make metrics-top` on top run 5 |
 | Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 5 |
 | Scan chains | at most 2,500 flip-flops | slice 2,158 to 2,159 (4 chains, run 14), top 2,268 to 2,283 through the slices and 269 in the ring domain (33 chains, 73,310 flip-flops); all shift through the final netlists | `make scan-sim-slice` on slice run 14, `make scan-sim-top` on top run 5 |
 | Idle standard-cell power | at most 15% of full load | met: 7.67% on top run 5 (7.044 against 91.873 mW at TT), with every input port annotated from the bench; top run 4's 15.53% had left the ports at the power tool's default activity | `make metrics-power` on top run 5 (`ca5279a`) |
@@ -34,7 +34,7 @@ Since those runs, the closure work has changed both levels, and the next layouts
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the integration notes.
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the integration notes with the slice's port budgets, generated from its RTL and constraints (`make port-budgets`).
 - The bit-exact reference model, which counts 88,244 scored blocks a frame for the busiest slice.
 - The RTL of every unit of both levels, with 19 unit testbenches and a port-level slice bench, frozen at `7a0073a` with the outline derived in `doc/plan.rst` (RTL freeze).
 - The top-level testbench: eleven runs, all passing on the RTL in 30.7 s together (`make sim`; 19.4 s in sign-off's bench check), with the top's coverage at 99.8% of lines and 98.9% of branches and the mutant bars met at the slice with one equivalent survivor.
@@ -48,16 +48,17 @@ Closed:
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
-- The top's mutants: 21 of 30 over all modules caught on the sign-off of top runs 4 and 5 (bar 26), 85% of control mutants (passes). Sign-off did not try the survivors for differences that no output uses, since the design is too large; on the same draw the design review found eight of the nine such survivors change no output and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`).
-- The top's ECO runs one round, since a round takes about 125 minutes (half of it in the router's single-threaded guide iterations). Top run 5's stamp for that stage was written from the first round of a two-round run, which was stopped in its second round's route (`2026-12-23-slice-run14-top-run5`).
-- Top timing and electrical (run 5): setup -34.3 ps at SS on 5 endpoints in `det_merge` (hold passes), and 21 slew pins at the inputs of the ECO's own wire repeaters, which `repair_design` placed on estimated wires.
-- Top clocks (run 5): the top's gated registers are clocked up to 775.0 ps after the port at SS, so insertion (595 ps), skew (203.3 ps against 100) and the slice window (pins at 327.5 to 341.9 ps against 240 to 300) are missed. Port skew is 75.9 ps at SS against 47.05, and 30 lockup latches have clock slew up to 302 ps, since the stitching places each one far from the gated net that clocks it.
+- Sign-off of slice run 16 and top run 8. The slice's ECO was still running when these figures were written, and the top's ECO, which reads the routed slice's views and takes about 125 minutes, had not started.
+- Clock insertion and the latency window: 617.5 ps against 595 and all eight slice pins 10 to 24 ps over the window's upper edge (top run 8 with slice run 16, before their ECOs). The trunk's stages take 43 to 60 ps on the wide rule's jogs, and 217 of the slice's 221 sinks above 265 ps are `bank_arb`'s `word` and `data_nibble_hot` registers behind an overloaded branch of the gate copies' tree (`runs/2026-12-24-slice-run16-top-run8.rst`).
+- Slice electrical and clocks (runs 13 and 14): slew over the limit on 42 pins of three high-fanout `bank_arb` nets, and clock slew on 2 clock pins at TT. Slice run 16 came to its ECO with 100 slew, capacitance and fanout violations on its own extraction, of which `repair_design` counted only 36, so the ECO's repair judges most of them on its estimated wires.
+- Top timing, electrical and clocks (run 5): setup -34.3 ps at SS on 5 endpoints in `det_merge`, 21 slew pins at the inputs of the ECO's own wire repeaters, port skew 75.9 ps against 47.05, and lockup latches with clock slew up to 302 ps. The `det_merge` grant (R11) and the lockup latches placed beside their clocks' sinks are in top run 8, whose global route ended at -52.1 ps on one endpoint (`u_pix_in/pix_tready`; run 7: -114.0 ps).
+- Sign-off's `rtl` check at both levels (runs 14 and 5): the synthesis of those runs folded register arrays into one word. The flow now maps them element by element with every clock gate kept, which passed on trial netlists of both levels; runs 16 and 8 are built so and not yet signed off.
+- `det_merge` ran without clock gates in top runs 4 and 5 (about 2.3 mW of the idle window). Its banks are now gated from registered enables (R11), which top run 8 carries and no power run has measured yet; idle power passed without them.
 - Top IR drop (runs 4 and 5): VSS 1.73% at `u_slice0` against 1.6%, VDD passes. With the rails' bump arrays balanced and seven feed points across each pad, run 5 reads VSS 1.647% (`signoff run --only power,ir`, `896f288`).
-- `det_merge` was left without clock gates (`CLOCK_GATE_UNGATED`) in top runs 4 and 5, so its 1,735 flip-flops were clocked in the idle window (about 2.3 mW of it, traced by instance on run 4). Its banks are now gated from registered enables except the output stage beside the `det_*` ports (R11; 1,596 of 1,741 flip-flops in a synthesis of the unit), which no layout has measured yet; idle power passes without it.
-- Slice electrical and clocks: slew over the limit on 42 pins of three high-fanout `bank_arb` nets, which the ECO's `repair_design` passes on estimated wires, and clock slew on 2 clock pins at TT (slice runs 13 and 14).
-- Sign-off's `rtl` check at both levels: read_slang makes each unpacked register array a memory, and synthesis's memory pass folds it into one word named `[0][l*W+x]` where the RTL names `[l][x]`, so the registers go unpaired and what they feed differs (slice: 2,552 of 8,132 registers; top runs 4 and 5: 2,369 of 4,004). Mapping the arrays element by element passed the check on a trial slice netlist but dropped 22 of the top's 56 clock gates; it is not in the flow yet (`runs/2026-12-22-slice-run13-top-run4.rst`).
-- The slice is 2.7 times the estimated cell count (70,074 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (see the first-synthesis record).
-- The tool traps met are in the run records: `GRT-0228` with a wide spacing in the trunk's rule, `DRT-0073` with the slices off the top's tracks, `DRT-0206` and `DRT-1231` in the slice's route, `GPL-0304` on a small fence, the router keeping `-droute_end_iter` from one call to the next and repeating the same 475 violations for 60 iterations, and a Verilator internal error on the SAIF-traced bench.
+- The top's mutants: 21 of 30 over all modules caught on the sign-off of top runs 4 and 5 (bar 26), 85% of control mutants (passes). Sign-off did not try the survivors for differences that no output uses, since the design is too large, and a retry on signoff 1.6d needed more memory than this machine has beside a flow run. On the same draw the design review found eight of the nine survivors change no output and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`).
+- The top's ECO runs one round, since a round takes about 125 minutes (half of it in the router's single-threaded guide iterations). The slice's route spends about an hour in a second pass that has cleared no violation since run 13, and its ECO routes again whenever `DRT-1231` strikes a pin beside a new cell (runs 14 to 16).
+- The slice is 2.7 times the estimated cell count (70,512 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (`doc/plan.rst`, Planned size).
+- The tool traps met are in the run records: `GRT-0228` with a wide spacing in the trunk's rule, `DRT-0073` with the slices off the top's tracks, `DRT-0206` and `DRT-1231` in the slice's route, `GPL-0304` on a small fence, the router keeping `-droute_end_iter` from one call to the next and repeating the same violations for its whole schedule, and a Verilator internal error on the SAIF-traced bench.
 
 ## Documents
 
@@ -77,7 +78,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, and on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4` in 34 minutes with those threads beside two routes; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
@@ -88,6 +89,7 @@ runs the checks that continuous integration runs: the model's self-test, the uni
 | `make slice-place`, `make top-place` | the flow of each level through placement (`slice-cts`, `slice-grt`, `slice-final` and the same for the top go further) |
 | `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` | the top placed and routed on the slice's views after its tree, beside a slice run; its ECO, final stage, sign-off and metrics read the routed slice's views (`make slice-views-final`) |
 | `make scan-sim-slice`, `make scan-sim-top`, `make reset-sim` | the scan shift simulation of each level's final netlist, and the four-state reset simulation |
-| `make metrics-slice`, `make metrics-top`, `make metrics-flat`, `make metrics-power` | cell mix, hold buffers, utilisation, channels, clock insertion and skew, flat timing and idle power |
+| `make metrics-slice`, `make metrics-top`, `make metrics-flat`, `make metrics-power` | cell mix, hold buffers, utilisation, channels, clock insertion and skew, flat timing and idle power; `METRICS_FROM=cts` or `route` reads a flow stage's databases instead of sign-off's |
 | `make signoff` | each level to GDS, the sign-off command, then the project's own checks (hours; not in CI) |
 | `make handoff`, `make handoff-selftest` | copies what each level's last sign-off judged into `build/handoff` (GDS, LEF, the slice's Liberty, netlists, SPEF, standalone SDC by level, mode and corner) with `MANIFEST.tsv`; runs no flow stage and fails on a view missing, empty or changed since sign-off |
+| `make port-budgets`, `make port-budgets-check` | writes the slice's port budget table of the integration notes from its RTL and constraints, and fails when the table is stale or its self-test passes a bad case |
