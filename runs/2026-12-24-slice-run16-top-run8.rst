@@ -71,6 +71,33 @@ Skew at FF (limit 100 ps)                  124.7 ps             81.2 ps         
 
 Skew meets its limit at both corners with 24 ps to spare. The SRAM clock pins no longer lead the registers, and the slice's own skew is 63.0 ps at SS (run 15: 94.2 ps). Insertion misses by 22.5 ps, at ``u_slice5/u_bank_arb/data_nibble_hot[4][7]``. Both levels share the miss: the pins' late arrivals are 10 to 24 ps over the window's upper edge, and the slice's tree has a tail: 90% of its 8,647 sinks lie below 254.5 ps, but 221 lie above 265 ps, 217 of them ``bank_arb``'s ``word`` and ``data_nibble_hot`` registers.
 
+The slice's latest sink against its earliest, read from the same extraction (late arrivals at SS, ps)::
+
+    clock_root/Y                              30.8     clock_root/Y                         30.8
+    clkbuf_0_core_clk_root/Y                  78.0     clkbuf_regs_0_/Y                     69.7
+    clkbuf_1_0_0_core_clk_root/Y             104.4     clkbuf_0_core_clk_root_regs/Y        97.9
+    clkbuf_2_0_0_core_clk_root/Y             128.7     clkbuf_1_0_0_core_clk_root_regs/Y   123.6
+    clkbuf_3_0__f_core_clk_root/Y   33.5 fF  166.6     clkbuf_2_0_0_core_clk_root_regs/Y   150.0
+    clkbuf_leaf_107_core_clk_root/Y 24.5 fF  226.8     clkbuf_4_2_0_core_clk_root_regs/Y   173.3
+    u_bank_arb/_22131__split6/GCLK            282.7     clkbuf_5_4__f_core_clk_root_regs/Y  208.8
+    u_bank_arb/data_nibble_hot[4][7]/CLK      284.0     u_mac_array/g_lane[4].factor[5]/CLK 221.0
+
+The gate copies hang on a tree of their own, and the register tree joins it through ``clkbuf_regs_0_``. On the path to ``bank_arb``'s copies, a third-level buffer drives ten loads (33.5 fF, 54.9 ps of slew) and its leaf drives four copies spread over 24.5 fF, so the leaf takes 60.2 ps and the copy 55.9 ps on that slew, against about 29 and 23 ps on other branches. Smaller clusters for the gate copies' tree, or copies placed nearer their leaf, are the next changes for the slice's tree.
+
+Four changes for that tail were tried at the tree stage on run 16's placement, 3 threads each (``build/trial/slice-cts-*``). The platform's 51 ohm/um for clock wires put run 16's latest sink at 335.6 ps against the 284.0 ps it routed to, while on M5, where the tree builder itself estimates them, it reads 283.8 ps, so the trials were judged on M5 too, and ``scripts/metrics/open_level.tcl`` now estimates clock wires so:
+
+============================================================  ===================  ==========  ===================
+Attempt on run 16's placement                                  Sinks at SS, M5      Skew        Result
+============================================================  ===================  ==========  ===================
+Run 16 (F)                                                     235.7 to 283.8 ps    48.0 ps     baseline
+G: clusters of 10 within 30 um                                 235.2 to 296.0 ps    60.8 ps     SRAM branch later
+H: BUFx12f and BUFx16f only                                    none                 none        no tree below the root, stopped
+I: a 40 ps clock slew target in the tree stage's constraints   as run 16            as run 16   the tree builder ignores it
+J: buffers on a net over 40 um or 8 loads one size up          218.2 to 271.8 ps    53.6 ps     12 ps earlier, to be routed
+============================================================  ===================  ==========  ===================
+
+J upsized 359 of the tree's buffers, so its clock power must be measured with its route. None of these changes went into the flow, since only a routed slice shows where the tail ends up.
+
 The window check judges each pin's early and late arrival. The window of 290 to 310 ps could not hold both, since the derates put them about 30 ps apart at this latency, so it was derived again as 270 to 310 ps at SS and 205 to 240 ps at FF (``doc/plan.rst``, Clock budget; review row C17). All eight pins now miss only at the upper edge.
 
 .. image:: 2026-12-24-top-run8-route.png

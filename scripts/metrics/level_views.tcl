@@ -10,5 +10,6 @@ write_verilog $::env(METRICS_NETLIST)
 
 # Estimate wires from placement; ASAP7 has one RC set for every corner
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $::env(METRICS_SPEF)
 puts "metrics: wrote $::env(METRICS_NETLIST) and $::env(METRICS_SPEF)"

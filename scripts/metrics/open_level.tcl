@@ -22,8 +22,11 @@ if {[info exists ::env(METRICS_NETLIST)] && $::env(METRICS_NETLIST) ne ""} {
     puts "metrics: parasitics from $spef"
     read_spef $spef
   } else {
-    puts "metrics: parasitics estimated from placement"
+    puts "metrics: parasitics estimated from placement, clock wires on M5"
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    # Estimate clock wires on M5 as the tree builder does. At the platform's 51 ohm/um, slice run 16's
+    # tree stage read 335.6 ps for a routed 284.0 ps; on M5 it reads 283.8 ps.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
 }
