@@ -10,7 +10,29 @@ Clocks
 
 The stream port delays (380 ps on ``pix_*`` and 470 ps on ``det_*``) count from the mean clock arrival at the engine's port registers, not from the ``core_clk`` port. The scaler's and the DSP's clocks must therefore arrive with the same latency as the engine's port registers, which the hand-off states with the clock latency window. If your clock tree cannot give them that latency, you must budget the difference as extra input or output delay.
 
-The slices are clocked through one clock gate each, placed in the strip at each slice's clock pin. Each slice instance sees the same latency window at its clock pin, and the window is part of the hand-off.
+The slices are clocked through one clock gate each, placed in the strip at each slice's clock pin. Every instance uses the same netlist, the same timing views and the same constraints, so every instance must see its clock pin inside one latency window, which is part of the hand-off:
+
+======  ===================  ===================
+Corner  Early arrival from   Late arrival up to
+======  ===================  ===================
+SS      270 ps               310 ps
+FF      205 ps               240 ps
+======  ===================  ===================
+
+The window counts from the ``core_clk`` port. Hold is timed with the early arrival and setup with the late one, and the derates of 5% put the two about 30 ps apart at SS. The window is derived in the plan (Clock budget). The pins measured so far miss it at the upper edge, as the table below shows for top run 8 with slice run 16, both routed and read before their ECOs with the flow's own extraction. The eight pins lie within 13.3 ps of each other at SS, and the lower row mirrors the upper one.
+
+==========  ========================  ========================
+Instance    SS, early to late (ps)    FF, early to late (ps)
+==========  ========================  ========================
+u_slice0    287.7 to 331.4            220.3 to 253.8
+u_slice1    289.7 to 333.5            222.1 to 255.7
+u_slice2    278.4 to 320.5            211.4 to 243.3
+u_slice3    278.1 to 320.2            211.2 to 243.1
+u_slice4    287.7 to 331.5            220.3 to 253.8
+u_slice5    289.7 to 333.5            222.1 to 255.7
+u_slice6    278.5 to 320.6            211.5 to 243.3
+u_slice7    278.2 to 320.4            211.3 to 243.2
+==========  ========================  ========================
 
 Port budgets
 ------------
@@ -34,11 +56,26 @@ The engine is one node of the configuration ring, with the node number of the pa
 Test
 ----
 
-``scan_en`` selects shift. In shift mode both clocks run at 10 ns. There are 33 chains of at most 2,500 flip-flops each. Chain n (0 to 31) passes chain n mod 4 of slice n div 4, with a lockup latch where it enters the slice, and a share of the top's own core clock flip-flops. Each chain ends on the slice's last flip-flop, so ``scan_out`` changes on the rising edge of the shift clock. Chain 32 holds the ring clock's flip-flops.
+``scan_en`` selects shift. In shift mode both clocks run at 10 ns. There are 33 chains of at most 2,500 flip-flops each: 2,268 to 2,283 flip-flops in chains 0 to 31 and 269 in chain 32 on top run 5, with 2,158 to 2,159 in each of a slice's four chains (slice run 14), and all of them shift through the final netlists (``make scan-sim-top``, ``make scan-sim-slice``). Chain n (0 to 31) passes chain n mod 4 of slice n div 4, with a lockup latch where it enters the slice, and a share of the top's own core clock flip-flops. Each chain ends on the slice's last flip-flop, so ``scan_out`` changes on the rising edge of the shift clock. Chain 32 holds the ring clock's flip-flops.
 
 Change ``scan_en`` only while both clocks are stopped or run at the 10 ns shift period, and at least 10 ns before the next rising edge of either clock. The engine's timing assumes this and does not check it.
 
 Power
 -----
 
-The power grid of the top runs on M8 and M9 over the whole die, in 1.5 um straps on a 5 um pitch, and expects a VDD and a VSS bump every 50 um on each rail, staggered. The static IR-drop budget of 2% a rail is split into 0.4% inside a slice and 1.6% in the top.
+The power grid of the top runs on M8 and M9 over the whole die, in 1.5 um straps on a 5 um pitch, and expects a VDD and a VSS bump every 50 um on each rail, staggered. Each bump is a 20 um pad, which the drop analysis feeds at seven points across its width. The VDD array starts 12.5 um from the die's west edge and 37.5 um from its south edge, and the VSS array 37.5 um and 12.5 um (``flow/pde_top/bumps.toml``, written by ``flow/scripts/bump_sources.py``).
+
+The static IR-drop budget of 2% a rail is split into 0.4% inside a slice and 1.6% in the top. The drop analysis takes each SRAM at 2.5 mW while it is accessed, which is an estimate and not a characterised figure.
+
+==========================================  ===================  ===================
+Figure at TT (0.7 V)                         Measured             Run
+==========================================  ===================  ===================
+Engine power over the bench's load window   933.1 mW             top run 5
+Power of one slice                          115.8 mW             slice run 14
+Supply current a rail                       about 1.33 A         top run 5
+Drop inside a slice (limit 0.4%)            passes (0.28%)       slice runs 10 and 14
+Drop in the top on VDD (limit 1.6%)         passes               top run 5
+Drop in the top on VSS (limit 1.6%)         1.647%               top run 5, bump points of ``896f288``
+==========================================  ===================  ===================
+
+The VSS drop is worst at the middle of ``u_slice0``, and the grid over the slices is the next place to lower it.
