@@ -185,41 +185,33 @@ class Word:
         return {"braced": "{%s}", "command": "[%s]", "variable": "$%s"}.get(self.kind, "%s") % self.text
 
 
-def closing_bracket(text, start, where):
+def closing(text, start, where, opener, closer):
+    """Index of the closer that matches the opener at start; brackets skip braced words"""
     depth, index = 0, start
     while index < len(text):
         char = text[index]
         if char == "\\":
             index += 2
             continue
-        if char == "{":
-            index = closing_brace(text, index, where) + 1
+        if char == "{" and opener == "[":
+            index = closing(text, index, where, "{", "}") + 1
             continue
-        if char == "[":
+        if char == opener:
             depth += 1
-        elif char == "]":
+        elif char == closer:
             depth -= 1
             if depth == 0:
                 return index
         index += 1
-    raise BudgetError(f"{where}: unbalanced brackets")
+    raise BudgetError(f"{where}: unbalanced {'brackets' if opener == '[' else 'braces'}")
+
+
+def closing_bracket(text, start, where):
+    return closing(text, start, where, "[", "]")
 
 
 def closing_brace(text, start, where):
-    depth, index = 0, start
-    while index < len(text):
-        char = text[index]
-        if char == "\\":
-            index += 2
-            continue
-        if char == "{":
-            depth += 1
-        elif char == "}":
-            depth -= 1
-            if depth == 0:
-                return index
-        index += 1
-    raise BudgetError(f"{where}: unbalanced braces")
+    return closing(text, start, where, "{", "}")
 
 
 def parse_script(text, first_line, file):
