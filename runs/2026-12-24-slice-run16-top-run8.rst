@@ -17,7 +17,7 @@ global route               16.7         no overflow, 679,395 um, setup +5.1 ps
 detailed route             174.2        first pass of 3 iterations ended at 1,282 violations, the second pass's 64 iterations ended at 1,282 too; beside the top's route
 =========================  ===========  ============================================================
 
-The ECO's first round started from setup -56.0 ps, hold +5.2 ps and 100 slew, capacitance and fanout violations on its own extraction, of which ``repair_design`` counted 36 (``RSZ-0034``). It buffered 15 ports, changed 319 nets and took the wires off 3,191. Its first route attempt stopped at ``DRT-1231`` on ``u_bank_arb/word[4][8]``'s scan enable, as in runs 14 and 15, and the second, with that net freed, routed to no violation. After round 1: setup +4.5 ps, hold -3.6 ps on one endpoint and 27 violations, of which ``repair_design`` counted 10. The repair therefore judges most of the nets that the extraction flags on its own estimate, which is the cause of the residual slew misses at both levels.
+The ECO's first round started from setup -56.0 ps, hold +5.2 ps and 100 slew, capacitance and fanout violations on its own extraction, of which ``repair_design`` counted 36 (``RSZ-0034``). It buffered 15 ports, changed 319 nets and took the wires off 3,191. Its first route attempt stopped at ``DRT-1231`` on ``u_bank_arb/word[4][8]``'s scan enable, as in runs 14 and 15, and the second, with that net freed, routed to no violation. After round 1: setup +4.5 ps, hold -3.6 ps on one endpoint and 27 violations, of which ``repair_design`` counted 10. The repair therefore judges most of the nets that the extraction flags on its own estimate, which is the cause of the residual slew misses at both levels. The second round changed 37 nets, took the wires off 441 and routed to no violation on its first attempt. After round 2, on its own extraction: setup +8.5 ps, hold +10.0 ps and 14 slew, capacitance and fanout violations (runs 13 and 14: 42). The final stage, the views and sign-off of run 16 had not run when this record was written.
 
 The route's second pass has cleared nothing since run 13 (475 violations then, 1,375 in run 15 and 1,282 here), and here it took about an hour. The ECO's route clears what is left in every run.
 

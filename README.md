@@ -48,7 +48,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
-- Sign-off of slice run 16 and top run 8. The slice's ECO was still running when these figures were written, and the top's ECO, which reads the routed slice's views and takes about 125 minutes, had not started.
+- Sign-off of slice run 16 and top run 8. The slice's ECO ended its second round at setup +8.5 ps, hold +10.0 ps and 14 slew, capacitance and fanout violations on its own extraction (runs 13 and 14: 42), but its final stage and sign-off have not run. The top's ECO, which reads the routed slice's views and takes about 125 minutes, has not started.
 - Clock insertion and the latency window: 617.5 ps against 595 and all eight slice pins 10 to 24 ps over the window's upper edge (top run 8 with slice run 16, before their ECOs). The trunk's stages take 43 to 60 ps on the wide rule's jogs, and 217 of the slice's 221 sinks above 265 ps are `bank_arb`'s `word` and `data_nibble_hot` registers behind an overloaded branch of the gate copies' tree (`runs/2026-12-24-slice-run16-top-run8.rst`).
 - Slice electrical and clocks (runs 13 and 14): slew over the limit on 42 pins of three high-fanout `bank_arb` nets, and clock slew on 2 clock pins at TT. Slice run 16 came to its ECO with 100 slew, capacitance and fanout violations on its own extraction, of which `repair_design` counted only 36, so the ECO's repair judges most of them on its estimated wires.
 - Top timing, electrical and clocks (run 5): setup -34.3 ps at SS on 5 endpoints in `det_merge`, 21 slew pins at the inputs of the ECO's own wire repeaters, port skew 75.9 ps against 47.05, and lockup latches with clock slew up to 302 ps. The `det_merge` grant (R11) and the lockup latches placed beside their clocks' sinks are in top run 8, whose global route ended at -52.1 ps on one endpoint (`u_pix_in/pix_tready`; run 7: -114.0 ps).
