@@ -56,12 +56,12 @@ Levels
 
 A level is a level header followed by H rows of ceil(W / 8) pixel beats each, top row first. Columns at or beyond W in a row's last beat are ignored. ``pix_tlast`` must be high on the last beat of every row and low on every other pixel beat and on headers. W may be 8 to 1920 and H 1 to 1080. The level number is not interpreted; it is copied into the detection records. A frame is the sequence of levels from one with the first-level flag up to one with the last-level flag.
 
-Between two levels the engine waits, with ``pix_tready`` low, until every slice has finished the previous level and every detection of that level has left on ``det_*``. A level header is therefore never taken while any slice still scores the previous level, and every record of a level is reported with that level's stripe geometry.
+The engine can take the next level header while the slices still score the previous level. It then holds ``pix_tready`` low until every slice has finished the previous level and every record of that level has left on ``det_*``, and only then passes the header to the slices. No beat behind the header is taken until then, so every record of a level is reported with that level's stripe geometry.
 
 Weight loads
 ^^^^^^^^^^^^
 
-A load is a load header followed by ``length`` load-data beats, which are written to consecutive word addresses of the target from ``first word`` on. ``pix_tlast`` must be high on the last data beat. A load header is taken only when every slice is idle, and the same words are written into all eight slices.
+A load is a load header followed by ``length`` load-data beats, which are written to consecutive word addresses of the target from ``first word`` on. ``pix_tlast`` must be high on the last data beat. A load header can likewise be taken early and is then held, with ``pix_tready`` low, until every slice has finished the previous level and its records have left. No load-data beat is taken until then. The same words are written into all eight slices.
 
 ======  ====================  =========================================================================
 Target  Memory                Word address n
@@ -71,14 +71,14 @@ Target  Memory                Word address n
 2, 3    none                  data beats are taken and dropped
 ======  ====================  =========================================================================
 
-Words outside a target's range (n of 300 or more for target 0, a bank of 10 or more for target 1) are dropped. The weight formats and the bank map are given in the design plan, section Memories. Loads are meant to happen between frames. A load between two levels of a frame is allowed and takes effect at the next block scored.
+Words outside a target's range (n of 300 or more for target 0, a bank of 10 or more for target 1) are dropped. Word addresses do not wrap: a word at n of 4096 or more is dropped. The weight formats and the bank map are given in the design plan, section Memories. Loads are meant to happen between frames. A load between two levels of a frame is allowed and takes effect at the next block scored.
 
 Framing checks and the stream after a reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The engine counts beats itself and never relies on ``pix_tuser`` or ``pix_tlast`` inside a level or a load. It sets the sticky ``FRAMING`` bit of ``STATUS`` when a beat inside a level or a load has the wrong ``pix_tuser``, when ``pix_tlast`` disagrees with the count, or when a pixel or load-data beat arrives outside a level or load. Such a beat outside a level or load is taken and dropped.
 
-After a core reset, every beat is taken and dropped until a level header with the first-level flag (a frame header) or a load header arrives. A load or a level that a core reset cut is therefore never continued at the wrong address or row.
+After a core reset, every beat is taken and dropped until a level header with the first-level flag (a frame header) or a load header arrives. A load or a level that a core reset cut is therefore never continued at the wrong address or row. The beats dropped while the engine waits for that header do not set ``FRAMING``, after a core reset or after power-up.
 
 Detection stream
 ----------------
@@ -102,7 +102,7 @@ Order of records. Each slice reports its detections in raster order of the windo
 Configuration ring
 ------------------
 
-The ring is byte wide and runs on ``ring_clk``. A packet is a run of bytes with ``ring_in_valid`` high in consecutive cycles and ``ring_in_sop`` high on the first byte only. A byte with ``ring_in_valid`` low between two bytes ends a packet.
+The ring is byte wide and runs on ``ring_clk``. A packet is a run of bytes with ``ring_in_valid`` high in consecutive cycles and ``ring_in_sop`` high on the first byte only. A byte with ``ring_in_valid`` low between two bytes ends a packet. A byte with ``ring_in_sop`` high always starts a new packet, also directly after another packet, and the engine can send packets without an idle cycle between them.
 
 Request packets for the engine:
 
@@ -113,7 +113,7 @@ Command  Bytes                             Meaning
 0x02     node, 0x02, addr                  read register addr
 =======  ================================  ==================================================
 
-The first byte is the destination node. The engine's node number is the parameter ``RING_NODE`` of ``pde_top`` (default 0x21). A packet for another node is forwarded unchanged, one ``ring_clk`` cycle later when nothing else is queued. A packet for the engine is taken off the ring and answered by an eight-byte response packet:
+The first byte is the destination node. The engine's node number is the parameter ``RING_NODE`` of ``pde_top`` (default 0x21). A packet for another node is forwarded unchanged, three ``ring_clk`` cycles later when nothing else is queued (the next node samples a byte at the third rising edge after the engine sampled it). A packet for the engine is taken off the ring and answered by an eight-byte response packet:
 
 ==========  ========================================================================
 Byte        Contents
@@ -140,7 +140,7 @@ Address    Name         Access  Reset         Function
 0x00       ID           RO      0x50444501    Engine identification
 0x01       STATUS       RO      0             [7:0] busy of slices 0 to 7, [8] FRAMING (sticky), [9] commit pending
 0x02       COMMIT       WO                    Writing 1 to bit 0 requests that the next thresholds take effect at the next frame
-0x03       DETECTIONS   RO      0             Detection records sent since the core reset, modulo 2^32
+0x03       DETECTIONS   RO      0             Detections (kind 1) sent since the core reset, modulo 2^32. End-of-level records are not counted
 0x04       CLEAR        WO                    Writing 1 to bit 0 clears FRAMING
 0x10-0x1E  T1_NEXT[r]   RW      0x80000000    Next stage-1 threshold of window block row r (r = 0 to 14), signed
 0x1F       T2_NEXT      RW      0x00000000    Next stage-2 threshold, signed
@@ -167,6 +167,7 @@ Ring reset alone (``ring_rst_n`` low, core running):
 * The ring node stops. It forwards nothing, takes nothing and drives ``ring_out_valid`` low from the first ring cycle in which the synchronised reset is asserted. Queued foreign bytes and any request that has not been answered are lost.
 * Frame processing, loads and the register contents are not affected. A register write that the ring reset interrupted is done completely or not at all.
 * The ring input passes through as many register stages as the ring reset synchroniser, so a byte that arrives in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is taken.
+* If the previous node keeps sending a packet across the release of ``ring_rst_n``, the bytes after the release arrive with no sop byte ahead of them. The engine forwards them unchanged, without ``ring_out_sop``.
 * The register file stops taking requests two or three core cycles after the ring node's synchronised reset is asserted, which is before the node's own registers are cleared. It takes requests again once it has seen that reset released and the request low.
 
 Short reset pulses:

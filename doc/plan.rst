@@ -89,7 +89,7 @@ The stage-1 weights w1[b][v] are signed 8-bit numbers. For block B at position b
 
     s1[W] = s1[W] + sum over v of h[v] x w1[b][v]
 
-s1 starts at 0 at the window's first block (b = 0). After the block with d = 4, the last block of the window's block row a, the window is dropped for the rest of the frame if s1[W] < T1[a], both taken as signed numbers. ``|s1|`` stays below 2^27, and it is kept in 31 bits.
+s1 starts at 0 at the window's first block (b = 0). After the block with d = 4, the last block of the window's block row a, the window is dropped for the rest of its level if s1[W] < T1[a], both taken as signed numbers. ``|s1|`` stays below 2^27, and it is kept in 31 bits.
 
 Stage 2
 ^^^^^^^
