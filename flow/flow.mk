@@ -65,7 +65,7 @@ slice-grt: slice-cts
 
 slice-route: slice-grt
 	$(STAGE) --name slice-route --stamp $(SLICE_WORK)/route.stamp \
-	  --inputs $(SLICE_WORK)/grt.stamp $(SLICE_CONFIG)::Detailed\ route $(SCRIPTS)/slice_route_post.tcl \
+	  --inputs $(SLICE_WORK)/grt.stamp $(SLICE_CONFIG)::Detailed\ route \
 	  --outputs $(SLICE_RESULTS)/5_route.odb -- \
 	  $(SLICE_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -85,6 +85,11 @@ export SRAM_CLOCK_GAP = $(MACRO_ROWS_HALO_X)
 export SRAM_CLOCK_LEVELS_UP = 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -clk_nets core_clk_root
+# Tree buffers on a net over 40 um or with more than 8 loads go one size up (cts_post.tcl)
+export CTS_UPSIZE_SPAN = 40
+export CTS_UPSIZE_FANOUT = 8
+export CTS_UPSIZE_CELLS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # Global route
 export MIN_CLK_ROUTING_LAYER = M4
@@ -95,10 +100,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Detailed route
-# Two passes: run 8's single route stopped with DRT-0206 after its fifth iteration
-# (slice_route_post.tcl, runs/2026-12-21-slice-route.rst).
+# Three iterations: run 8's route stopped with DRT-0206 after its fifth (runs/2026-12-21-slice-route.rst).
+# The ECO's route clears what is left. A second pass of the router's whole schedule ran here up to
+# run 16 (0fe500a) and cleared no violation from run 13 on, at about an hour a run.
 export DETAILED_ROUTE_END_ITERATION = 3
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route_post.tcl
 
 # ECO
 # Rounds on the routed slice, each timed with its extracted wires (routed_eco.tcl). Slice run 9 left

@@ -31,6 +31,34 @@ proc tree_buffers {net} {
   return $leaves
 }
 
+# Take each tree buffer whose net spans more than CTS_UPSIZE_SPAN um or drives more than
+# CTS_UPSIZE_FANOUT loads one size up. On run 16's placement (attempt J, runs/2026-12-24-slice-run16-top-run8.rst)
+# this took 359 buffers up and the latest sink from 283.8 to 271.8 ps at SS on M5 estimates, most
+# of it on bank_arb's branch, where a third-level buffer drove ten loads at 54.9 ps of slew.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::env(CTS_UPSIZE_CELLS) $master]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= $::env(CTS_UPSIZE_SPAN) && $loads <= $::env(CTS_UPSIZE_FANOUT)} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $::env(CTS_UPSIZE_CELLS) $master]]
+  incr upsized
+}
+puts "cts_post: $upsized tree buffers one size up"
+
 # Hang each SRAM on the register tree through a buffer of its own, fed SRAM_CLOCK_LEVELS_UP levels
 # above the input of the nearest leaf buffer. With an LVT tree one level up matched the SRAM to the
 # registers, since the buffer drives the SRAM's 25 fF clock pin about as slowly as a leaf buffer and

@@ -1,6 +1,6 @@
 # Continue the slice's detailed route to the end, then fill
 #
-# The route stage's second pass (slice_route_post.tcl) stopped after as many iterations as the
+# The route stage's second pass (slice_route_post.tcl, in the flow up to 0fe500a) stopped after as many iterations as the
 # first, since the router keeps -droute_end_iter from one call to the next in a session: run 9
 # ended the stage with 1,479 violations. This stage reads the stage's routed database before
 # fill, routes the nets at the SRAM pins anew and runs the router with its whole schedule
