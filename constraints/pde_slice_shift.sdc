@@ -38,11 +38,13 @@ set outside [at_mean_arrival core_clk]
 
 # Scan chain ports
 # Every scan input comes from a lockup latch in the top's strip, which opens on the falling edge,
-# so data arrives between 4.9 and 5.6 ns. Every scan output feeds such a latch, which closes on the
-# rising edge.
+# so data arrives between 4.9 and 5.6 ns. Every scan output ends a chain and drives the top's own
+# scan_out port, whose output delay is 5 ns. The extra 1 ns covers the top's route from the slice's
+# pins to the ports over the middle channel, at most about 630 um from u_slice3 or u_slice4 with
+# its repeaters. The route only adds delay, so the hold budget stays at the port's 0.
 set_input_delay {*}$outside -max 5600 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 4900 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 6000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports, idle while shifting

@@ -60,7 +60,7 @@ output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Scan chains join lockup latches in the strip, which open on the falling edge
+# Scan inputs come from lockup latches in the strip, which open on the falling edge
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -68,10 +68,11 @@ input_ns = [4.9, 5.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan outputs drive the top's scan_out ports (5 ns) through up to 630 um of the top's route
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
