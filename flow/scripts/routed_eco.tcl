@@ -70,6 +70,59 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# Read the pins that a check report flags, with the section each lies in
+proc flagged_pins {report} {
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  set section ""
+  set pending ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} { set section $kind }
+    if {[regexp {^(\S+)\s*$} $line -> name] && $name ni {Pin}} { set pending $name; continue }
+    if {[regexp {VIOLATED} $line]} {
+      set fields [regexp -all -inline {\S+} $line]
+      set name [expr {[llength $fields] == 5 ? [lindex $fields 0] : $pending}]
+      if {$name eq ""} { error "routed_eco: can't read the pin of '$line' in $report" }
+      lappend pins [list $section $name]
+    }
+    set pending ""
+  }
+  return $pins
+}
+
+# The same cell one drive strength up, or "" at the top of its family. ASAP7 writes the drive
+# after an x, with p for a point (xp5, x1p5), and an f for the fast buffers.
+proc drive_of {name} {
+  if {![regexp {^(\w+?)x(p?\d*p?\d+)f?_ASAP7_75t_(\w+)$} $name -> family drive vt]} { return "" }
+  return [list $family [expr {double([string map {p .} [regsub {^p} $drive 0p]])}] $vt]
+}
+proc next_size {master} {
+  set own [drive_of $master]
+  if {$own eq ""} { return "" }
+  lassign $own family drive vt
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_of $name]
+      if {$other eq "" || [lindex $other 0] ne $family || [lindex $other 2] ne $vt} continue
+      if {[lindex $other 1] <= $drive} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { set barred 1 }
+      }
+      if {$barred} continue
+      if {$best eq "" || [lindex $other 1] < $best_drive} {
+        set best $name
+        set best_drive [lindex $other 1]
+      }
+    }
+  }
+  return $best
+}
+
 # The wire-clearing helpers that every round uses
 proc destroy_wire {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return 0 }
@@ -107,10 +160,12 @@ switch $part {
     set block [ord::get_db_block]
     if {$round == 1} {
       read_extracted $input_db 5_eco_start
-      set violations [report_state before]
+      set ::eco_label before
+      set violations [report_state $::eco_label]
     } else {
       read_extracted $input_db 5_eco_round[expr {$round - 1}]
-      set violations [report_state after_round[expr {$round - 1}]]
+      set ::eco_label after_round[expr {$round - 1}]
+      set violations [report_state $::eco_label]
       # A round after the first starts only while slew, capacitance or fanout limits are broken or
       # slack is negative on the extraction of the last one: in slice run 12 the first round's
       # reroutes of bank_arb's nets left 45 slew pins over the limit and one setup path.
@@ -167,7 +222,42 @@ switch $part {
     }
     puts "routed_eco: $port_buffers ports buffered"
 
+    # Note the driver of each signal net that the extraction flags
+    set flagged [dict create]
+    foreach entry [flagged_pins $::env(REPORTS_DIR)/5_eco_${::eco_label}_checks.rpt] {
+      lassign $entry kind name
+      if {$kind eq "fanout"} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      dict set flagged [$net getName] [list [$inst getName] [[$inst getMaster] getName] [$net getITermCount]]
+    }
+
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+    # Size up the drivers of flagged nets that repair_design left as they were. It times a net on
+    # its own wire estimate, and in slice run 16 it counted 36 of the 100 pins that the
+    # extraction flagged.
+    set upsized 0
+    dict for {name entry} $flagged {
+      lassign $entry inst_name master_name pins
+      set net [$block findNet $name]
+      set inst [$block findInst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL" || [[$inst getMaster] getName] ne $master_name
+          || [$net getITermCount] != $pins} continue
+      set bigger [next_size $master_name]
+      if {$bigger eq ""} {
+        puts "routed_eco: $inst_name ($master_name) on $name has no larger size"
+        continue
+      }
+      replace_cell $inst_name $bigger
+      incr upsized
+    }
+    puts "routed_eco: [dict size $flagged] flagged nets, $upsized drivers sized up after repair_design"
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 
