@@ -10,15 +10,20 @@ import subprocess
 import sys
 import time
 
-ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "scripts", "scan_sim"))
+import scan_sim  # noqa: E402
+
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 PORT = re.compile(r"\b(input|output|inout)\s+(?:(?:logic|wire|reg|bit)\s+)?(?:signed\s+)?(?:\[([^\]]+)\]\s*)?(\w+)")
 CONTROL = r"(valid|ready|credit|busy|last|sop)$|^ring_"
 EXCLUDED = r"^scan_out$"
+UNKNOWN = re.compile(r"[xXzZ]")
 
-
-class CheckError(Exception):
-    pass
+# One error type for this script and the netlist helpers it borrows
+CheckError = scan_sim.CheckError
+scan_sim.PREFIX = "reset-sim"
 
 
 def say(text):
@@ -36,7 +41,6 @@ def run(command, log, timeout, what):
         try:
             status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            # Stop the whole process group, since Verilator leaves make and the compiler behind
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             raise CheckError(f"{what} timed out after {timeout} s (log {log})")
@@ -91,8 +95,88 @@ def macro_models(files, candidates):
     return picked
 
 
-def write_bench(path, design, ports, resets, clocks, hold_ns, stagger_ns, check_ns, samples):
-    top = design["top"]
+def rtl_sources(design, top, models):
+    """Return the ports of the RTL top and the files to build, macro models included."""
+    files = design.get("files", [])
+    if not files:
+        raise CheckError(f"the design names no RTL files for {top}")
+    for path in files:
+        if not os.path.isfile(os.path.join(ROOT, path)):
+            raise CheckError(f"missing RTL file {path}")
+    ports = read_ports(files, top)
+    picked = macro_models(files, models)
+    say(f"RTL of {top}: {len(files)} files and {len(picked)} macro models")
+    return ports, files + picked
+
+
+def flat_cells(modules, top, cell_names, counted=None):
+    """Count the cells under a module, through every level of the hierarchy."""
+    counted = {} if counted is None else counted
+    if top not in counted:
+        total = 0
+        for master, count in modules[top][1].items():
+            if master in cell_names:
+                total += count
+            elif master in modules:
+                total += count * flat_cells(modules, master, cell_names, counted)
+        counted[top] = total
+    return counted[top]
+
+
+def netlist_sources(arguments, top, out):
+    """Return the ports of the netlist's top and the files to build, cell and macro models included."""
+    level = scan_sim.netlist_from(arguments.netlist, out, arguments.timeout, "level")
+    blocks = [scan_sim.netlist_from(path, out, arguments.timeout, f"block{index}")
+              for index, path in enumerate(arguments.block)]
+
+    # Modules of every netlist, each defined once
+    modules = {}
+    home = {}
+    for path in blocks + [level]:
+        for name, module in scan_sim.read_modules(path).items():
+            if name in home:
+                raise CheckError(f"module {name} is defined in both {home[name]} and {path}")
+            home[name] = path
+            modules[name] = module
+    if top not in modules:
+        raise CheckError(f"no module {top} in {level}")
+    for path in arguments.block:
+        say(f"block netlist {path}")
+    say(f"netlist of {top}: {arguments.netlist}, {len(modules)} module{'s' if len(modules) > 1 else ''}")
+
+    # Ports in declaration order
+    ports = []
+    for port, (direction, high, low) in modules[top][0].items():
+        width = 1 if high is None else abs(high - low) + 1
+        ports.append((port.lstrip("\\"), direction, width))
+
+    # Cell models, and macro models only where no netlist or cell defines the module
+    cell_names = scan_sim.cell_models(arguments.cells, arguments.platform, out, arguments.timeout)
+    needed = set()
+    for _, masters in modules.values():
+        needed.update(masters)
+    defined = set(modules) | cell_names
+    extra = scan_sim.model_files(needed, defined, arguments.models)
+    missing = sorted(name for name in needed if name not in defined)
+    if missing:
+        raise CheckError(f"no model for {', '.join(missing[:8])}")
+    say(f"{flat_cells(modules, top, cell_names)} cell instances through the hierarchy, {len(extra)} macro models")
+    files = [arguments.cells] + extra + blocks + [level]
+    return ports, [os.path.abspath(path) for path in files]
+
+
+def release_steps(resets, stagger_ns, indent):
+    lines = []
+    for number, reset in enumerate(resets):
+        if number:
+            lines.append(f"{indent}#({stagger_ns:.4f});")
+        lines.append(f"{indent}{reset['port']} = 1'b{1 if reset['active'] == 'low' else 0};")
+        lines.append(f'{indent}$fdisplay(log, "release {reset["port"]} %0t", $realtime);')
+    return lines
+
+
+def write_bench(path, top, ports, resets, clocks, hold_ns, stagger_ns, check_ns):
+    """Write the bench; +reverse releases the resets in the reverse order and +samples=FILE names its log."""
     fastest = min(clocks, key=lambda clock: clock["period_ns"])
     lines = ["// Generated by scripts/reset_sim/reset_sim.py; do not edit", "", "`timescale 1ns/1ps", "",
              "module reset_bench;"]
@@ -104,6 +188,8 @@ def write_bench(path, design, ports, resets, clocks, hold_ns, stagger_ns, check_
     outputs = [(name, width) for name, direction, width in ports if direction == "output"]
     for name, width in outputs:
         lines.append(f"  wire [{width - 1}:0] {name};")
+
+    # Ready inputs high, every other input low, scan enable among them
     connections = []
     clock_names = {clock["port"] for clock in clocks}
     reset_names = {reset["port"] for reset in resets}
@@ -119,15 +205,22 @@ def write_bench(path, design, ports, resets, clocks, hold_ns, stagger_ns, check_
     lines += ["  );", "",
               "  // Hold every reset from power-up with the clocks running, then release them in turn",
               "  integer log;",
+              "  string samples;",
               "  initial begin",
-              f'    log = $fopen("{samples}", "w");',
-              f"    #({hold_ns:.4f});"]
-    for number, reset in enumerate(resets):
-        if number:
-            lines.append(f"    #({stagger_ns:.4f});")
-        lines.append(f"    {reset['port']} = 1'b{1 if reset['active'] == 'low' else 0};")
-        lines.append(f'    $fdisplay(log, "release {reset["port"]} %0t", $realtime);')
-    lines += [f"    #({check_ns:.4f});", "    $fclose(log);", "    $finish;", "  end", "",
+              '    if (!$value$plusargs("samples=%s", samples))',
+              '      $fatal(1, "no +samples=FILE");',
+              "    log = $fopen(samples, \"w\");",
+              f"    #({hold_ns:.4f});",
+              '    if ($test$plusargs("reverse")) begin']
+    lines += release_steps(list(reversed(resets)), stagger_ns, "      ")
+    lines.append("    end else begin")
+    lines += release_steps(resets, stagger_ns, "      ")
+    lines += ["    end",
+              f"    #({check_ns:.4f});",
+              '    $fdisplay(log, "end %0t", $realtime);',
+              "    $fclose(log);",
+              "    $finish;",
+              "  end", "",
               f"  // Sample every output at each falling edge of {fastest['port']}",
               f"  always @(negedge {fastest['port']})",
               "    $fdisplay(log, \"sample %0t " + " ".join("%b" for _ in outputs) + "\", $realtime"
@@ -138,10 +231,72 @@ def write_bench(path, design, ports, resets, clocks, hold_ns, stagger_ns, check_
     return [name for name, _ in outputs]
 
 
+def read_samples(path, outputs, resets):
+    """Return (release times, rows after the last release, every row) from the bench's log."""
+    if not os.path.isfile(path):
+        raise CheckError(f"the simulation wrote no {path}")
+    released = {}
+    rows = []
+    finished = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["release"] and len(words) == 3:
+                released[words[1]] = int(words[2])
+            elif words[:1] == ["sample"] and len(words) == 2 + len(outputs):
+                rows.append((int(words[1]), words[2:]))
+            elif words[:1] == ["end"] and len(words) == 2:
+                finished = True
+            else:
+                raise CheckError(f"can't read '{line.strip()}' in {path}")
+    if not finished:
+        raise CheckError(f"{path} ends before the bench did")
+    if len(released) != len(resets):
+        raise CheckError(f"the bench released {len(released)} of {len(resets)} resets")
+    last_release = max(released.values())
+    after = [(moment, values) for moment, values in rows if moment > last_release]
+    if len(after) < 4:
+        raise CheckError(f"only {len(after)} samples after the last reset ended")
+    return after, rows
+
+
+def judge(outputs, after, rows, control_pattern, excluded_pattern):
+    """Report each output over the samples after the last release; return the unknown control outputs."""
+    failures = []
+    for index, output in enumerate(outputs):
+        if re.search(excluded_pattern, output):
+            say(f"{output}: left out")
+            continue
+        control = re.search(control_pattern, output) is not None
+        kind = "control" if control else "data"
+        unknown = [(moment, values[index]) for moment, values in after if UNKNOWN.search(values[index])]
+        if not unknown:
+            last_unknown = next((moment for moment, values in reversed(rows) if UNKNOWN.search(values[index])), None)
+            since = "in every sample" if last_unknown is None else f"after {last_unknown / 1000:.2f} ns"
+            say(f"{kind} {output}: known {since}")
+            continue
+        first_moment, first_value = unknown[0]
+        bits = sum(value in "xXzZ" for value in after[-1][1][index])
+        text = (f"{kind} {output}: unknown in {len(unknown)} of {len(after)} samples after reset, "
+                f"first at {first_moment / 1000:.2f} ns ({first_value}), {bits} of {len(first_value)} bits at the end")
+        if control:
+            failures.append(output)
+            say(f"{text}: FAIL")
+        else:
+            say(f"{text}: reported")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset")
-    parser.add_argument("--design", required=True, help="design description (designs/NAME.json)")
-    parser.add_argument("--models", nargs="*", default=[], help="macro model files, used where the RTL lacks them")
+    parser.add_argument("--design", required=True, help="design description (designs/NAME.json): top, clocks, resets")
+    parser.add_argument("--netlist", help="the level's netlist, Verilog or an OpenROAD database (default: the RTL)")
+    parser.add_argument("--block", action="append", default=[], help="netlist of a block that the level instantiates")
+    parser.add_argument("--models", nargs="*", default=[], help="macro model files, used where nothing else defines them")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    parser.add_argument("--cells", default=os.path.join(ROOT, "build", "simchecks", "asap7_cells.sv"),
+                        help="cell models, written from the platform's Liberty when missing")
     parser.add_argument("--out", required=True)
     parser.add_argument("--hold-cycles", type=int, default=8,
                         help="cycles of the slowest clock in reset, and at least four times as many of the fastest")
@@ -149,10 +304,12 @@ def main():
                         help="cycles of the slowest clock checked after reset, and at least eight times as many of the fastest")
     parser.add_argument("--control", default=CONTROL, help="pattern of the control outputs")
     parser.add_argument("--exclude", default=EXCLUDED, help="pattern of outputs left out")
-    parser.add_argument("--reverse", action="store_true", help="release the resets in the reverse order")
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--order", choices=("forward", "reverse", "both"), default="forward",
+                        help="release the resets in the design's order, the reverse order, or each in turn")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool")
     arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
+    out = os.path.abspath(arguments.out)
+    os.makedirs(out, exist_ok=True)
     start = time.time()
     name = os.path.basename(arguments.design)
 
@@ -160,103 +317,85 @@ def main():
         # Design, clocks and resets
         if not os.path.isfile(arguments.design):
             raise CheckError(f"missing design description {arguments.design}")
-        with open(arguments.design) as text:
-            design = json.load(text)
-        top = design["top"]
+        try:
+            with open(arguments.design) as text:
+                design = json.load(text)
+            top = design["top"]
+        except (ValueError, KeyError) as error:
+            raise CheckError(f"can't read {arguments.design}: {error}")
         name = top
-        files = design["files"]
-        for path in files:
-            if not os.path.isfile(os.path.join(ROOT, path)):
-                raise CheckError(f"missing RTL file {path}")
         clocks = design.get("clocks", [])
         resets = [design["reset"]] + design.get("more_resets", []) if "reset" in design else []
         if not clocks or not resets:
             raise CheckError(f"{arguments.design} names no clock or no reset")
-        if arguments.reverse:
-            resets.reverse()
         for reset in resets:
             if reset.get("active") not in ("low", "high"):
                 raise CheckError(f"reset {reset.get('port')} has no active level")
-        ports = read_ports(files, top)
+        orders = ["forward", "reverse"] if arguments.order == "both" else [arguments.order]
+        if len(resets) == 1:
+            orders = orders[:1]
+
+        # Sources of the level
+        if arguments.netlist:
+            ports, sources = netlist_sources(arguments, top, out)
+        else:
+            ports, sources = rtl_sources(design, top, arguments.models)
         port_names = {port for port, _, _ in ports}
         for item in clocks + resets:
             if item["port"] not in port_names:
                 raise CheckError(f"{item['port']} is no port of {top}")
+        outputs = [port for port, direction, _ in ports if direction == "output"]
+        controls = [port for port in outputs
+                    if re.search(arguments.control, port) and not re.search(arguments.exclude, port)]
+        if not controls:
+            raise CheckError(f"no output of {top} matches the control pattern '{arguments.control}'")
+        held = [port for port, direction, _ in ports if direction == "input" and re.search(r"^(scan|test)_", port)]
+
+        # Times from the clocks
         slowest = max(clock["period_ns"] for clock in clocks)
         fastest = min(clock["period_ns"] for clock in clocks)
         hold_ns = max(arguments.hold_cycles * slowest, 4 * arguments.hold_cycles * fastest) + 0.3 * fastest
         stagger_ns = 2.5 * slowest
         check_ns = max(arguments.check_cycles * slowest, 8 * arguments.check_cycles * fastest)
-        say(f"{top}: {len(ports)} ports, clocks {', '.join(c['port'] for c in clocks)}, "
-            f"resets {', '.join(r['port'] for r in resets)} held {hold_ns:.1f} ns and released in that order, "
-            f"then checked for {check_ns:.1f} ns")
+        say(f"{top}: {len(ports)} ports, {len(controls)} control outputs, clocks {', '.join(c['port'] for c in clocks)}, "
+            f"resets {', '.join(r['port'] for r in resets)} held {hold_ns:.1f} ns, then checked for {check_ns:.1f} ns")
+        say(f"held low: {', '.join(held) if held else 'no scan or test input'}")
 
         # Build with Icarus, every flip-flop starting at X
-        samples = os.path.abspath(os.path.join(arguments.out, "samples.txt"))
-        bench = os.path.join(arguments.out, "reset_bench.sv")
-        outputs = write_bench(bench, design, ports, resets, clocks, hold_ns, stagger_ns, check_ns, samples)
-        models = macro_models(files, arguments.models)
-        simulation = os.path.join(arguments.out, "reset_bench.vvp")
-        say(f"building with Icarus: {len(files)} RTL files and {len(models)} macro models")
-        seconds = run(["iverilog", "-g2012", "-o", simulation, "-s", "reset_bench"] + files + models + [bench],
-                      os.path.join(arguments.out, "build.log"), arguments.timeout, "Icarus build")
+        bench = os.path.join(out, "reset_bench.sv")
+        outputs = write_bench(bench, top, ports, resets, clocks, hold_ns, stagger_ns, check_ns)
+        simulation = os.path.join(out, "reset_bench.vvp")
+        say(f"building with Icarus: {len(sources)} files")
+        seconds = run(["iverilog", "-g2012", "-o", simulation, "-s", "reset_bench", bench] + sources,
+                      os.path.join(out, "build.log"), arguments.timeout, "Icarus build")
         say(f"built in {seconds:.1f} s")
-        if os.path.exists(samples):
-            os.remove(samples)
-        seconds = run(["vvp", "-n", simulation], os.path.join(arguments.out, "run.log"), arguments.timeout,
-                      "simulation")
-        say(f"simulated {hold_ns + stagger_ns * (len(resets) - 1) + check_ns:.0f} ns in {seconds:.1f} s")
 
-        # Read the samples
-        released = {}
-        rows = []
-        with open(samples) as text:
-            for line in text:
-                words = line.split()
-                if words[:1] == ["release"] and len(words) == 3:
-                    released[words[1]] = int(words[2])
-                elif words[:1] == ["sample"] and len(words) == 2 + len(outputs):
-                    rows.append((int(words[1]), words[2:]))
-                else:
-                    raise CheckError(f"can't read '{line.strip()}' in {samples}")
-        if len(released) != len(resets):
-            raise CheckError(f"the bench released {len(released)} of {len(resets)} resets")
-        last_release = max(released.values())
-        after = [(moment, values) for moment, values in rows if moment > last_release]
-        if len(after) < 4:
-            raise CheckError(f"only {len(after)} samples after the last reset ended")
-
-        # Judge each output over the samples after the last release
-        failures = []
-        for index, output in enumerate(outputs):
-            if re.search(arguments.exclude, output):
-                say(f"{output}: left out")
-                continue
-            unknown = [(moment, values[index]) for moment, values in after if re.search(r"[xXzZ]", values[index])]
-            last_unknown = next((moment for moment, values in reversed(rows)
-                                 if re.search(r"[xXzZ]", values[index])), None)
-            control = re.search(arguments.control, output) is not None
-            if not unknown:
-                since = "in every sample" if last_unknown is None else f"after {last_unknown / 1000:.2f} ns"
-                say(f"{'control' if control else 'data'} {output}: known {since}")
-                continue
-            first_moment, first_value = unknown[0]
-            bits = sum(value in "xXzZ" for value in after[-1][1][index])
-            text = (f"{'control' if control else 'data'} {output}: unknown in {len(unknown)} of {len(after)} samples "
-                    f"after reset, first at {first_moment / 1000:.2f} ns ({first_value}), "
-                    f"{bits} of {len(first_value)} bits at the end")
-            if control:
-                failures.append(output)
-                say(f"{text}: FAIL")
-            else:
-                say(f"{text}: reported")
-        if failures:
-            raise CheckError(f"control outputs unknown after reset: {', '.join(failures)}")
+        # Simulate and judge each order of release
+        failed_orders = []
+        for order in orders:
+            sequence = list(reversed(resets)) if order == "reverse" else resets
+            label = " then ".join(reset["port"] for reset in sequence)
+            samples = os.path.join(out, f"samples_{order}.txt")
+            if os.path.exists(samples):
+                os.remove(samples)
+            command = ["vvp", "-n", simulation, f"+samples={samples}"] + (["+reverse"] if order == "reverse" else [])
+            say(f"releasing {label}")
+            seconds = run(command, os.path.join(out, f"run_{order}.log"), arguments.timeout, f"simulation ({label})")
+            say(f"simulated {hold_ns + stagger_ns * (len(resets) - 1) + check_ns:.0f} ns in {seconds:.1f} s")
+            after, rows = read_samples(samples, outputs, resets)
+            failures = judge(outputs, after, rows, arguments.control, arguments.exclude)
+            if failures:
+                say(f"FAIL with {label}: control outputs unknown after reset: {', '.join(failures)}")
+                failed_orders.append(label)
+        if failed_orders:
+            raise CheckError(f"control outputs unknown after releasing {' and after releasing '.join(failed_orders)}")
     except CheckError as error:
         say(f"{error}")
         say(f"FAIL {name} after {time.time() - start:.0f} s")
         return 1
-    say(f"PASS {top}: no control output unknown after reset, {time.time() - start:.0f} s")
+    what = f"netlist {arguments.netlist}" if arguments.netlist else "RTL"
+    say(f"PASS {top} ({what}): no control output unknown after reset, "
+        f"{len(orders)} release order{'s' if len(orders) > 1 else ''}, {time.time() - start:.0f} s")
     return 0
 
 

@@ -25,8 +25,11 @@ class CheckError(Exception):
     pass
 
 
+PREFIX = "scan-sim"
+
+
 def say(text):
-    print(f"scan-sim: {text}", flush=True)
+    print(f"{PREFIX}: {text}", flush=True)
 
 
 def run(command, log, timeout, what):
@@ -73,6 +76,25 @@ def netlist_from(path, out, timeout, role):
         raise CheckError(f"OpenROAD wrote no {verilog}")
     say(f"netlist written in {seconds:.1f} s")
     return verilog
+
+
+def cell_models(models, platform, out, timeout):
+    """Write the platform's cell models unless they are newer than their generator; return the cell names."""
+    generator = os.path.join(HERE, "cell_models.py")
+    if not os.path.isfile(models) or os.path.getmtime(models) < os.path.getmtime(generator):
+        libraries = sorted(glob.glob(os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_*_*VT_TT_nldm_*.lib*")))
+        libraries = [path for path in libraries if "FAKE" not in path and "_SRAM_" not in path]
+        lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
+        if not libraries:
+            raise CheckError(f"no Liberty files under {platform}")
+        say(f"writing cell models from {len(libraries)} Liberty files")
+        os.makedirs(os.path.dirname(os.path.abspath(models)), exist_ok=True)
+        fresh = f"{models}.{os.getpid()}"
+        run([sys.executable, generator, "--liberty"] + libraries + ["--lef"] + lefs + ["--out", fresh],
+            os.path.join(out, "cell_models.log"), timeout, "cell model generation")
+        os.replace(fresh, models)
+    with open(models) as text:
+        return set(name.lstrip("\\") for name in MODULE.findall(text.read()))
 
 
 def read_modules(path):
@@ -262,23 +284,9 @@ def main():
 
         # Cell models from Liberty, made once for the platform
         models = arguments.cells
-        generator = os.path.join(HERE, "cell_models.py")
-        if not os.path.isfile(models) or os.path.getmtime(models) < os.path.getmtime(generator):
-            libraries = sorted(glob.glob(os.path.join(arguments.platform, "lib", "NLDM",
-                                                      "asap7sc7p5t_*_*VT_TT_nldm_*.lib*")))
-            libraries = [path for path in libraries if "FAKE" not in path and "_SRAM_" not in path]
-            lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-            if not libraries:
-                raise CheckError(f"no Liberty files under {arguments.platform}")
-            say(f"writing cell models from {len(libraries)} Liberty files")
-            os.makedirs(os.path.dirname(os.path.abspath(models)), exist_ok=True)
-            fresh = f"{models}.{os.getpid()}"
-            run([sys.executable, generator, "--liberty"] + libraries + ["--lef"] + lefs + ["--out", fresh],
-                os.path.join(arguments.out, "cell_models.log"), arguments.timeout, "cell model generation")
-            os.replace(fresh, models)
+        cell_names = cell_models(models, arguments.platform, arguments.out, arguments.timeout)
 
         # Every scan flip-flop must lie on a listed chain
-        cell_names = set(name.lstrip("\\") for name in MODULE.findall(open(models).read()))
         flop_masters = {name for name in cell_names if re.search(arguments.flop, name)}
         flops = count_flops(modules, arguments.top, flop_masters)
         listed = sum(length for _, length in chains)
