@@ -73,6 +73,9 @@ export TOP_PORT_REGISTER_OUTPUTS = det_tdata* det_tvalid det_tlast pix_tready
 export TOP_PORT_STAGE_PIN = det_tready
 export TOP_PORT_STAGE_REGISTERS = u_det_merge/east_read* u_det_merge/east_count* u_det_merge/out_record* u_det_merge/det_t* u_det_merge/freed*
 export TOP_PORT_ANCHOR_WIDTH = 12
+# Pairs of a late input and an output whose held register it reaches through logic; that logic is
+# held beside the register too
+export TOP_PORT_CONES = pix_tvalid pix_tready
 export SCAN_CHAINS = 33
 export SCAN_MAX_LENGTH = 2500
 export SLICE_CHAINS = 4

@@ -83,6 +83,81 @@ foreach pattern $::env(TOP_PORT_STAGE_REGISTERS) {
   if {$matched == 0} { error "top_port_cells: no register matches $pattern" }
 }
 
+# The logic between a late input and a held register, beside that register's pin. In top run 9
+# pix_tvalid reached pix_tready's register at the west pins through pix_in's AO21 and AND5 at
+# x = 279 um, where their other inputs pulled them, and missed setup by 112 ps at global route.
+# The other inputs come from registers early in the cycle and can make that trip.
+set held [dict create]
+foreach item $wanted { dict set held [[lindex $item 0] getName] [lindex $item 1] }
+proc port_cells_fanout {inst} {
+  set next {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend next [$sink getInst] }
+    }
+  }
+  return $next
+}
+foreach {input_name output_name} $::env(TOP_PORT_CONES) {
+  set input [$block findBTerm $input_name]
+  if {$input eq "NULL"} { error "top_port_cells: no port $input_name" }
+  set target ""
+  foreach item $wanted {
+    lassign $item inst point
+    if {$point eq [port_cells_pin_point [$block findBTerm $output_name]]} { set target [$inst getName] }
+  }
+  if {$target eq ""} { error "top_port_cells: no held register drives $output_name" }
+
+  # Walk forward from the port through logic, noting each cell's way back
+  set from [dict create]
+  set frontier {}
+  foreach sink [[$input getNet] getITerms] {
+    if {[$sink isInputSignal]} { lappend frontier [$sink getInst] }
+  }
+  set reached {}
+  for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      set name [$inst getName]
+      if {[dict exists $from $name]} continue
+      dict set from $name 1
+      if {$name eq $target} { continue }
+      if {[port_cells_is_register $inst] || [[$inst getMaster] isBlock]} continue
+      lappend reached $inst
+      lappend next {*}[port_cells_fanout $inst]
+    }
+    set frontier $next
+  }
+  if {![dict exists $from $target]} { error "top_port_cells: $input_name reaches $target through no 8 cells" }
+
+  # Keep the cells from which the register is reached
+  set cone {}
+  set changed 1
+  set leads [dict create $target 1]
+  while {$changed} {
+    set changed 0
+    foreach inst $reached {
+      if {[dict exists $leads [$inst getName]]} continue
+      foreach next [port_cells_fanout $inst] {
+        if {[dict exists $leads [$next getName]]} {
+          dict set leads [$inst getName] 1
+          lappend cone $inst
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  if {[llength $cone] > 16} { error "top_port_cells: $input_name to $target crosses [llength $cone] cells" }
+  foreach inst $cone {
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    lappend wanted [list $inst [dict get $held $target]]
+  }
+  puts "top_port_cells: [llength $cone] cells between $input_name and $target held beside its pin"
+}
+
 # Pack them into the rows nearest their pins, from the nearer die edge inward
 set rows {}
 foreach row [$block getRows] {
@@ -112,4 +187,4 @@ foreach item [lsort -integer -index 1 [lmap item $wanted { list [lindex $item 0]
   }
   if {!$placed} { error "top_port_cells: no row has room for [$inst getName] within $::env(TOP_PORT_ANCHOR_WIDTH) um of the edge" }
 }
-puts "top_port_cells: [llength $::top_port_anchored] registers held beside their pins for global placement"
+puts "top_port_cells: [llength $::top_port_anchored] cells held beside their pins for global placement"
