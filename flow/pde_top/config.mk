@@ -76,6 +76,7 @@ export TOP_PORT_ANCHOR_WIDTH = 12
 # Pairs of a late input and an output whose held register it reaches through logic; that logic is
 # held beside the register too
 export TOP_PORT_CONES = pix_tvalid pix_tready
+export TOP_MIDDLE_REGISTERS = u_reset_sync/slice_rst_n*
 export SCAN_CHAINS = 33
 export SCAN_MAX_LENGTH = 2500
 export SLICE_CHAINS = 4

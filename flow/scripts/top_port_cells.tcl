@@ -188,3 +188,31 @@ foreach item [lsort -integer -index 1 [lmap item $wanted { list [lindex $item 0]
   if {!$placed} { error "top_port_cells: no row has room for [$inst getName] within $::env(TOP_PORT_ANCHOR_WIDTH) um of the edge" }
 }
 puts "top_port_cells: [llength $::top_port_anchored] cells held beside their pins for global placement"
+
+# Hold the slices' reset register in the middle of the strip
+# Synthesis merges the eight slice reset registers and the core logic's into one, whose top loads
+# pulled it to x = 700 um in top run 10, 600 um from u_slice0's pin; its path missed the slices'
+# 450 ps input budget by 118 ps at global route. From the middle every slice pin lies within 400 um.
+set middle_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set distance [expr {abs([$box yMin] - ([$core yMin] + [$core yMax]) / 2)}]
+  if {$middle_row eq "" || $distance < $middle_distance} {
+    set middle_row $box
+    set middle_distance $distance
+  }
+}
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach pattern $::env(TOP_MIDDLE_REGISTERS) {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![port_cells_is_register $inst]} continue
+    $inst setLocation $middle_x [$middle_row yMin]
+    $inst setPlacementStatus FIRM
+    lappend ::top_port_anchored [$inst getName]
+    set middle_x [expr {$middle_x + [[$inst getMaster] getWidth]}]
+    incr matched
+  }
+  if {$matched == 0} { error "top_port_cells: no register matches $pattern" }
+  puts "top_port_cells: $matched registers matching $pattern held in the middle of the strip"
+}
