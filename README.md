@@ -43,7 +43,7 @@ Closed:
 - The slice's detailed route: with the SRAMs on the M4 track grid (lower edges on multiples of 2.16 um), slice run 10 routed to 475 violations in `bank_arb`'s logic, and the ECO stage's route took it to none; sign-off's routing, lvs, drc (88 of 440 windows), parasitics and gate-level checks pass on it (`2026-12-21-slice-run10`).
 - Gate-level runs: 20 of 20 at each level, from three random initial states and from all ones, now that the slice's assertions wait for its reset and the bench judges no output before the reset has acted.
 - The top's crossings between `core_clk` and `ring_clk`, its constant outputs and the slices' scan inputs (equiv) are described to sign-off, and those checks pass on top runs 4 and 5.
-- The project's scripts on the routed levels (slice run 14, top run 5): scan shift through all 4 and 33 chains, the four-state reset simulation, cell mix, hold buffers, SLVT share, utilisation, channels and idle power (7.67%).
+- The project's scripts on the routed levels (slice run 14, top run 5): scan shift through all 4 and 33 chains, cell mix, hold buffers, SLVT share, utilisation, channels and idle power (7.67%).
 - The top's layout is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` gives: its ECO runs each repair, route attempt and pin release in a session of its own, and run 5's routed to no violation after one retry at `DRT-1231` (`2026-12-23-slice-run14-top-run5`).
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
@@ -78,7 +78,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4` and `1462f07` in 34 and 40 minutes with those threads beside the slice's route and ECO; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation of the RTL, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4` and `1462f07` in 34 and 40 minutes with those threads beside the slice's route and ECO; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
@@ -88,7 +88,7 @@ runs the checks that continuous integration runs: the model's self-test, the uni
 | `make coverage` | line and branch coverage of both levels from every bench |
 | `make slice-place`, `make top-place` | the flow of each level through placement (`slice-cts`, `slice-grt`, `slice-final` and the same for the top go further) |
 | `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` | the top placed and routed on the slice's views after its tree, beside a slice run; its ECO, final stage, sign-off and metrics read the routed slice's views (`make slice-views-final`) |
-| `make scan-sim-slice`, `make scan-sim-top`, `make reset-sim` | the scan shift simulation of each level's final netlist, and the four-state reset simulation |
+| `make scan-sim-slice`, `make scan-sim-top`, `make reset-sim` | the scan shift simulation and the four-state reset simulation (Icarus) of each level's final netlist, the top with the slice netlist in every instance and its resets released in both orders; `make reset-sim-rtl` runs the reset simulation on the RTL |
 | `make metrics-slice`, `make metrics-top`, `make metrics-flat`, `make metrics-power` | cell mix, hold buffers, utilisation, channels, clock insertion and skew, flat timing and idle power; `METRICS_FROM=cts` or `route` reads a flow stage's databases instead of sign-off's |
 | `make signoff` | each level to GDS, the sign-off command, then the project's own checks (hours; not in CI) |
 | `make handoff`, `make handoff-selftest` | copies what each level's last sign-off judged into `build/handoff` (GDS, LEF, the slice's Liberty, netlists, SPEF, standalone SDC by level, mode and corner) with `MANIFEST.tsv`; runs no flow stage and fails on a view missing, empty or changed since sign-off |
