@@ -234,21 +234,44 @@ switch $part {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
-      dict set flagged [$net getName] [list [$inst getName] [[$inst getMaster] getName] [$net getITermCount]]
+      set loads {}
+      if {[dict exists $flagged [$net getName]]} { set loads [lindex [dict get $flagged [$net getName]] 3] }
+      if {$name ne [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]} {
+        lappend loads $name
+      }
+      dict set flagged [$net getName] [list [$inst getName] [[$inst getMaster] getName] [$net getITermCount] $loads]
     }
 
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
     # Size up the drivers of flagged nets that repair_design left as they were. It times a net on
     # its own wire estimate, and in slice run 16 it counted 36 of the 100 pins that the
-    # extraction flagged.
+    # extraction flagged. A net still flagged at its loads after the first round gets a buffer
+    # among those loads instead: slice run 17 left four loads about 50 um from a driver that
+    # round 2 had sized up.
     set upsized 0
+    set split 0
     dict for {name entry} $flagged {
-      lassign $entry inst_name master_name pins
+      lassign $entry inst_name master_name pins loads
       set net [$block findNet $name]
       set inst [$block findInst $inst_name]
       if {$net eq "NULL" || $inst eq "NULL" || [[$inst getMaster] getName] ne $master_name
           || [$net getITermCount] != $pins} continue
+      if {$round > 1 && [llength $loads]} {
+        set x 0
+        set y 0
+        foreach load $loads {
+          lassign [[[$block findITerm $load] getInst] getLocation] load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+        set x [ord::dbu_to_microns [expr {$x / [llength $loads]}]]
+        set y [ord::dbu_to_microns [expr {$y / [llength $loads]}]]
+        insert_buffer -load_pins [get_pins $loads] -buffer_cell $::env(ECO_SPLIT_BUFFER) -location [list $x $y] \
+          -buffer_name eco_split_[incr split]
+        puts "routed_eco: [llength $loads] loads of $name behind eco_split_$split"
+        continue
+      }
       set bigger [next_size $master_name]
       if {$bigger eq ""} {
         puts "routed_eco: $inst_name ($master_name) on $name has no larger size"
@@ -257,7 +280,7 @@ switch $part {
       replace_cell $inst_name $bigger
       incr upsized
     }
-    puts "routed_eco: [dict size $flagged] flagged nets, $upsized drivers sized up after repair_design"
+    puts "routed_eco: [dict size $flagged] flagged nets, $upsized drivers sized up and $split nets split after repair_design"
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 
