@@ -114,7 +114,11 @@ The picture is ``layout_image.tcl`` on top run 11's routed database before its E
 Slice sign-off and the checks of issue 21
 -----------------------------------------
 
-``signoff run signoff/pde_slice.toml -j 4 --record`` on run 17 was stopped after an hour, once every check but drc and mutants had reported. Electrical was open on the four slew pins above, and two checks failed only because their pending rows were stale: ``clocks`` (the clock slew on ``bank_arb``'s registers is gone, with the loaded tree buffers one size up) and ``rtl`` (the element-wise synthesis now proves every register and macro input, 2 of 27,508 compare points on 20,000 random cycles). Both rows were removed and the whole sign-off was run again with ``-j 12 --record``: SIGNOFF_RERUN.
+``signoff run signoff/pde_slice.toml -j 4 --record`` on run 17 was stopped after an hour, once every check but drc and mutants had reported. Electrical was open on the four slew pins above, and two checks failed only because their pending rows were stale: ``clocks`` (the clock slew on ``bank_arb``'s registers is gone, with the loaded tree buffers one size up) and ``rtl`` (the element-wise synthesis now proves every register and macro input, 2 of 27,508 compare points on 20,000 random cycles). Both rows were removed and the whole sign-off was run again with ``-j 12 --record`` (29 minutes)::
+
+    SIGNOFF OPEN pde_slice (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup slack +6.5 ps and hold +8.8 ps over 38,256 endpoints, 9,716.6 um2 of cells, 555,740 um of wire and 118.6 mW. drc, lvs, rtl, clocks, gatesim and mutants pass.
 
 The new ``scan_out`` budget of the slice's shift constraints (6,000 ps, issue 21) passes sign-off's slack check in both modes at every corner. The project's scripts on run 17's final netlist:
 

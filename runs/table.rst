@@ -30,7 +30,7 @@ Run                                         Level      Stage reached        WNS 
 2026-12-23-clock-budget (run 7)             pde_top    route, WNS at GRT    -114.0    n/a         n/a     0                    0       n/a
 2026-12-24-slice-run16-top-run8 (run 16)    pde_slice  ECO round 2          +8.5      n/a         +10.0   0                    0       n/a
 2026-12-24-slice-run16-top-run8 (run 8)     pde_top    route, WNS at GRT    -52.1     n/a         n/a     0                    0       n/a
-2026-12-24-slice-run17-top-run11 (run 17)   pde_slice  GDS, SIGNOFF_SLICE   +6.5      0           +9.9    0                    0       9,717
+2026-12-24-slice-run17-top-run11 (run 17)   pde_slice  GDS, sign-off OPEN   +6.5      0           +8.8    0                    0       9,717
 2026-12-24-slice-run17-top-run11 (run 9)    pde_top    route, WNS at GRT    -112.1    n/a         +10.1   0                    0       n/a
 2026-12-24-slice-run17-top-run11 (run 10)   pde_top    global route         -118.2    n/a         +10.3   0                    n/a     n/a
 2026-12-24-slice-run17-top-run11 (run 11)   pde_top    route, WNS at GRT    +5.0      0           +10.0   0                    0       3,120

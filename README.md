@@ -4,9 +4,9 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Routed top, run 11, before its ECO](runs/2026-12-24-top-run11-route.png)
 
-The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 14, **SIGNOFF OPEN** with 24 checks passed, and top run 5, **SIGNOFF FAIL** with 22 checks passed (flows of `09c2cb4` and `961275a`, `runs/2026-12-23-slice-run14-top-run5.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
+The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 17, **SIGNOFF OPEN** with 27 checks passed and `electrical` open (flow of `6bef67a`, `runs/2026-12-24-slice-run17-top-run11.rst`), and top run 5, **SIGNOFF FAIL** with 22 checks passed (flow of `961275a`, `runs/2026-12-23-slice-run14-top-run5.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
 
-The newest layouts are slice run 17 and top run 11, built from an empty build folder by `make` with the flows of `6bef67a` (slice) and `446ca21` (top) (`runs/2026-12-24-slice-run17-top-run11.rst`). The slice's sign-off is **SLICE_VERDICT**. The top routed to no violation after the first global route of the project that met setup and hold (+5.0 and +10.0 ps). Read before the top's ECO with the flow's own extraction, the two meet skew across both levels (57.7 ps at SS, 66.8 ps at FF, limit 100) and miss insertion by 18.3 ps (613.3 ps at SS) and the latency window at its upper edge. The top's ECO, final stage and sign-off have not finished. Where a figure below comes from these runs, its row says so.
+The newest layouts are slice run 17 and top run 11, built from an empty build folder by `make` with the flows of `6bef67a` (slice) and `446ca21` (top) (`runs/2026-12-24-slice-run17-top-run11.rst`). The slice's sign-off is **SIGNOFF OPEN** with 27 checks passed and only `electrical` open, on four slew pins of one net. The top routed to no violation after the first global route of the project that met setup and hold (+5.0 and +10.0 ps). Read before the top's ECO with the flow's own extraction, the two meet skew across both levels (57.7 ps at SS, 66.8 ps at FF, limit 100) and miss insertion by 18.3 ps (613.3 ps at SS) and the latency window at its upper edge. The top's ECO, final stage and sign-off have not run to the end. Where a figure below comes from these runs, its row says so.
 
 ## Targets
 
@@ -18,7 +18,7 @@ The newest layouts are slice run 17 and top run 11, built from an empty build fo
 | Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.3% by the bench alone (slice runs 10 and 12), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 10, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not try the top's survivors for differences that no output uses (the design is too large) | `signoff run` on slice runs 13 and 14 and top runs 4 and 5 |
 | Slice starting utilisation | 54% | 52.67% at the floorplan (210.6 x 194.4 um, frozen), 54.99% routed | `make metrics-slice`, slice run 17 |
-| Slice timing | no negative slack | met: setup +12.0 ps at SS, hold +8.9 ps (sign-off's slack check passes) | `signoff run` on slice run 14 (`09c2cb4`), `2026-12-23-slice-run14-top-run5` |
+| Slice timing | no negative slack | met: setup +6.5 ps, hold +8.8 ps, in both modes at every corner (sign-off's slack check passes) | `signoff run` on slice run 17 (`6bef67a`), `2026-12-24-slice-run17-top-run11` |
 | Top timing | no negative slack | missed on top run 5: setup -34.3 ps at SS on 5 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; flat timing of both levels by mode: `func` setup -34.3 ps at SS on the same 5 endpoints and +152.2 ps at FF, hold +15.7 ps (SS) and +8.6 ps (FF), `shift` passes (setup +646.6 ps, hold +8.6 ps at FF) | `signoff run` on top run 5 (`961275a`), `make metrics-flat` of `9674ebd` on top run 5 |
 | SLVT share | at most 28% of cells | slice 2.23% (run 17), top 2.53% (run 5; 8.90% on run 11 before its ECO) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Hold buffers | at most 10% of cell area | slice 1.71% (run 17), top 3.05% (run 5; 0.28% on run 11 before its ECO) | `make metrics-slice`, `make metrics-top` on the routed levels |
@@ -50,7 +50,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 Open:
-- Sign-off of slice run 17 and top run 11. The slice's sign-off (RUN17_SUMMARY). The top's ECO was running when this was written, and its final stage and sign-off have not run, so issue 21's top sign-off on the slice's new views and the reset simulation of the top's final netlist are still to come.
+- Sign-off of slice run 17 and top run 11. The slice's sign-off is SIGNOFF OPEN, with electrical its only open check. The top's ECO stopped after 46.5 minutes with a Tcl error, since its script (`routed_eco.tcl`) was changed while it ran, so the top has no ECO, final stage or sign-off yet, and issue 21's top sign-off on the slice's new views and the reset simulation of the top's final netlist are still to come.
 - Clock insertion and the latency window: 613.3 ps against 595 and all eight slice pins 42 to 46 ps over the window's upper edge at SS (top run 11 before its ECO, with slice run 17). The slice's tree now ends at 257.6 ps behind its pin (run 16: 284.0 ps), since the loaded tree buffers go one size up, but the trunk's longest run took 75.6 ps against 59.6 ps in top run 8, so the router's jogs on the wide rule set the trunk's delay. Routing the trunk as special nets on tracks kept free for it is the next change (`runs/2026-12-24-slice-run17-top-run11.rst`).
 - Slice electrical (run 17): slew over 320 ps on four loads of one `bank_arb` net (`net13778`, worst 348.5 ps at SS), about 50 um from a BUFx6f that the ECO's second round had sized up (runs 13 and 14: 42 pins on three nets). The ECO now puts such loads behind a buffer of their own from its second round on (`d369291`), which no flow has run yet.
 - Top timing, electrical and clocks (run 5): setup -34.3 ps at SS on 5 endpoints in `det_merge`, 21 slew pins at the inputs of the ECO's own wire repeaters, port skew 75.9 ps against 47.05, and lockup latches with clock slew up to 302 ps. The `det_merge` grant (R11) and the lockup latches placed beside their clocks' sinks are in top run 8, whose global route ended at -52.1 ps on one endpoint (`u_pix_in/pix_tready`; run 7: -114.0 ps).
@@ -74,6 +74,8 @@ Open:
 | `doc/integration.rst` | clock reference of the port budgets, resets, ring, test and power for chip integration |
 | `runs/` | the run table and a record of each run that decided something |
 
+`flow/retired/` holds flow scripts that no build or CI step runs any more, kept with the commit that last ran them: `slice_route_post.tcl`, the slice route's second pass, ran up to `0fe500a`.
+
 ## Tools
 
 The checks need the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
@@ -82,7 +84,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation of the RTL, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4` and `1462f07` in 34 and 40 minutes with those threads beside the slice's route and ECO; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation of the RTL, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4`, `1462f07` and `3e32b61` in 34, 40 and 29 minutes with those threads beside the slice's route, ECO and sign-off; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
