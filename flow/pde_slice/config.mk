@@ -114,7 +114,9 @@ export ECO_ROUNDS = 2
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
-export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_R
+# No split buffers here: in slice run 18 the second round split two nets in bank_arb, and its
+# reroute took a nearby flip-flop's net from 10.5 to 32.0 fF, to setup -214.6 ps and 48 slew pins
+export ECO_SPLIT_BUFFER =
 export ECO_NEIGHBOUR_REACH = 1.0
 export ECO_ROUTE_ATTEMPTS = 4
 

@@ -152,10 +152,11 @@ export MAX_ROUTING_LAYER = M7
 
 # ECO
 # Repair on the extracted wires of the routed top. The flow's own repair sees only estimated
-# wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF). One round only,
-# since a round takes about 125 minutes here, and its route pass over the whole die costs the same
-# for a few hundred nets (top run 5).
-export ECO_ROUNDS = 1
+# wires, and top run 1 left 159 pins over the slew limit and hold at -21.1 ps (FF). A second round
+# repairs what the first round's own changes broke: in top run 11 its hold buffers on det_tready's
+# fanout, timed on estimated wires, left setup at -24.0 ps once extracted. A round takes about an
+# hour on seven threads.
+export ECO_ROUNDS = 2
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R

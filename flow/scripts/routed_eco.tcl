@@ -224,15 +224,27 @@ switch $part {
 
     # Note the driver of each signal net that the extraction flags
     set flagged [dict create]
+    set port_nets [dict create]
     foreach entry [flagged_pins $::env(REPORTS_DIR)/5_eco_${::eco_label}_checks.rpt] {
       lassign $entry kind name
       if {$kind eq "fanout"} continue
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} continue
+      if {$pin eq ""} {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+          dict set port_nets [[$bterm getNet] getName] $name
+        }
+        continue
+      }
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} { dict set port_nets [$net getName] [$bterm getName] }
+        }
+        continue
+      }
       set inst [$driver getInst]
       set loads {}
       if {[dict exists $flagged [$net getName]]} { set loads [lindex [dict get $flagged [$net getName]] 3] }
@@ -246,9 +258,9 @@ switch $part {
 
     # Size up the drivers of flagged nets that repair_design left as they were. It times a net on
     # its own wire estimate, and in slice run 16 it counted 36 of the 100 pins that the
-    # extraction flagged. A net still flagged at its loads after the first round gets a buffer
-    # among those loads instead: slice run 17 left four loads about 50 um from a driver that
-    # round 2 had sized up.
+    # extraction flagged. With ECO_SPLIT_BUFFER set, a net still flagged at its loads after the
+    # first round gets a buffer among those loads instead: slice run 17 left four loads about 50 um
+    # from a driver that round 2 had sized up.
     set upsized 0
     set split 0
     dict for {name entry} $flagged {
@@ -257,7 +269,7 @@ switch $part {
       set inst [$block findInst $inst_name]
       if {$net eq "NULL" || $inst eq "NULL" || [[$inst getMaster] getName] ne $master_name
           || [$net getITermCount] != $pins} continue
-      if {$round > 1 && [llength $loads]} {
+      if {$round > 1 && $::env(ECO_SPLIT_BUFFER) ne "" && [llength $loads]} {
         set x 0
         set y 0
         foreach load $loads {
@@ -281,6 +293,22 @@ switch $part {
       incr upsized
     }
     puts "routed_eco: [dict size $flagged] flagged nets, $upsized drivers sized up and $split nets split after repair_design"
+
+    # Put a buffer at the pin of each flagged input port. In top run 11 the first round's
+    # repair_design put larger repeaters 200 um from the north edge on scan_in and ring_in_data
+    # nets, which the port alone then drove at up to 786 ps of slew. The legaliser moves the buffer
+    # to the nearest row, which for those ports is in the strip, so it relieves only the load.
+    set port_split 0
+    if {$round > 1 && $::env(ECO_SPLIT_BUFFER) ne ""} {
+      dict for {name port} $port_nets {
+        set box [[$block findBTerm $port] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -net $name -buffer_cell $::env(ECO_SPLIT_BUFFER) -location [list $x $y] \
+          -buffer_name eco_port_split_[incr port_split]
+        puts "routed_eco: $port drives its net through eco_port_split_$port_split"
+      }
+    }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 
