@@ -27,17 +27,17 @@ pde_top,bench_idle_start_ns,85015
 pde_top,bench_load_end_ns,84809
 pde_top,bench_load_start_ns,14314
 pde_top,bench_pairs_per_block,67
-pde_top,cell_area_um2,3523.18
+pde_top,cell_area_um2,3139.28
 pde_top,core_area_um2,388570
 pde_top,die_area_um2,391600
-pde_top,excepted_endpoints,503
+pde_top,excepted_endpoints,487
 pde_top,exceptions,19
-pde_top,hold_slack_ns,0.00857
+pde_top,hold_slack_ns,0.005943
 pde_top,max_delays_ns,0.941
 pde_top,multicycles,19
 pde_top,period_ns,0.941
-pde_top,power_mw,933.081
-pde_top,setup_slack_ns,-0.034266
-pde_top,synth_cells,19722
-pde_top,timed_endpoints,19605
-pde_top,wire_length_um,403638
+pde_top,power_mw,954.566
+pde_top,setup_slack_ns,0.003206
+pde_top,synth_cells,15799
+pde_top,timed_endpoints,20207
+pde_top,wire_length_um,432001

@@ -34,4 +34,6 @@ Run                                         Level      Stage reached        WNS 
 2026-12-24-slice-run17-top-run11 (run 9)    pde_top    route, WNS at GRT    -112.1    n/a         +10.1   0                    0       n/a
 2026-12-24-slice-run17-top-run11 (run 10)   pde_top    global route         -118.2    n/a         +10.3   0                    n/a     n/a
 2026-12-24-slice-run17-top-run11 (run 11)   pde_top    route, WNS at GRT    +5.0      0           +10.0   0                    0       3,120
+2026-12-25-top-run11-signoff (run 18)       pde_slice  ECO round 2          -214.6    -777.5      +9.5    n/a                  0       n/a
+2026-12-25-top-run11-signoff (run 11)       pde_top    GDS, sign-off OPEN   +3.2      0           +5.9    0                    0       3,139
 ==========================================  =========  ===================  ========  ==========  ======  ===================  ======  ==============

@@ -2,11 +2,11 @@
 
 Mandalay-PDE is the pedestrian detection engine of an automotive front-camera SoC. Eight identical stripe slices (`pde_slice`, hardened once and placed eight times) extract gradient histograms and score every 24 x 64 window of the scaler's image pyramid in two SVM stages (HOG, then Sparse FIND). A shared top (`pde_top`) cuts each row into stripes, broadcasts weight loads, carries the configuration ring, gates the slice clocks and merges the detections into one stream. The engine is implemented in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
-![Routed top, run 11, before its ECO](runs/2026-12-24-top-run11-route.png)
+![Top run 11, final](runs/2026-12-25-top-run11-final.png)
 
-The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 17, **SIGNOFF OPEN** with 27 checks passed and `electrical` open (flow of `6bef67a`, `runs/2026-12-24-slice-run17-top-run11.rst`), and top run 5, **SIGNOFF FAIL** with 22 checks passed (flow of `961275a`, `runs/2026-12-23-slice-run14-top-run5.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
+The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 17, **SIGNOFF OPEN** with 27 checks passed and `electrical` open (flow of `6bef67a`, `runs/2026-12-24-slice-run17-top-run11.rst`), and top run 11 on slice run 17's views, **SIGNOFF OPEN** with 25 checks passed and `electrical`, `ir`, `mutants` and `levels` open (flow of `0011530`, `runs/2026-12-25-top-run11-signoff.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
 
-The newest layouts are slice run 17 and top run 11, built from an empty build folder by `make` with the flows of `6bef67a` (slice) and `446ca21` (top) (`runs/2026-12-24-slice-run17-top-run11.rst`). The slice's sign-off is **SIGNOFF OPEN** with 27 checks passed and only `electrical` open, on four slew pins of one net. The top routed to no violation after the first global route of the project that met setup and hold (+5.0 and +10.0 ps). Read before the top's ECO with the flow's own extraction, the two meet skew across both levels (57.7 ps at SS, 66.8 ps at FF, limit 100) and miss insertion by 18.3 ps (613.3 ps at SS) and the latency window at its upper edge. The top's ECO, final stage and sign-off have not run to the end. Where a figure below comes from these runs, its row says so.
+The layouts are slice run 17 (`runs/2026-12-24-slice-run17-top-run11.rst`) and top run 11, routed on the views of the slice's tree stage and finished by a two-round ECO on slice run 17's final views (`runs/2026-12-25-top-run11-signoff.rst`). The top meets setup and hold in sign-off and in the flat timing of both netlists, and its `clocks` and `rtl` checks pass. Across both levels the clock meets skew (70.8 ps at SS, 76.2 ps at FF) and misses insertion (625.9 ps at SS against 595) and the latency window. Slice run 18 tried split buffers in the slice's ECO and ended at setup -214.6 ps, so the slice's configuration no longer splits, and its ECO stage is to be run again with it. Where a figure below comes from these runs, its row says so.
 
 ## Targets
 
@@ -16,19 +16,19 @@ The newest layouts are slice run 17 and top run 11, built from an empty build fo
 | Selected pairs a block (bench workload) | at least 64 | 67 | bench `workload` |
 | Windows alive when a block is scored | at least 25% | 87% (19.3 windows of about 22) | bench `workload` |
 | Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.3% by the bench alone (slice runs 10 and 12), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 10, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not try the top's survivors for differences that no output uses (the design is too large) | `signoff run` on slice runs 13 and 14 and top runs 4 and 5 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not finish its proofs on the top's survivors, whose Yosys runs were killed for memory in top run 11's sign-off | `signoff run` on slice runs 13 and 14 and top runs 4, 5 and 11 |
 | Slice starting utilisation | 54% | 52.67% at the floorplan (210.6 x 194.4 um, frozen), 54.99% routed | `make metrics-slice`, slice run 17 |
 | Slice timing | no negative slack | met: setup +6.5 ps, hold +8.8 ps, in both modes at every corner (sign-off's slack check passes) | `signoff run` on slice run 17 (`6bef67a`), `2026-12-24-slice-run17-top-run11` |
-| Top timing | no negative slack | missed on top run 5: setup -34.3 ps at SS on 5 of 9,715 endpoints (`det_merge`'s `queue_count` to `merge_data`), hold passes at every corner; flat timing of both levels by mode: `func` setup -34.3 ps at SS on the same 5 endpoints and +152.2 ps at FF, hold +15.7 ps (SS) and +8.6 ps (FF), `shift` passes (setup +646.6 ps, hold +8.6 ps at FF) | `signoff run` on top run 5 (`961275a`), `make metrics-flat` of `9674ebd` on top run 5 |
-| SLVT share | at most 28% of cells | slice 2.23% (run 17), top 2.53% (run 5; 8.90% on run 11 before its ECO) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Hold buffers | at most 10% of cell area | slice 1.71% (run 17), top 3.05% (run 5; 0.28% on run 11 before its ECO) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Slice latency window at its clock pin | every instance inside one window: 270 to 310 ps at SS, 205 to 240 ps at FF (`doc/plan.rst`, Clock budget; early arrival against the lower edge, late against the upper) | missed at the upper edge: early arrivals 305.6 to 308.9 ps, late 351.6 to 355.7 ps at SS, late 272.4 to 276.5 ps at FF, all eight pins within 4.2 ps of each other; top run 8 had them at 320.2 to 333.5 ps (late, SS) and top run 5 (signed off) at 327.5 to 341.9 ps | `make metrics-top METRICS_FROM=route` on top run 11 before its ECO with slice run 17 final |
-| Clock insertion, port to any clock pin | at most 595 ps | missed: 613.3 ps at SS at an SRAM clock pin of `bank_arb` in `u_slice6` (455.6 ps at FF); top run 8 with slice run 16 read 617.5 ps, top run 5 (signed off) 775.0 ps | `make metrics-top METRICS_FROM=route` on top run 11 before its ECO with slice run 17 final; `make metrics-top` on top run 5 |
-| Skew across both levels | at most 100 ps | met before the top's ECO: 57.7 ps at SS and 66.8 ps at FF (slice alone 51.1 and 40.7 ps); top run 5 (signed off) read 203.3 ps and 124.7 ps | `make metrics-top METRICS_FROM=route` on top run 11 with slice run 17 final; `make metrics-top` on top run 5 |
-| Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 5 |
-| Scan chains | at most 2,500 flip-flops | slice 2,156 to 2,158 (4 chains, run 17), top 2,268 to 2,283 through run 14's slices and 269 in the ring domain (33 chains, 73,310 flip-flops, run 5); all shift through the final netlists | `make scan-sim-slice` on slice run 17, `make scan-sim-top` on top run 5 |
-| Idle standard-cell power | at most 15% of full load | met: 7.67% on top run 5 (7.044 against 91.873 mW at TT), with every input port annotated from the bench; top run 4's 15.53% had left the ports at the power tool's default activity | `make metrics-power` on top run 5 (`ca5279a`) |
-| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 14, supplies ideal at its M6 pins; 0.28% on run 10); top runs 4 and 5: VSS 1.73% (12.1 mV at `u_slice0`) misses 1.6%, VDD passes, from 1,820 VSS and 1,944 VDD bump points | `signoff run` on slice run 14, top run 4, and `signoff run --only power,ir,levels` on top run 5 |
+| Top timing | no negative slack | met on top run 11: setup +3.2 ps and hold +5.9 ps in sign-off, in both modes at every corner; flat timing of both netlists: `func` setup +3.2 ps at SS and +181.3 ps at FF, hold +22.2 ps (SS) and +5.9 ps (FF), `shift` setup +555.8 ps (SS), hold +5.9 ps (FF) | `signoff run` on top run 11 (`0011530`), `make metrics-flat` on top run 11 with slice run 17 |
+| SLVT share | at most 28% of cells | slice 2.23% (run 17), top 8.95% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| Hold buffers | at most 10% of cell area | slice 1.71% (run 17), top 0.45% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| Slice latency window at its clock pin | every instance inside one window: 270 to 310 ps at SS, 205 to 240 ps at FF (`doc/plan.rst`, Clock budget; early arrival against the lower edge, late against the upper) | missed at the upper edge: late arrivals 354.0 to 368.4 ps at SS and 275.4 to 289.6 ps at FF, early 307.1 to 319.2 ps at SS; the flow's extraction of top run 11 before its ECO read 351.6 to 355.7 ps (late, SS) | `make metrics-top` on top run 11 with slice run 17 |
+| Clock insertion, port to any clock pin | at most 595 ps | missed: 625.9 ps at SS at an SRAM clock pin of `bank_arb` in `u_slice6` (468.7 ps at FF); top run 5 read 775.0 ps | `make metrics-top` on top run 11 with slice run 17 |
+| Skew across both levels | at most 100 ps | met: 70.8 ps at SS and 76.2 ps at FF (slice alone 51.1 and 40.7 ps); top run 5 read 203.3 ps and 124.7 ps | `make metrics-top` on top run 11 with slice run 17 |
+| Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 11 |
+| Scan chains | at most 2,500 flip-flops | slice 2,156 to 2,158 (4 chains, run 17), top 33 chains of 266 to 2,284 through run 17's slices, 73,269 flip-flops (run 11); all shift through the final netlists | `make scan-sim-slice` on slice run 17, `make scan-sim-top` on top run 11 |
+| Idle standard-cell power | at most 15% of full load | met: 6.69% on top run 11 (6.614 against 98.929 mW at TT), with every input port annotated from the bench | `make metrics-power` on top run 11 |
+| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 17); top run 11: VSS 1.6863% (11.8 mV at `u_slice0`) misses 1.6%, VDD passes, from 4,410 VSS and 4,320 VDD feed points | `signoff run` on slice run 17 and top run 11 |
 | Cells a slice (estimate) | about 26,000 (engine about 220,000); sign-off ceiling 52,000 | 70,074 after synthesis at LANES 12, the smallest accepted value, so the engine is about 580,000 cells; the planned size is corrected to these figures in `doc/plan.rst` (Planned size), with the function kept (sign-off's size check passed) | slice run 14 |
 
 ## What is closed and what is open
@@ -43,24 +43,24 @@ Closed:
 - The slice's detailed route: with the SRAMs on the M4 track grid (lower edges on multiples of 2.16 um), slice run 10 routed to 475 violations in `bank_arb`'s logic, and the ECO stage's route took it to none; sign-off's routing, lvs, drc (88 of 440 windows), parasitics and gate-level checks pass on it (`2026-12-21-slice-run10`).
 - Gate-level runs: 20 of 20 at each level, from three random initial states and from all ones, now that the slice's assertions wait for its reset and the bench judges no output before the reset has acted.
 - The top's crossings between `core_clk` and `ring_clk`, its constant outputs and the slices' scan inputs (equiv) are described to sign-off, and those checks pass on top runs 4 and 5.
-- The four-state reset simulation of slice run 17's final netlist (`make reset-sim`, 14 s), and scan shift through its four chains.
+- The four-state reset simulation of the final netlists (`make reset-sim`): slice run 17 alone (14 s), and top run 11 with slice run 17's netlist in every instance and its resets released in both orders (191 s).
 - The slice's clock slew and its `rtl` check, which slice run 17 passes, with the loaded tree buffers one size up and synthesis mapping register arrays element by element.
-- The project's scripts on the routed levels (slice run 14, top run 5): scan shift through all 4 and 33 chains, cell mix, hold buffers, SLVT share, utilisation, channels and idle power (7.67%).
-- The top's layout is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` gives: its ECO runs each repair, route attempt and pin release in a session of its own, and run 5's routed to no violation after one retry at `DRT-1231` (`2026-12-23-slice-run14-top-run5`).
+- The project's scripts on the routed levels (slice run 17, top run 11): scan shift through all 4 and 33 chains, cell mix, hold buffers, SLVT share, utilisation, channels, skew across both levels, flat timing of both netlists in both modes and idle power (6.69%).
+- The top's layout is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7 TOP_ECO_THREADS=7` gives: its ECO runs two rounds, each repair, route attempt and pin release in a session of its own, and top run 11's second round (on the first round's database, by the same sessions) took setup from -24.0 to +3.2 ps on its own extraction (`2026-12-25-top-run11-signoff`).
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
+- Top timing, clocks and `rtl` on top run 11: sign-off's slack, clocks and rtl checks pass, and the flat timing of both netlists passes in both modes at SS and FF.
+
 Open:
-- Sign-off of slice run 17 and top run 11. The slice's sign-off is SIGNOFF OPEN, with electrical its only open check. The top's ECO stopped after 46.5 minutes with a Tcl error, since its script (`routed_eco.tcl`) was changed while it ran, so the top has no ECO, final stage or sign-off yet, and issue 21's top sign-off on the slice's new views and the reset simulation of the top's final netlist are still to come.
-- Clock insertion and the latency window: 613.3 ps against 595 and all eight slice pins 42 to 46 ps over the window's upper edge at SS (top run 11 before its ECO, with slice run 17). The slice's tree now ends at 257.6 ps behind its pin (run 16: 284.0 ps), since the loaded tree buffers go one size up, but the trunk's longest run took 75.6 ps against 59.6 ps in top run 8, so the router's jogs on the wide rule set the trunk's delay. Routing the trunk as special nets on tracks kept free for it is the next change (`runs/2026-12-24-slice-run17-top-run11.rst`).
-- Slice electrical (run 17): slew over 320 ps on four loads of one `bank_arb` net (`net13778`, worst 348.5 ps at SS), about 50 um from a BUFx6f that the ECO's second round had sized up (runs 13 and 14: 42 pins on three nets). The ECO now puts such loads behind a buffer of their own from its second round on (`d369291`), which no flow has run yet.
-- Top timing, electrical and clocks (run 5): setup -34.3 ps at SS on 5 endpoints in `det_merge`, 21 slew pins at the inputs of the ECO's own wire repeaters, port skew 75.9 ps against 47.05, and lockup latches with clock slew up to 302 ps. The `det_merge` grant (R11) and the lockup latches placed beside their clocks' sinks are in top run 8, whose global route ended at -52.1 ps on one endpoint (`u_pix_in/pix_tready`; run 7: -114.0 ps).
-- Sign-off's `rtl` check at both levels (runs 14 and 5): the synthesis of those runs folded register arrays into one word. The flow now maps them element by element with every clock gate kept, which passed on trial netlists of both levels; runs 16 and 8 are built so and not yet signed off.
-- `det_merge` ran without clock gates in top runs 4 and 5 (about 2.3 mW of the idle window). Its banks are now gated from registered enables (R11), which top run 8 carries and no power run has measured yet; idle power passed without them.
-- Top IR drop (runs 4 and 5): VSS 1.73% at `u_slice0` against 1.6%, VDD passes. With the rails' bump arrays balanced and seven feed points across each pad, run 5 reads VSS 1.647% (`signoff run --only power,ir`, `896f288`).
-- The top's mutants: 21 of 30 over all modules caught on the sign-off of top runs 4 and 5 (bar 26), 85% of control mutants (passes). Sign-off did not try the survivors for differences that no output uses, since the design is too large, and a retry on signoff 1.6d needed more memory than this machine has beside a flow run. On the same draw the design review found eight of the nine survivors change no output and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`).
-- The top's ECO runs one round, since a round takes about 125 minutes (half of it in the router's single-threaded guide iterations). Every ECO in slice runs 14 to 17 and in top runs 5 and 11 lost its first route attempt to `DRT-1231` on a scan enable beside a new cell.
+- Sign-off of slice run 17 and top run 11. The slice's is SIGNOFF OPEN, with electrical its only open check. The top's is SIGNOFF OPEN with 25 checks passed: `electrical`, `ir` and `mutants` are open on their pending rows, and `levels` reads the slice's own verdict.
+- Clock insertion and the latency window: 625.9 ps against 595, and all eight slice pins 44 to 58 ps over the window's upper edge at SS and 35 to 50 ps at FF (top run 11 with slice run 17, sign-off's extraction). The kit's extraction rules hold one width for each layer, so the trunk's 0.16 um wires on M6 and M7 read the minimum-width 11.9 ohm/um. With the trunk's resistance scaled to M8's 8.4 ohm/um, the pins came within 3 ps of the window, so the trunk on M8, in the gaps of the grid's straps, is the next change (`runs/2026-12-25-top-run11-signoff.rst`).
+- Slice electrical (run 17): slew over 320 ps on four loads of one `bank_arb` net (`net13778`, worst 348.5 ps at SS), about 50 um from a BUFx6f that the ECO's second round had sized up. Slice run 18 put them behind a buffer of their own, and the reroute around it took a nearby net from 10.5 to 32.0 fF (setup -214.6 ps, 48 slew pins), so the slice's ECO no longer splits nets and its stage is to be run again (`0011530`).
+- Top electrical (run 11): slew over 320 ps on 18 pins at SS (worst 523.7 ps), all on nets that a `scan_in` or `ring_in_data` port on the north edge drives about 200 um down the channel between `u_slice5` and `u_slice6` from the port budget's BUFx2. The channels hold no rows, so no buffer can stand near those pins.
+- Idle power now counts `det_merge`'s gated banks (R11): 6.69% on top run 11, against 7.67% on top run 5 without them.
+- Top IR drop (run 11): VSS 1.6863% at `u_slice0` against 1.6%, VDD passes (run 5: 1.647%). The grid over the slices is next.
+- The top's mutants: 21 of 30 over all modules caught on the sign-off of top runs 4, 5 and 11 (bar 26), 85% of control mutants (passes). Sign-off's proofs on the survivors did not finish: in top run 11's sign-off both Yosys runs were killed for memory, and a run of the check alone reached 31 GB in 10 minutes beside the top's final stage and was stopped. On the draw of runs 4 and 5 the design review found eight of the nine survivors change no output and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`).
+- Every ECO in slice runs 14 to 18 and in top runs 5 and 11 lost its first route attempt to `DRT-1231` on a scan enable beside a new cell. An edit of `routed_eco.tcl` while an ECO session runs stops that session with a Tcl error once its commands end, as in top run 11's first ECO and slice run 18.
 - Synthesis merges the eight slice reset registers of `reset_sync` and the core logic's into one register. Top run 11 holds it in the middle of the strip for global placement, which meets the slices' `rst_n` budget, but each slice is meant to have its own register.
-- The top's mutants row was not tried again in this stop: the slice's ECO and sign-off and the top's route and ECO filled the machine's memory and cores the whole time.
 - The slice is 2.7 times the estimated cell count (70,512 after synthesis), though sign-off's size check passes. The stage-2 operand path (`pair_gen`, `bank_arb`) is 43% of it (`doc/plan.rst`, Planned size).
 - The tool traps met are in the run records: `GRT-0228` with a wide spacing in the trunk's rule, `DRT-0073` with the slices off the top's tracks, `DRT-0206` and `DRT-1231` in the slice's route, `GPL-0304` on a small fence, the router keeping `-droute_end_iter` from one call to the next and repeating the same violations for its whole schedule, and a Verilator internal error on the SAIF-traced bench.
 
@@ -93,7 +93,7 @@ runs the checks that continuous integration runs: the model's self-test, the uni
 | `make unit` | runs every unit testbench |
 | `make coverage` | line and branch coverage of both levels from every bench |
 | `make slice-place`, `make top-place` | the flow of each level through placement (`slice-cts`, `slice-grt`, `slice-final` and the same for the top go further) |
-| `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7` | the top placed and routed on the slice's views after its tree, beside a slice run; its ECO, final stage, sign-off and metrics read the routed slice's views (`make slice-views-final`) |
+| `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7 TOP_ECO_THREADS=7` | the top placed and routed on the slice's views after its tree, beside a slice run, with its ECO on seven threads; its ECO, final stage, sign-off and metrics read the routed slice's views (`make slice-views-final`) |
 | `make scan-sim-slice`, `make scan-sim-top`, `make reset-sim` | the scan shift simulation and the four-state reset simulation (Icarus) of each level's final netlist, the top with the slice netlist in every instance and its resets released in both orders; `make reset-sim-rtl` runs the reset simulation on the RTL |
 | `make metrics-slice`, `make metrics-top`, `make metrics-flat`, `make metrics-power` | cell mix, hold buffers, utilisation, channels, clock insertion and skew, flat timing and idle power; `METRICS_FROM=cts` or `route` reads a flow stage's databases instead of sign-off's |
 | `make signoff` | each level to GDS, the sign-off command, then the project's own checks (hours; not in CI) |
