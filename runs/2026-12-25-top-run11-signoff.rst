@@ -19,7 +19,7 @@ Its route ended at no violation, but the extraction after it read setup -214.6 p
     ...
     u_bank_arb/lane_weight[40]$_DFFE_PP_/D                                       -214.6 ps slack
 
-The slice's configuration now leaves ``ECO_SPLIT_BUFFER`` empty, so its second round sizes up drivers as run 17's did (``0011530``). Slice run 17 stays the slice, with its sign-off of the last record (**SIGNOFF OPEN**, electrical only). Its ECO stage has not been run again with the new script, so its stamp is left unwritten and the next ``make slice-final`` runs it.
+The slice's configuration now leaves ``ECO_SPLIT_BUFFER`` empty, so its second round sizes up drivers as run 17's did (``43b4326``). Slice run 17 stays the slice, with its sign-off of the last record (**SIGNOFF OPEN**, electrical only). Its ECO stage has not been run again with the new script, so its stamp is left unwritten and the next ``make slice-final`` runs it.
 
 ``routed_eco.tcl`` was edited while run 18's second-round route session ran. That session wrote its database and then stopped with the same Tcl error as top run 11's first ECO (``can't read "file"``), so the driver's last two steps (the rename and the report session) were run by hand. The route itself had ended at no violation.
 
@@ -38,7 +38,7 @@ after round 2              +3.2 ps         +5.9 ps         18
 
 After round 1, every failing endpoint was a det_merge register behind the ``det_tready`` input, whose path the hold repair had lengthened by two hold buffers ahead of an OR2 with a fanout of eight. The repair had timed them on estimated wires at +6.7 ps. The slew pins were all on nets that an input port drives (``scan_in``, ``ring_in_data``): those ports sit on the north edge above the channel between ``u_slice5`` and ``u_slice6``, their loads lie in the strip 200 um below, and round 1's ``repair_design`` had put larger repeaters there (786 ps at ``wire8872/A``, a BUFx16f driven from ``scan_in[20]``).
 
-The top now runs two rounds, and from the second round on a flagged input port's net gets a buffer (``ECO_SPLIT_BUFFER``) at its pin (``0011530``). Round 2 ran on round 1's database by a one-off driver of the same sessions, since round 1 of a two-round run is the one-round run that had just ended, and took about 45 minutes. The ECO stage's stamp was then written with ``stage.py``'s digest for the two-round command. Its repair removed the setup misses (nine cells resized, eight of them to a faster Vt) and added 22 hold buffers. The 16 port buffers were legalised into the strip, since the channels hold no rows, so they carry only part of each net's load and 18 slew pins stay. The final stage took 8.3 minutes.
+The top now runs two rounds, and from the second round on a flagged input port's net gets a buffer (``ECO_SPLIT_BUFFER``) at its pin (``43b4326``). Round 2 ran on round 1's database by a one-off driver of the same sessions, since round 1 of a two-round run is the one-round run that had just ended, and took about 45 minutes. The ECO stage's stamp was then written with ``stage.py``'s digest for the two-round command. Its repair removed the setup misses (nine cells resized, eight of them to a faster Vt) and added 22 hold buffers. The 16 port buffers were legalised into the strip, since the channels hold no rows, so they carry only part of each net's load and 18 slew pins stay. The final stage took 8.3 minutes.
 
 .. image:: 2026-12-25-top-run11-final.png
 

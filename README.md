@@ -4,7 +4,7 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Top run 11, final](runs/2026-12-25-top-run11-final.png)
 
-The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 17, **SIGNOFF OPEN** with 27 checks passed and `electrical` open (flow of `6bef67a`, `runs/2026-12-24-slice-run17-top-run11.rst`), and top run 11 on slice run 17's views, **SIGNOFF OPEN** with 25 checks passed and `electrical`, `ir`, `mutants` and `levels` open (flow of `0011530`, `runs/2026-12-25-top-run11-signoff.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
+The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 17, **SIGNOFF OPEN** with 27 checks passed and `electrical` open (flow of `6bef67a`, `runs/2026-12-24-slice-run17-top-run11.rst`), and top run 11 on slice run 17's views, **SIGNOFF OPEN** with 25 checks passed and `electrical`, `ir`, `mutants` and `levels` open (flow of `43b4326`, `runs/2026-12-25-top-run11-signoff.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
 
 The layouts are slice run 17 (`runs/2026-12-24-slice-run17-top-run11.rst`) and top run 11, routed on the views of the slice's tree stage and finished by a two-round ECO on slice run 17's final views (`runs/2026-12-25-top-run11-signoff.rst`). The top meets setup and hold in sign-off and in the flat timing of both netlists, and its `clocks` and `rtl` checks pass. Across both levels the clock meets skew (70.8 ps at SS, 76.2 ps at FF) and misses insertion (625.9 ps at SS against 595) and the latency window. Slice run 18 tried split buffers in the slice's ECO and ended at setup -214.6 ps, so the slice's configuration no longer splits, and its ECO stage is to be run again with it. Where a figure below comes from these runs, its row says so.
 
@@ -19,7 +19,7 @@ The layouts are slice run 17 (`runs/2026-12-24-slice-run17-top-run11.rst`) and t
 | Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not finish its proofs on the top's survivors, whose Yosys runs were killed for memory in top run 11's sign-off | `signoff run` on slice runs 13 and 14 and top runs 4, 5 and 11 |
 | Slice starting utilisation | 54% | 52.67% at the floorplan (210.6 x 194.4 um, frozen), 54.99% routed | `make metrics-slice`, slice run 17 |
 | Slice timing | no negative slack | met: setup +6.5 ps, hold +8.8 ps, in both modes at every corner (sign-off's slack check passes) | `signoff run` on slice run 17 (`6bef67a`), `2026-12-24-slice-run17-top-run11` |
-| Top timing | no negative slack | met on top run 11: setup +3.2 ps and hold +5.9 ps in sign-off, in both modes at every corner; flat timing of both netlists: `func` setup +3.2 ps at SS and +181.3 ps at FF, hold +22.2 ps (SS) and +5.9 ps (FF), `shift` setup +555.8 ps (SS), hold +5.9 ps (FF) | `signoff run` on top run 11 (`0011530`), `make metrics-flat` on top run 11 with slice run 17 |
+| Top timing | no negative slack | met on top run 11: setup +3.2 ps and hold +5.9 ps in sign-off, in both modes at every corner; flat timing of both netlists: `func` setup +3.2 ps at SS and +181.3 ps at FF, hold +22.2 ps (SS) and +5.9 ps (FF), `shift` setup +555.8 ps (SS), hold +5.9 ps (FF) | `signoff run` on top run 11 (`43b4326`), `make metrics-flat` on top run 11 with slice run 17 |
 | SLVT share | at most 28% of cells | slice 2.23% (run 17), top 8.95% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Hold buffers | at most 10% of cell area | slice 1.71% (run 17), top 0.45% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Slice latency window at its clock pin | every instance inside one window: 270 to 310 ps at SS, 205 to 240 ps at FF (`doc/plan.rst`, Clock budget; early arrival against the lower edge, late against the upper) | missed at the upper edge: late arrivals 354.0 to 368.4 ps at SS and 275.4 to 289.6 ps at FF, early 307.1 to 319.2 ps at SS; the flow's extraction of top run 11 before its ECO read 351.6 to 355.7 ps (late, SS) | `make metrics-top` on top run 11 with slice run 17 |
@@ -54,7 +54,7 @@ Closed:
 Open:
 - Sign-off of slice run 17 and top run 11. The slice's is SIGNOFF OPEN, with electrical its only open check. The top's is SIGNOFF OPEN with 25 checks passed: `electrical`, `ir` and `mutants` are open on their pending rows, and `levels` reads the slice's own verdict.
 - Clock insertion and the latency window: 625.9 ps against 595, and all eight slice pins 44 to 58 ps over the window's upper edge at SS and 35 to 50 ps at FF (top run 11 with slice run 17, sign-off's extraction). The kit's extraction rules hold one width for each layer, so the trunk's 0.16 um wires on M6 and M7 read the minimum-width 11.9 ohm/um. With the trunk's resistance scaled to M8's 8.4 ohm/um, the pins came within 3 ps of the window, so the trunk on M8, in the gaps of the grid's straps, is the next change (`runs/2026-12-25-top-run11-signoff.rst`).
-- Slice electrical (run 17): slew over 320 ps on four loads of one `bank_arb` net (`net13778`, worst 348.5 ps at SS), about 50 um from a BUFx6f that the ECO's second round had sized up. Slice run 18 put them behind a buffer of their own, and the reroute around it took a nearby net from 10.5 to 32.0 fF (setup -214.6 ps, 48 slew pins), so the slice's ECO no longer splits nets and its stage is to be run again (`0011530`).
+- Slice electrical (run 17): slew over 320 ps on four loads of one `bank_arb` net (`net13778`, worst 348.5 ps at SS), about 50 um from a BUFx6f that the ECO's second round had sized up. Slice run 18 put them behind a buffer of their own, and the reroute around it took a nearby net from 10.5 to 32.0 fF (setup -214.6 ps, 48 slew pins), so the slice's ECO no longer splits nets and its stage is to be run again (`43b4326`).
 - Top electrical (run 11): slew over 320 ps on 18 pins at SS (worst 523.7 ps), all on nets that a `scan_in` or `ring_in_data` port on the north edge drives about 200 um down the channel between `u_slice5` and `u_slice6` from the port budget's BUFx2. The channels hold no rows, so no buffer can stand near those pins.
 - Idle power now counts `det_merge`'s gated banks (R11): 6.69% on top run 11, against 7.67% on top run 5 without them.
 - Top IR drop (run 11): VSS 1.6863% at `u_slice0` against 1.6%, VDD passes (run 5: 1.647%). The grid over the slices is next.
