@@ -61,7 +61,7 @@ The engine can take the next level header while the slices still score the previ
 Weight loads
 ^^^^^^^^^^^^
 
-A load is a load header followed by ``length`` load-data beats, which are written to consecutive word addresses of the target from ``first word`` on. ``pix_tlast`` must be high on the last data beat. A load header can likewise be taken early and is then held, with ``pix_tready`` low, until every slice has finished the previous level and its records have left. No load-data beat is taken until then. The same words are written into all eight slices.
+A load is a load header followed by ``length`` load-data beats, which are written to consecutive word addresses of the target from ``first word`` on. ``pix_tlast`` must be high on the last data beat. A load header can likewise be taken early. It is then held, with ``pix_tready`` low, until every slice is idle, and no load-data beat is taken until then. Records of the previous level can still be waiting on ``det_*`` while the load is taken. The same words are written into all eight slices.
 
 ======  ====================  =========================================================================
 Target  Memory                Word address n
