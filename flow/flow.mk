@@ -85,9 +85,18 @@ slice-eco: slice-route
 	  --outputs $(SLICE_RESULTS)/5_route.odb -- \
 	  $(SLICE_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
-slice-final: slice-eco
+# Move the buffers that drive the pins the ECO left over the slew limit to their loads, routing only
+# their nets again (driver_move.tcl); without such pins it leaves the database as it is
+.PHONY: slice-move
+slice-move: slice-eco
+	$(STAGE) --name slice-move --stamp $(SLICE_WORK)/move.stamp \
+	  --inputs $(SLICE_WORK)/eco.stamp $(SLICE_CONFIG)::ECO $(SCRIPTS)/driver_move.tcl $(SCRIPTS)/routed_extract.tcl \
+	  --outputs $(SLICE_RESULTS)/5_route.odb -- \
+	  $(SLICE_ORFS_CORNERS) RUN_SCRIPT=$(SCRIPTS)/driver_move.tcl RUN_LOG_NAME_STEM=5_5_move_driver run
+
+slice-final: slice-move
 	$(STAGE) --name slice-final --stamp $(SLICE_WORK)/final.stamp \
-	  --inputs $(SLICE_WORK)/eco.stamp \
+	  --inputs $(SLICE_WORK)/move.stamp \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- \
 	  $(SLICE_ORFS_CORNERS) do-finish do-gds
 

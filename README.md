@@ -74,7 +74,7 @@ Open:
 | `doc/integration.rst` | clock reference of the port budgets, resets, ring, test and power for chip integration |
 | `runs/` | the run table and a record of each run that decided something |
 
-`flow/retired/` holds flow scripts that no build or CI step runs any more, kept with the commit that last ran them: `slice_route_post.tcl`, the slice route's second pass, ran up to `0fe500a`.
+`flow/retired/` holds flow scripts that no build or CI step runs any more, kept with the commit that last ran them: `slice_route_post.tcl`, the slice route's second pass, ran up to `0fe500a`; `port_reroute.tcl` and `port_guides.py`, which routed the north input ports' nets again on M7, ran only as trials on a copy of top run 11 and left those nets' slew worse (their headers give the figures).
 
 ## Tools
 
