@@ -12,13 +12,13 @@ pde_slice,core_area_um2,40070.5
 pde_slice,die_area_um2,40940.6
 pde_slice,excepted_endpoints,0
 pde_slice,exceptions,2
-pde_slice,hold_slack_ns,0.008802
+pde_slice,hold_slack_ns,0.008734
 pde_slice,period_ns,0.941
 pde_slice,power_mw,118.588
-pde_slice,setup_slack_ns,0.00654
+pde_slice,setup_slack_ns,0.006567
 pde_slice,synth_cells,70512
 pde_slice,timed_endpoints,38256
-pde_slice,wire_length_um,555735
+pde_slice,wire_length_um,555805
 pde_top,bench_alive_pct,87
 pde_top,bench_alive_windows,19
 pde_top,bench_block_cycles,276

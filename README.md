@@ -4,9 +4,9 @@ Mandalay-PDE is the pedestrian detection engine of an automotive front-camera So
 
 ![Top run 11, final](runs/2026-12-25-top-run11-final.png)
 
-The engine is **not signed off**. No level has reached `SIGNOFF PASS`. The last full sign-offs are slice run 17, **SIGNOFF OPEN** with 27 checks passed and `electrical` open (flow of `6bef67a`, `runs/2026-12-24-slice-run17-top-run11.rst`), and top run 11 on slice run 17's views, **SIGNOFF OPEN** with 25 checks passed and `electrical`, `ir`, `mutants` and `levels` open (flow of `43b4326`, `runs/2026-12-25-top-run11-signoff.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
+The engine is **not signed off**: the slice is, the top is not. Slice run 19 reached **SIGNOFF PASS** with 28 checks passed (flow of `4c14b4a`, `runs/2026-12-25-slice-run19.rst`). The last full sign-off of the top is top run 11 on slice run 17's views, **SIGNOFF OPEN** with 25 checks passed and `electrical`, `ir`, `mutants` and `levels` open (flow of `43b4326`, `runs/2026-12-25-top-run11-signoff.rst`). The RTL is frozen at `LANES` = 12 with the slice outline of 210.6 x 194.4 um and the top of 890 x 440 um (`doc/plan.rst`, Sizes and margins, RTL freeze). Since then `det_merge`'s grant path and clock gates and a constant bit of `ring_node` changed (review rows R11 and R12), synthesis maps register arrays element by element, and the clock trees and the latency window were derived again (`doc/plan.rst`, Clock budget; review rows C1 to C17).
 
-The layouts are slice run 17 (`runs/2026-12-24-slice-run17-top-run11.rst`) and top run 11, routed on the views of the slice's tree stage and finished by a two-round ECO on slice run 17's final views (`runs/2026-12-25-top-run11-signoff.rst`). The top meets setup and hold in sign-off and in the flat timing of both netlists, and its `clocks` and `rtl` checks pass. Across both levels the clock meets skew (70.8 ps at SS, 76.2 ps at FF) and misses insertion (625.9 ps at SS against 595) and the latency window. Slice run 18 tried split buffers in the slice's ECO and ended at setup -214.6 ps, so the slice's configuration no longer splits, and its ECO stage is to be run again with it. Where a figure below comes from these runs, its row says so.
+The layouts are slice run 19 (`runs/2026-12-25-slice-run19.rst`: run 17's ECO repeated, then one buffer moved to its loads by the new `slice-move` stage) and top run 11, routed on the views of the slice's tree stage and finished by a two-round ECO on slice run 17's final views (`runs/2026-12-25-top-run11-signoff.rst`), with its final stage run again on slice run 19. The top meets setup and hold in sign-off and in the flat timing of both netlists, and its `clocks` and `rtl` checks pass. Across both levels the clock meets skew (70.8 ps at SS, 76.2 ps at FF) and misses insertion (625.9 ps at SS against 595) and the latency window. Where a figure below comes from these runs, its row says so.
 
 ## Targets
 
@@ -17,18 +17,18 @@ The layouts are slice run 17 (`runs/2026-12-24-slice-run17-top-run11.rst`) and t
 | Windows alive when a block is scored | at least 25% | 87% (19.3 windows of about 22) | bench `workload` |
 | Coverage, lines and branches | at least 90% at each level | slice 99.7% and 99.3% by the bench alone (slice runs 10 and 12), top 99.8% and 98.8% (`77c3fdb`); 100% and 100% with the unit benches (`make coverage`) | `signoff run` on slice run 10, `signoff run --only coverage` on `77c3fdb`, `make coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 93.3% of all and 95.0% of control mutants by the bench alone (survivor 100 is equivalent, `doc/design_review.rst`); top 21 of 30 (70%) and 85% of control; sign-off did not finish its proofs on the top's survivors, whose Yosys runs were killed for memory in top run 11's sign-off | `signoff run` on slice runs 13 and 14 and top runs 4, 5 and 11 |
-| Slice starting utilisation | 54% | 52.67% at the floorplan (210.6 x 194.4 um, frozen), 54.99% routed | `make metrics-slice`, slice run 17 |
-| Slice timing | no negative slack | met: setup +6.5 ps, hold +8.8 ps, in both modes at every corner (sign-off's slack check passes) | `signoff run` on slice run 17 (`6bef67a`), `2026-12-24-slice-run17-top-run11` |
+| Slice starting utilisation | 54% | 52.67% at the floorplan (210.6 x 194.4 um, frozen), 54.99% routed | `make metrics-slice`, slice run 19 |
+| Slice timing | no negative slack | met: setup +6.6 ps, hold +8.7 ps, in both modes at every corner (sign-off passes) | `signoff run` on slice run 19 (`4c14b4a`), `2026-12-25-slice-run19` |
 | Top timing | no negative slack | met on top run 11: setup +3.2 ps and hold +5.9 ps in sign-off, in both modes at every corner; flat timing of both netlists: `func` setup +3.2 ps at SS and +181.3 ps at FF, hold +22.2 ps (SS) and +5.9 ps (FF), `shift` setup +555.8 ps (SS), hold +5.9 ps (FF) | `signoff run` on top run 11 (`43b4326`), `make metrics-flat` on top run 11 with slice run 17 |
-| SLVT share | at most 28% of cells | slice 2.23% (run 17), top 8.95% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
-| Hold buffers | at most 10% of cell area | slice 1.71% (run 17), top 0.45% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| SLVT share | at most 28% of cells | slice 2.23% (run 19), top 8.95% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
+| Hold buffers | at most 10% of cell area | slice 1.71% (run 19), top 0.45% (run 11) | `make metrics-slice`, `make metrics-top` on the routed levels |
 | Slice latency window at its clock pin | every instance inside one window: 270 to 310 ps at SS, 205 to 240 ps at FF (`doc/plan.rst`, Clock budget; early arrival against the lower edge, late against the upper) | missed at the upper edge: late arrivals 354.0 to 368.4 ps at SS and 275.4 to 289.6 ps at FF, early 307.1 to 319.2 ps at SS; the flow's extraction of top run 11 before its ECO read 351.6 to 355.7 ps (late, SS) | `make metrics-top` on top run 11 with slice run 17 |
 | Clock insertion, port to any clock pin | at most 595 ps | missed: 625.9 ps at SS at an SRAM clock pin of `bank_arb` in `u_slice6` (468.7 ps at FF); top run 5 read 775.0 ps | `make metrics-top` on top run 11 with slice run 17 |
 | Skew across both levels | at most 100 ps | met: 70.8 ps at SS and 76.2 ps at FF (slice alone 51.1 and 40.7 ps); top run 5 read 203.3 ps and 124.7 ps | `make metrics-top` on top run 11 with slice run 17 |
 | Channels between slices | at most 12 um | at most 10.824 um | `make metrics-top` on top run 11 |
-| Scan chains | at most 2,500 flip-flops | slice 2,156 to 2,158 (4 chains, run 17), top 33 chains of 266 to 2,284 through run 17's slices, 73,269 flip-flops (run 11); all shift through the final netlists | `make scan-sim-slice` on slice run 17, `make scan-sim-top` on top run 11 |
+| Scan chains | at most 2,500 flip-flops | slice 2,156 to 2,158 (4 chains, 8,630 flip-flops, run 19), top 33 chains of 266 to 2,284 through run 19's slices, 73,269 flip-flops (run 11); all shift through the final netlists | `make scan-sim-slice` on slice run 19, `make scan-sim-top` on top run 11 with slice run 19 |
 | Idle standard-cell power | at most 15% of full load | met: 6.69% on top run 11 (6.614 against 98.929 mW at TT), with every input port annotated from the bench | `make metrics-power` on top run 11 |
-| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 17); top run 11: VSS 1.6863% (11.8 mV at `u_slice0`) misses 1.6%, VDD passes, from 4,410 VSS and 4,320 VDD feed points | `signoff run` on slice run 17 and top run 11 |
+| Static IR drop | at most 2% a rail (0.4% slice, 1.6% top) | slice passes (run 19: VDD 0.283%, VSS 0.275%); top run 11: VSS 1.6863% (11.8 mV at `u_slice0`) misses 1.6%, VDD passes, from 4,410 VSS and 4,320 VDD feed points | `signoff run` on slice run 19 and top run 11 |
 | Cells a slice (estimate) | about 26,000 (engine about 220,000); sign-off ceiling 52,000 | 70,074 after synthesis at LANES 12, the smallest accepted value, so the engine is about 580,000 cells; the planned size is corrected to these figures in `doc/plan.rst` (Planned size), with the function kept (sign-off's size check passed) | slice run 14 |
 
 ## What is closed and what is open
@@ -43,19 +43,19 @@ Closed:
 - The slice's detailed route: with the SRAMs on the M4 track grid (lower edges on multiples of 2.16 um), slice run 10 routed to 475 violations in `bank_arb`'s logic, and the ECO stage's route took it to none; sign-off's routing, lvs, drc (88 of 440 windows), parasitics and gate-level checks pass on it (`2026-12-21-slice-run10`).
 - Gate-level runs: 20 of 20 at each level, from three random initial states and from all ones, now that the slice's assertions wait for its reset and the bench judges no output before the reset has acted.
 - The top's crossings between `core_clk` and `ring_clk`, its constant outputs and the slices' scan inputs (equiv) are described to sign-off, and those checks pass on top runs 4 and 5.
-- The four-state reset simulation of the final netlists (`make reset-sim`): slice run 17 alone (14 s), and top run 11 with slice run 17's netlist in every instance and its resets released in both orders (191 s).
-- The slice's clock slew and its `rtl` check, which slice run 17 passes, with the loaded tree buffers one size up and synthesis mapping register arrays element by element.
-- The project's scripts on the routed levels (slice run 17, top run 11): scan shift through all 4 and 33 chains, cell mix, hold buffers, SLVT share, utilisation, channels, skew across both levels, flat timing of both netlists in both modes and idle power (6.69%).
+- The four-state reset simulation of the final netlists (`make reset-sim`): slice run 19 alone (30 s), and top run 11 with slice run 19's netlist in every instance and its resets released in both orders (189 s).
+- The slice's sign-off: slice run 19 passes every check of `signoff run`, `electrical` now too, after the `slice-move` stage moved the BUFx6f of `bank_arb`'s four slew misses to the centre of its loads and routed only its two nets again (4 slew pins to none, setup +6.54 to +6.57 ps on the flow's extraction).
+- The slice's clock slew and its `rtl` check, which slice runs 17 and 19 pass, with the loaded tree buffers one size up and synthesis mapping register arrays element by element.
+- The project's scripts on the routed levels (slice run 19, top run 11; the top's metrics, flat timing and idle power on slice run 17): scan shift through all 4 and 33 chains, cell mix, hold buffers, SLVT share, utilisation, channels, skew across both levels, flat timing of both netlists in both modes and idle power (6.69%).
 - The top's layout is what `make top-final SLICE_ABSTRACT_FROM=cts TOP_FLOW_THREADS=7 TOP_ECO_THREADS=7` gives: its ECO runs two rounds, each repair, route attempt and pin release in a session of its own, and top run 11's second round (on the first round's database, by the same sessions) took setup from -24.0 to +3.2 ps on its own extraction (`2026-12-25-top-run11-signoff`).
 - The project's own checks, each seen to fail on a bad case: the floorplan and scan check, the flow's log check, the scan shift simulation, the four-state reset simulation, and the metric scripts for cells, clocks, flat timing and idle power (`flow/metrics.mk`, `tests/checks.mk`).
 
 - Top timing, clocks and `rtl` on top run 11: sign-off's slack, clocks and rtl checks pass, and the flat timing of both netlists passes in both modes at SS and FF.
 
 Open:
-- Sign-off of slice run 17 and top run 11. The slice's is SIGNOFF OPEN, with electrical its only open check. The top's is SIGNOFF OPEN with 25 checks passed: `electrical`, `ir` and `mutants` are open on their pending rows, and `levels` reads the slice's own verdict.
-- Clock insertion and the latency window: 625.9 ps against 595, and all eight slice pins 44 to 58 ps over the window's upper edge at SS and 35 to 50 ps at FF (top run 11 with slice run 17, sign-off's extraction). The kit's extraction rules hold one width for each layer, so the trunk's 0.16 um wires on M6 and M7 read the minimum-width 11.9 ohm/um. With the trunk's resistance scaled to M8's 8.4 ohm/um, the pins came within 3 ps of the window, so the trunk on M8, in the gaps of the grid's straps, is the next change (`runs/2026-12-25-top-run11-signoff.rst`).
-- Slice electrical (run 17): slew over 320 ps on four loads of one `bank_arb` net (`net13778`, worst 348.5 ps at SS), about 50 um from a BUFx6f that the ECO's second round had sized up. Slice run 18 put them behind a buffer of their own, and the reroute around it took a nearby net from 10.5 to 32.0 fF (setup -214.6 ps, 48 slew pins), so the slice's ECO no longer splits nets and its stage is to be run again (`43b4326`).
-- Top electrical (run 11): slew over 320 ps on 18 pins at SS (worst 523.7 ps), all on nets that a `scan_in` or `ring_in_data` port on the north edge drives about 200 um down the channel between `u_slice5` and `u_slice6` from the port budget's BUFx2. The channels hold no rows, so no buffer can stand near those pins.
+- Sign-off of top run 11. The top's is SIGNOFF OPEN with 25 checks passed: `electrical`, `ir` and `mutants` are open on their pending rows, and `levels` reads the slice's own verdict.
+- Clock insertion and the latency window: 625.9 ps against 595, and all eight slice pins 44 to 58 ps over the window's upper edge at SS and 35 to 50 ps at FF (top run 11 with slice run 17, sign-off's extraction). The kit's extraction rules hold one width for each layer, so the trunk's 0.16 um wires on M6 and M7 read the minimum-width 11.9 ohm/um. With the trunk's resistance scaled to M8's 8.4 ohm/um, the pins came within 3 ps of the window (`runs/2026-12-25-top-run11-signoff.rst`), but the requirements keep the top's signals and clocks on M7 and below, with M8 and M9 for power, so the trunk's resistance has to come down on M6 and M7 (shorter spans or another topology), which needs the top run again from its tree.
+- Top electrical (run 11): slew over 320 ps on 18 pins at SS (worst 523.7 ps), all on nets that a `scan_in` or `ring_in_data` port on the north edge drives about 200 um down the channel between `u_slice5` and `u_slice6` from the port budget's BUFx2. The channels hold no rows, so no buffer can stand near those pins. Their slew follows their capacitance, which their neighbours on the pins' 0.096 um pitch double; two reroutes of those nets on M7, tried on a copy of the top, left them worse (`runs/2026-12-25-slice-run19.rst`).
 - Idle power now counts `det_merge`'s gated banks (R11): 6.69% on top run 11, against 7.67% on top run 5 without them.
 - Top IR drop (run 11): VSS 1.6863% at `u_slice0` against 1.6%, VDD passes (run 5: 1.647%). The grid over the slices is next.
 - The top's mutants: 21 of 30 over all modules caught on the sign-off of top runs 4, 5 and 11 (bar 26), 85% of control mutants (passes). Sign-off's proofs on the survivors did not finish: in top run 11's sign-off both Yosys runs were killed for memory, and a run of the check alone reached 31 GB in 10 minutes beside the top's final stage and was stopped. On the draw of runs 4 and 5 the design review found eight of the nine survivors change no output and one only moves cycles in a level of at least 897 x 124 (`doc/design_review.rst`).
