@@ -45,6 +45,35 @@ Top run 11 on slice run 19
 
 The top's final stage was run again with slice run 19's GDS and views (8.1 minutes): the stage's own command, taken from ``make -n``, since ``make top-final`` reads the top's ECO stage as stale. That stage's stamp counts the views' content, and they differ from run 17's by the rounding above. Running the top's ECO again (about 100 minutes) was not done, so ``make top-final`` from this build would run it once more.
 
+Top sign-off on slice run 19
+----------------------------
+
+``signoff run signoff/pde_top.toml -j 8 --record`` on that final database, with nothing else running on the machine, took 86 minutes (drc 5,142 s of them, on 784 of the die's 3,916 windows) and gave::
+
+    SIGNOFF OPEN pde_top (not signed off): 26 passed; open: mutants, ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +3.2 ps at SS and hold +5.9 ps at FF, over 432,001 um of wire and 954.6 mW; slack, clocks, rtl, routing, drc, lvs and the bench passed as on run 11, and ``levels``, which read the slice's OPEN verdict on run 11, now passes on slice run 19's SIGNOFF PASS. What stays open:
+
+=============  ===================================================================================
+Check          Result
+=============  ===================================================================================
+electrical     18 slew pins at SS, 10 at TT, 6 at FF, worst 523.7 ps at ``eco_port_split_159005/A``, as on run 11
+ir             VSS 1.6863% (11.8 mV at ``u_slice0``) against 1.6%, VDD passes
+mutants        21 of 30 caught (70%), control 85% (passes); the equivalence proof's Yosys was killed by the kernel at 19.5 GB while the other survivor run's Yosys peaked at 31.6 GB
+=============  ===================================================================================
+
+The project's scripts on top run 11 with slice run 19, from this sign-off's netlists and parasitics:
+
+==============================================  ==========================================================
+Check                                           Result
+==============================================  ==========================================================
+``make metrics-top``                            SLVT 8.95%, hold buffers 0.45%, channels at most 10.824 um; skew 70.8 ps at SS and 76.2 ps at FF (pass); insertion 625.9 ps at SS (limit 595) and 468.7 ps at FF; all eight slice pins outside the window at both corners
+``make metrics-flat``                           PASS: ``func`` setup +3.2 ps (SS) and +181.4 ps (FF), hold +22.2 ps (SS) and +5.9 ps (FF); ``shift`` setup +555.8 ps (SS) and +717.4 ps (FF), hold +5.9 ps (FF)
+``make metrics-power``                          PASS, idle 6.614 mW against 98.930 mW at full load at TT (6.69%)
+==============================================  ==========================================================
+
+The figures equal run 11's with slice run 17: the slice's change lies inside ``bank_arb``, away from its ports and its clock tree.
+
 North port nets
 ---------------
 

@@ -36,7 +36,7 @@ pde_top,hold_slack_ns,0.005943
 pde_top,max_delays_ns,0.941
 pde_top,multicycles,19
 pde_top,period_ns,0.941
-pde_top,power_mw,954.566
+pde_top,power_mw,954.57
 pde_top,setup_slack_ns,0.003206
 pde_top,synth_cells,15799
 pde_top,timed_endpoints,20207

@@ -37,4 +37,5 @@ Run                                         Level      Stage reached        WNS 
 2026-12-25-top-run11-signoff (run 18)       pde_slice  ECO round 2          -214.6    -777.5      +9.5    n/a                  0       n/a
 2026-12-25-top-run11-signoff (run 11)       pde_top    GDS, sign-off OPEN   +3.2      0           +5.9    0                    0       3,139
 2026-12-25-slice-run19 (run 19)             pde_slice  GDS, sign-off PASS   +6.6      0           +8.7    0                    0       9,717
+2026-12-25-slice-run19 (run 11)             pde_top    GDS, sign-off OPEN   +3.2      0           +5.9    0                    0       3,139
 ==========================================  =========  ===================  ========  ==========  ======  ===================  ======  ==============
