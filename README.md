@@ -86,7 +86,7 @@ The checks need the machine's `signoff` command (the project's sign-off; only `S
 
     make test
 
-runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation of the RTL, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4`, `1462f07` and `3e32b61` in 34, 40 and 29 minutes with those threads beside the slice's route, ECO and sign-off, on `6d27e50` and `0de28dc` in 16 and 17 minutes with its default threads, and on `4c14b4a` in 17 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside the slice's final stage and sign-off; the slice's placement runs beside the other steps and is the longest of them. Other targets:
+runs the checks that continuous integration runs: the model's self-test, the unit testbenches, coverage and its self-test, the four-state reset simulation of the RTL, the self-tests of the scan, reset and metric scripts, the port budget table's check and self-test, `signoff run --only lock,design,bench` at both levels and the slice's mutants, while the slice flow runs through placement beside them with the floorplan check and its self-test, and `signoff run --early` on the placed slice and on the top's synthesized netlist. In a clean clone with an empty `HOME`, `.ci/run` passed all 15 steps on `da0da1d`, `ae42c26`, `8354364` `c04a3bd` and `50c49f9` in 17, 18, 18, 16 and 17 minutes with its default threads, on `a263961`, `8470d1f`, `6102037` and `e6948a6` in 20, 18, 25 and 24 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside other runs, and all 16 steps, the port budget table's among them, on `4ea4ef4`, `1462f07` and `3e32b61` in 34, 40 and 29 minutes with those threads beside the slice's route, ECO and sign-off, on `6d27e50` and `0de28dc` in 16 and 17 minutes with its default threads, on `4c14b4a` in 17 minutes with `FLOW_THREADS=4 CI_THREADS=3` beside the slice's final stage and sign-off, and on `93fc948` in 18 minutes with its default threads; the slice's placement runs beside the other steps and is the longest of them. Other targets:
 
 | target | what it does |
 |---|---|
